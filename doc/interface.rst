@@ -1,0 +1,227 @@
+.. ==========================================================================
+.. interface.rst
+.. Ports, registers and records of cpich_meas
+.. ==========================================================================
+
+==========================
+cpich_meas interface
+==========================
+
+1 Ports
+=======
+
+Every port is a scalar or a packed vector. Inputs are timed as driven by
+a BUFx4_ASAP7_75t_R and outputs as loaded with 5 fF. Budgets are in
+functional mode and count from the mean clock arrival at the registers.
+The ports are listed in the table below.
+
+======================  =====  ========  ====  ==================================
+Port                    Dir    Clock     Edge  Budget (in and out)
+======================  =====  ========  ====  ==================================
+``clk``                 in     ..        N     740.7 ps period
+``rst_n``               in     clk       N     50% of the period
+``lite_clk``            in     ..        N     1,481.4 ps period
+``lite_rst_n``          in     lite_clk  N     50% of the period
+``s_axis_tdata[63:0]``  in     clk       W     370 ps
+``s_axis_tvalid``       in     clk       W     370 ps
+``s_axis_tlast``        in     clk       W     370 ps
+``s_axis_tready``       out    clk       W     370 ps
+``m_axis_tdata[63:0]``  out    clk       E     300 ps
+``m_axis_tvalid``       out    clk       E     300 ps
+``m_axis_tlast``        out    clk       E     300 ps
+``m_axis_tready``       in     clk       E     300 ps
+``s_axil_awaddr[15:0]`` in     lite_clk  N     600 ps
+``s_axil_awprot[2:0]``  in     lite_clk  N     accepted and ignored
+``s_axil_awvalid``      in     lite_clk  N     600 ps
+``s_axil_awready``      out    lite_clk  N     600 ps
+``s_axil_wdata[31:0]``  in     lite_clk  N     600 ps
+``s_axil_wstrb[3:0]``   in     lite_clk  N     600 ps
+``s_axil_wvalid``       in     lite_clk  N     600 ps
+``s_axil_wready``       out    lite_clk  N     600 ps
+``s_axil_bresp[1:0]``   out    lite_clk  N     600 ps
+``s_axil_bvalid``       out    lite_clk  N     600 ps
+``s_axil_bready``       in     lite_clk  N     600 ps
+``s_axil_araddr[15:0]`` in     lite_clk  N     600 ps
+``s_axil_arprot[2:0]``  in     lite_clk  N     accepted and ignored
+``s_axil_arvalid``      in     lite_clk  N     600 ps
+``s_axil_arready``      out    lite_clk  N     600 ps
+``s_axil_rdata[31:0]``  out    lite_clk  N     600 ps
+``s_axil_rresp[1:0]``   out    lite_clk  N     600 ps
+``s_axil_rvalid``       out    lite_clk  N     600 ps
+``s_axil_rready``       in     lite_clk  N     600 ps
+``irq``                 out    lite_clk  N     600 ps, level
+``scan_en``             in     both      W     50% of the period in shift
+``scan_in[15:0]``       in     both      W     50% of the period in shift
+``scan_out[15:0]``      out    both      E     50% of the period in shift
+======================  =====  ========  ====  ==================================
+
+``scan_en`` is held at 0 in functional mode. Chains 0 to 14 are clocked
+by ``clk`` and chain 15 by ``lite_clk``.
+
+2 Streams
+=========
+
+``s_axis`` and ``m_axis`` follow AXI4-Stream. A beat is transferred in a
+cycle in which both valid and ready are high. ``s_axis_tready`` and
+every ``m_axis`` output come from registers, so no port reaches another
+through logic alone. The sample stream may pause at any beat, and the
+result stream accepts any pattern of ``m_axis_tready``. Capture format
+and the handling of malformed captures are given in the specification,
+section 2.
+
+3 Records
+=========
+
+3.1 Path record
+---------------
+
+Record 2 f + a carries finger f on antenna a, in the format below.
+
+=========  ===========  ===================================================
+Bits       Field        Meaning
+=========  ===========  ===================================================
+31:0       RSCP         path RSCP, 0 for a disabled finger
+39:32      FINGER       f
+40         ANTENNA      a
+41         VALID        the finger was enabled in this job
+46:42      CELL         the finger's CELL, 0 for a disabled finger
+63:47      ..           0
+=========  ===========  ===================================================
+
+3.2 Cell record
+---------------
+
+Record 512 + i carries cell i of the job's carrier, in the format below.
+
+=========  ===========  ===================================================
+Bits       Field        Meaning
+=========  ===========  ===================================================
+15:0       ECIO         Ec/Io, unsigned 0.16
+55:16      FILTERED     F'_i, the filtered RSCP sum
+60:56      CELL         i
+61         VALID        at least one enabled finger of the cell (N_i > 0)
+63:62      CARRIER      the job's carrier
+=========  ===========  ===================================================
+
+4 AXI4-Lite
+===========
+
+4.1 Protocol
+------------
+
+The slave takes one access at a time. A write is taken when both
+``s_axil_awvalid`` and ``s_axil_wvalid`` are high, and both readys then
+rise together for one cycle. When a read and a write are offered at
+once, which goes first is not specified. Address bits 1:0 are ignored.
+A write must have every bit of ``s_axil_wstrb`` set; any other write is
+ignored and answers SLVERR. A read of an unmapped address returns 0 and
+SLVERR, and a write to one is ignored and answers SLVERR. A write to a
+read-only register or to the results window is ignored and answers
+OKAY. The protection inputs are ignored.
+
+The registers and memory windows lie in the ``clk`` domain. Each access
+is passed across to it, performed there, and answered on the
+``lite_clk`` side. An access that ``rst_n`` overtakes completes with
+SLVERR and read data 0. Both resets are described in the specification,
+section 4.
+
+4.2 Register map
+----------------
+
+The registers are listed in the table below, with their reset values.
+
+=======  ===========  ======  =========  ===================================
+Offset   Name         Access  Reset      Contents
+=======  ===========  ======  =========  ===================================
+0x0000   ID           RO      4350_4D01  block identifier
+0x0004   PARAMS       RO      ..         7:0 L, 15:8 S (sweeps a job)
+0x0008   CONTROL      RW      0          0 ARM: write 1 to arm the next job;
+                                         reads 1 while armed. Writing 0
+                                         has no effect
+0x000C   CARRIER      RW      0          1:0 carrier of the next job
+0x0010   STATUS       RO/W1C  0          0 BUSY (RO), 1 ARMED (RO),
+                                         2 CAPTURE_READY (RO), 8 TABLE_FREE,
+                                         9 JOB_DONE, 10 CAPTURE_ERROR
+                                         (bits 8 to 10 are sticky, cleared
+                                         by writing 1)
+0x0014   IRQ_ENABLE   RW      0          8 to 10 enable the matching
+                                         STATUS bit onto ``irq``
+0x0018   IO0          RO      0          27:0 P_0 of the running or last
+                                         job's capture
+0x001C   IO1          RO      0          27:0 P_1, likewise
+0x0040   SHIFT0..3    RW      0          four registers at 0x0040, 0x0044,
+                                         0x0048, 0x004C; bits 4j+3:4j of
+                                         SHIFT m give the shift of cell
+                                         8 m + j (values above 8 act as 8)
+0x0080   ENABLE0..7   RO      0          eight registers at 0x0080 to
+                                         0x009C; bit j of ENABLE m is the
+                                         enable of finger 32 m + j
+0x1000   FINGER       RW      ..         finger table window, entry f at
+                                         0x1000 + 8 f (bits 31:0) and
+                                         0x1004 + 8 f (bits 63:32)
+0x2000   RESULTS      RO      ..         results window, entry f at
+                                         0x2000 + 16 f: words 0 and 1 hold
+                                         the antenna 0 path record, words
+                                         2 and 3 the antenna 1 record
+0x3000   IIR          RW      ..         IIR state window, word e =
+                                         32 n + i at 0x3000 + 8 e (bits
+                                         31:0) and 0x3004 + 8 e (63:32)
+=======  ===========  ======  =========  ===================================
+
+BUSY is high from a job's start to the acceptance of its last record.
+ARMED is CONTROL.ARM. CAPTURE_READY is high while a complete capture's
+last beat waits for its job. TABLE_FREE is set when no finger-table read
+remains for the running job. JOB_DONE is set when a job's last record is
+accepted. CAPTURE_ERROR is set when a malformed capture is discarded.
+``irq`` is high while any STATUS bit from 8 to 10 is set together with
+its IRQ_ENABLE bit.
+
+4.3 Memory windows
+------------------
+
+A memory word is 64 bits wide, or 128 bits for the results. A write of
+the lower word of a finger entry or an IIR word is held in a staging
+register of that window, and a write of the upper word writes the whole
+entry, the staged lower word with it, to the macro. A write of a finger
+entry's upper word also sets the entry's bit of the enable register to
+bit 18 of the written data (ENABLE). Reads return the macro's contents.
+The staging registers are cleared by ``rst_n`` only.
+
+The engine's own accesses to a memory take precedence over the window,
+and a window access waits for a free cycle. The engine never holds a
+memory for more than 64 cycles in a row, so a window access completes
+within 64 ``clk`` cycles of reaching the ``clk`` domain.
+
+4.4 Requests that meet
+----------------------
+
+Where the firmware and the engine use one resource, the outcome is as
+given in the table below.
+
+========================================  ===============================================
+Case                                      Outcome
+========================================  ===============================================
+finger table write during a job           The sweeper reads each entry of an enabled
+                                          finger once for each antenna, in table order.
+                                          A write of an entry that is still to be read
+                                          may or may not be seen by that read. After
+                                          TABLE_FREE every write is safe for the running
+                                          job.
+ENABLE, CARRIER or SHIFT change during    Used from the next job start only, because the
+a job                                     job runs on copies.
+ARM during a job                          Arms the next job. ARM is cleared when that
+                                          job starts.
+ARM without a complete capture            The job starts when the capture's last beat is
+                                          accepted.
+results window read during a job          Returns the memory's contents at that time,
+                                          which may be the previous job's record for an
+                                          entry not yet written.
+IIR window access during a job            Returns or writes the memory at that time. A
+                                          write to a word that the running job updates
+                                          may be lost or kept, in either order.
+capture during a job                      Streams into the free bank. Its last beat is
+                                          held until the job can start.
+malformed capture                         Discarded with CAPTURE_ERROR, as the
+                                          specification's section 2.2 gives.
+read and write offered together           Served one after the other, order not given.
+========================================  ===============================================

@@ -1,0 +1,413 @@
+.. ==========================================================================
+.. specification.rst
+.. CPICH measurement engine specification
+.. ==========================================================================
+
+===============================================
+cpich_meas: CPICH RSCP and Ec/Io measurement
+===============================================
+
+1 Design
+========
+
+``cpich_meas`` measures the received signal code power (RSCP) of the
+common pilot channel and the ratio of pilot chip energy to total received
+power (Ec/Io) for up to 256 fingers on two antennas. The front end
+delivers one capture of 2,816 chips after each DRX wake-up. The engine
+stores it, despreads every finger on both antennas against its own
+scrambling code, removes the noise bias from each path's pilot energy,
+sums the paths of each cell, filters the sums over jobs and divides them
+by the wideband power. Results leave as 64-bit records on an AXI4-Stream
+master. Configuration, the finger table and the memories are reached
+over AXI4-Lite.
+
+The block is one flat level in ASAP7 with a core clock of 1.35 GHz
+(``clk``, 740.7 ps) and an AXI4-Lite clock of 675 MHz (``lite_clk``).
+The sizing parameter is ``cpich_pkg::LANES``, the number of despread
+lanes, which is even and lies between 4 and 10. The ports, registers and
+record formats are given in the interface description (document
+*cpich_meas interface*). This document gives the function, the
+arithmetic, the schedule, the clocking, the floorplan and the size.
+
+The following figure names are used throughout.
+
+===============  ==========================================================
+Name             Meaning
+===============  ==========================================================
+L                ``LANES``, the number of despread lanes (planned 8)
+S_A              sweeps per antenna, ceil(256 / L)
+S                sweeps per job, 2 S_A, equal to ceil(512 / L)
+row              16 consecutive chips of one antenna, both phases
+sweep            176 cycles in which every row of one antenna is read once
+job              the measurement of one capture, S sweeps and a tail
+===============  ==========================================================
+
+2 Capture
+=========
+
+2.1 Sample format
+-----------------
+
+A capture is 2,816 beats on ``s_axis``. Beat c carries chip c (c = 0 to
+2,815) of both antennas at two phases, phase 0 on time and phase 1 half
+a chip late. Every field is an 8-bit two's complement number. The beat
+layout is given in the table below.
+
+=========  =====================================
+Bits       Field
+=========  =====================================
+7:0        antenna 0, phase 0, I
+15:8       antenna 0, phase 0, Q
+23:16      antenna 0, phase 1, I
+31:24      antenna 0, phase 1, Q
+39:32      antenna 1, phase 0, I
+47:40      antenna 1, phase 0, Q
+55:48      antenna 1, phase 1, I
+63:56      antenna 1, phase 1, Q
+=========  =====================================
+
+``s_axis_tlast`` is set on beat 2,815 and on no other beat.
+
+2.2 Malformed captures
+----------------------
+
+The ingress counts beats. A beat with ``s_axis_tlast`` set before beat
+2,815 ends the capture early. The capture is then discarded, the
+CAPTURE_ERROR status bit is set, and the next beat starts a new capture
+at beat 0. Beat 2,815 without ``s_axis_tlast`` is also an error: the
+capture is discarded, CAPTURE_ERROR is set, and the following beats are
+accepted and dropped up to and including the next beat with
+``s_axis_tlast``. A discarded capture starts no job and does not change
+IO0 or IO1.
+
+2.3 Sample buffer
+-----------------
+
+The sample buffer has two banks of six 256x128 macros. Each bank holds
+one capture. The ingress packs four consecutive chips of one antenna
+into one 128-bit word, so a capture is 1,408 words. Chip 4j + q of
+antenna a lies in word w = 704 a + j at bits 32 q + 31 to 32 q, with the
+antenna's 32 bits in the order of the beat (phase 0 I in the lowest
+byte). Word w is stored in macro (w mod 6) of the bank at address
+(w div 6). After beat 4j + 3 both words j and 704 + j are written in one
+cycle. They lie in different macros, because 704 mod 6 = 2.
+
+Row r (0 to 175) of antenna a is the four words 4 R to 4 R + 3 with
+R = 176 a + r. These lie in four different macros, so a row is read in
+one cycle. Quarter q of the row comes from macro (4 R + q) mod 6, and
+the first quarter's macro is 0, 4 or 2 in turn. The sweeper undoes this
+rotation.
+
+2.4 Wideband power
+------------------
+
+The ingress sums the power of the raw samples of each antenna over the
+whole capture:
+
+    P_a = sum over c = 0 to 2,815 and phase p = 0, 1 of (I² + Q²)
+
+P_a is below 2^28 and is kept to 28 bits. Note that the raw samples are
+used here, including the value -128, while the lanes saturate.
+
+3 Job
+=====
+
+3.1 Start
+---------
+
+A job is the measurement of one complete capture. It starts when all of
+the following hold: the capture's last beat is offered, the previous
+job's last record has been accepted, and the firmware has armed the
+engine (CONTROL.ARM). The ingress holds ``s_axis_tready`` low on beat
+2,815 until these hold, and the job starts within 4 cycles of that beat
+being accepted. A capture that arrives while a job runs therefore
+streams into the free bank, and only its last beat waits.
+
+At the start the engine copies the enable register, CARRIER and the
+SHIFT registers into job registers. The sweeper, estimator, cell filter
+and egress use only these copies until the job's last record has left,
+so the firmware can write the next job's setup while a job runs. ARM is
+cleared at the start.
+
+3.2 Sweeps and packing
+----------------------
+
+The work of a job is 512 finger-antenna pairs in S sweeps, the S_A
+sweeps of antenna 0 first. A sweep reads the 176 rows of one antenna,
+one row a cycle, and each of the L lanes despreads one finger in it.
+The sweep count never changes, so the latency does not depend on how
+many fingers are enabled.
+
+Each antenna has S_A x L slots, numbered j = 0 upwards. With n enabled
+fingers, slot j holds the j-th enabled finger in table order for j < n,
+the (j - n)-th disabled finger in table order for n <= j < 256, and
+nothing for j >= 256. Slot j of antenna a is processed in sweep
+a S_A + floor(j / L) by lane j mod L. A lane whose slot holds a disabled
+finger or nothing is idle for that sweep and its clock is gated. The
+estimator still writes the disabled finger's record, with a zero RSCP
+and the valid bit clear, at the time of its slot.
+
+3.3 Finger table
+----------------
+
+The finger table is a 256x64 macro. Entry f holds the fields given in
+the table below.
+
+=========  ===========  ===================================================
+Bits       Field        Meaning
+=========  ===========  ===================================================
+17:0       X            x sequence state for capture chip 0 (bit k = x_k)
+35:18      Y            y sequence state for capture chip 0 (bit k = y_k)
+43:36      OFFSET       first chip of the finger's first symbol, 0 to 255
+44         PHASE        sample phase, 0 on time, 1 half a chip late
+49:45      CELL         cell index within the job's carrier, 0 to 31
+50         ENABLE       finger enabled
+54:51      RESTART      symbol at which the cell's frame restarts, 1 to 9
+63:55      reserved     stored and read back, not used
+=========  ===========  ===================================================
+
+ENABLE is also kept in a 256-bit enable register beside the table,
+updated on every write of an entry's upper word. The sweeper packs the
+fingers from the job's copy of that register and reads the macro only
+for enabled fingers, twice in a job (once for each antenna). The
+TABLE_FREE status bit is set when no table read remains for the running
+job, which is at the job start when no finger is enabled.
+
+3.4 Scrambling code
+-------------------
+
+Each finger uses a downlink scrambling code built from two 18-bit
+m-sequences. A state is the pair (x_0 to x_17, y_0 to y_17). One step
+advances it by one chip:
+
+    x_18 = x_0 xor x_7
+    y_18 = y_0 xor y_5 xor y_7 xor y_10
+    (x_0 .. x_17) <- (x_1 .. x_18),  (y_0 .. y_17) <- (y_1 .. y_18)
+
+The code chip of a state is
+
+    z_I = x_0 xor y_0
+    z_Q = x_4 xor x_6 xor x_15 xor y_5 xor y_6 xor y_8 xor y_9 xor y_10
+          xor y_11 xor y_12 xor y_13 xor y_14 xor y_15
+
+with c_I = 1 - 2 z_I and c_Q = 1 - 2 z_Q. The code chip for capture
+chip c is that of the table state advanced by c steps.
+
+The code restarts at a frame boundary every 38,400 chips. The boundary
+of a finger's cell falls on a symbol boundary of the finger, and
+RESTART gives that symbol (k_R = 1 to 9). From capture chip
+OFFSET + 256 k_R on, the code chip for chip c is that of the table state
+advanced by c steps and then moved back by 38,400 steps. RESTART values
+0 and 10 to 15 mean that no boundary lies inside the finger.
+
+3.5 Despreading
+---------------
+
+Lane input samples are saturated to -127 to 127, so that -128 reads as
+-127. For a finger with offset o and phase p on antenna a, with
+saturated samples I_c and Q_c of chip c at phase p, each chip gives
+
+    d_I(c) = I_c c_I(c) + Q_c c_Q(c)
+    d_Q(c) = Q_c c_I(c) - I_c c_Q(c)
+
+and symbol k (k = 0 to 9) is the sum of d(c) over the 256 chips
+c = o + 256 k to o + 256 k + 255. Each term fits 9 bits, a row sum 13
+bits and a symbol 17 bits exactly, with no saturation.
+
+The lane sees the broadcast of the previous and the current row and
+selects 16 chips starting at chip 16 (r - 1) + (o mod 16), where r is
+the current row. The code generator of the lane is loaded with the
+table state at row 0, advances 16 chips a cycle for the whole sweep and
+keeps the previous row's 16 code chips, and both code rows pass through
+the same offset shifter as the samples. Shifted row m = r - 1 - (o div 16)
+(0 to 159) adds into symbol floor(m / 16). At a frame restart the code
+registers are moved back by 38,400 chips with a fixed linear map, and
+the previous code row is formed again from the moved state.
+
+3.6 Path estimate
+-----------------
+
+The estimator is shared by the lanes. For each finger it computes, with
+every width exact:
+
+================  =========================================  ==========
+Quantity          Definition                                 Width
+================  =========================================  ==========
+r_k               each component of symbol k rounded to       12 signed
+                  12 bits: floor((s + 16) / 32), saturated
+                  to -2,048 to 2,047
+C                 sum of r_k over k = 0 to 9                  16 signed
+E                 C_I² + C_Q²                                 31 unsigned
+D                 sum over k = 1 to 9 of                      29 unsigned
+                  (r_Ik - r_I(k-1))² + (r_Qk - r_Q(k-1))²
+B                 floor(D x 36,409 / 65,536)                  29 unsigned
+RSCP              E - B, or 0 where B > E                     32 unsigned
+================  =========================================  ==========
+
+With symbols of pilot amplitude A and noise variance v per component,
+E has a mean of 100 |A|² + 10 v (two components) and D a mean of 18 v,
+so B removes the noise bias with the factor 10 / 18 (36,409 / 65,536 is
+within 3 x 10^-6 of it).
+
+3.7 Cell filter and Ec/Io
+-------------------------
+
+For each cell i (0 to 31) of the job's carrier n, N_i is the number of
+enabled fingers whose CELL is i, and S_i is the sum of their RSCP over
+both antennas (40 bits). The IIR state F_i is bits 39:0 of word
+32 n + i of the IIR memory (128x64). With the cell's shift
+k = min(SHIFT_i, 8), the job sets
+
+    F'_i = F_i + floor((S_i - F_i) / 2^k)    where N_i > 0
+    F'_i = F_i                                where N_i = 0
+
+and a cell with N_i = 0 keeps its state, so firmware can measure cells
+in turn. The updated word is written with bits 63:40 cleared; a cell
+that is not updated is not written. The state is not reset. Firmware
+writes it through the IIR window, or runs a first job with shift 0,
+which loads the measured sum.
+
+Ec/Io is the truncated unsigned 0.16 quotient
+
+    Q_i = floor(65,536 x 11 F'_i / (25 P)),   P = P_0 + P_1
+
+saturated to 65,535 where 11 F'_i >= 25 P, and 0 where F'_i = 0. The
+factor 11 / 25 equals 5,632 / 12,800: a despread pilot of chip
+amplitude a gives E = 12,800 x (pilot chip energy) on each antenna, and
+each P_a counts 5,632 samples.
+
+3.8 Output records
+------------------
+
+At the end of the job the egress sends 544 records: the 512 path records
+in finger order, antenna 0 before antenna 1 for each finger (record
+2 f + a), then the 32 cell records in cell order. ``m_axis_tlast`` is
+set on the last cell record. The formats are in the interface
+description. Records of disabled fingers are sent with a zero RSCP and
+the valid bit clear.
+
+3.9 Latency
+-----------
+
+The latency of a job is counted from the cycle in which the capture's
+last beat is accepted to the cycle in which the job's last record is
+accepted. With ``m_axis_tready`` held high it is at most
+
+    176 x ceil(512 / L) + 1,024 cycles
+
+which is 12,288 at 8 lanes. The sum is made of the start (under 10
+cycles), 176 cycles for each sweep, and a tail under 900 cycles: the
+lane and estimator pipelines, the write of the last sweep's results,
+the per-cell filter and division (one cell every two cycles), and 544
+records at one a cycle. The bound holds however many fingers are
+enabled, because the sweep count is fixed.
+
+4 Resets
+========
+
+Both resets are active low and synchronous to their own clock. Each is
+registered once at entry and then applied synchronously, because no scan
+flop of the kit has an asynchronous reset. Every clock-gate enable is
+forced on while its domain's reset is asserted, so that the reset
+reaches every gated flop.
+
+===============  ===============  =========================================
+Reset            Minimum length   What it does alone
+===============  ===============  =========================================
+``rst_n``        8 clk cycles     Returns every clk-domain register to its
+                                  reset value: no job, no capture (a
+                                  partial capture is discarded), every
+                                  register at its reset value, no record
+                                  pending. Memories keep their contents.
+                                  An AXI4-Lite access that it overtakes
+                                  completes with SLVERR and read data 0.
+``lite_rst_n``   4 lite_clk       Clears the AXI4-Lite channel state on
+                 cycles           both sides of the crossing. Registers,
+                                  jobs and streams are not touched. A
+                                  write in flight is either performed
+                                  completely or not at all.
+===============  ===============  =========================================
+
+The minimum length of ``rst_n`` covers the entry register, two gate
+levels, the flop's own edge and at least one ``lite_clk`` edge after the
+entry register, so that the AXI4-Lite side sees it. While ``rst_n`` is
+asserted, ``s_axis_tready``, ``m_axis_tvalid``, ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready`` are low. While ``lite_rst_n`` is
+asserted, every AXI4-Lite output is low. Every port accepts transfers
+again within 4 cycles of its clock after its reset is released.
+
+5 Clocking
+==========
+
+``lite_clk`` is ``clk`` divided by 2 outside the block, with its rising
+edges on every other rising edge of ``clk``. The constraints create both
+clocks on their ports from time 0, so every path between them is timed
+as a synchronous path. The two clock trees are balanced to each other.
+The skew between the two clock ports at the block boundary must stay
+within 15 ps at every corner. The constraints add this skew to the setup
+and hold uncertainty of every path between the two clocks, and chip
+integration must check it at the top.
+
+Clock gating is two-level. A unit gate near the root of its subtree
+serves each lane, the sweeper's datapath, the estimator, the cell filter
+and the ingress, and fine gates serve register groups below them. The
+job and sweep sequencing, the finger prefetch and the gate enables stay
+outside the gates that they control, and every gate enable is registered
+one cycle ahead, because the gates see an early clock. A lane whose slot
+is idle is gated from the cycle after its previous finger's last symbol
+has been taken by the estimator, and its phase select then drives zero.
+In a sweep with no enabled finger only the row reads, the rotation and
+the broadcast registers are stopped.
+
+The clock-tree targets at SS are a skew within ``clk`` under 40 ps, an
+insertion delay under 350 ps, and ``clk`` against ``lite_clk`` insertion
+within 20 ps.
+
+6 Floorplan
+===========
+
+The outline is a rectangle twice as wide as tall, sized at 60%
+utilization of cells and macros over the core from the first synthesis,
+and fixed at RTL freeze. A 256x128 macro is 16.72 um wide and 84 um
+tall with its pins on one vertical edge. The 13 tall macros form one row
+along the south edge. From west to east these are the 12 buffer macros
+with banks A and B interleaved, the finger table and the IIR state
+stacked in one column, and the results macro at the south-east corner.
+Macros face in pairs so that two pin edges share a channel of about
+6 um, and pairs abut back to back. The logic lies in the band above the
+macros: the ingress under the sample pins, the lanes, the sweeper above
+the middle of the bank, the estimator, cell filter and egress at the
+east end, and ``lite_regs`` under the north pins. Samples enter on the
+west edge, results leave on the east edge, and AXI4-Lite, the
+interrupt, the clocks and the resets sit on the north edge.
+
+Signal routing uses M1 to M7. M8 and M9 carry the top's grid. The power
+grid has M1 and M2 rails, M5 and M6 straps over the logic and the
+macros, M7 straps, and the top's pattern on M8 and M9. Static IR drop is
+at most 2% for each rail, with 1.5 mW taken for each 256x128 macro and
+0.8 mW for the finger table and the IIR state. The kit's macro Liberty
+states its own clock and leakage power (about 3.7 mW a macro at
+1.35 GHz). The sign-off configuration therefore gives the three macro
+kinds run-time Liberty copies with the power groups removed and the
+timing unchanged, so that exactly the specified macro power is used.
+
+7 Power
+=======
+
+Three testbench runs give the activity for the power figures, which
+count standard cells only.
+
+=============  =========================================================
+Run            Traffic
+=============  =========================================================
+full load      256 enabled fingers on both antennas, with the next
+               capture streaming into the other bank
+quarter load   64 enabled fingers at scattered table positions, with
+               the same capture traffic
+idle           a capture streaming in, with no sweep
+=============  =========================================================
+
+Idle power must be at most 15% and quarter-load power at most 40% of
+full-load power. Because enabled fingers are packed, quarter load runs
+S_A / 4 busy sweeps of each antenna, so its ratio is about
+0.25 + 0.75 x (idle ratio).
