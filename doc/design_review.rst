@@ -1,0 +1,84 @@
+.. ==========================================================================
+.. design_review.rst
+.. Findings against the plan and their fixes
+.. ==========================================================================
+
+=====================
+Design review results
+=====================
+
+1 Plan review
+=============
+
+The plan was reviewed before design work against the requirements alone.
+Each finding below came with a concrete failing case, and each fix is in
+the specification. The last column names the testbench run (``+test=``)
+or flow run that covers the case.
+
+=====  ========  ===========================================  ======================================  =====================
+ID     Severity  Failing case                                 Fix                                     Covered by
+=====  ========  ===========================================  ======================================  =====================
+R1     high      At 8 lanes a capture that ends while the     The last beat is held until the job     workload (latency of
+                 previous job runs waits a whole job: about   can start, and the job starts on that   every job, back-to-back
+                 21,500 cycles against the bound of 12,288.   beat.                                   captures)
+R2     high      A waiting job starts a few cycles after the  Jobs are armed by the firmware after    workload, collide
+                 previous one with the old finger table and   the table is written. TABLE_FREE and
+                 carrier, so all 544 records are wrong.       ``irq`` mark the last table read.
+R3     medium    A table state taken at the finger's offset   The table holds the state for capture   offsets (offsets 0, 15,
+                 instead of capture chip 0 misaligns the      chip 0, and code rows pass through      16, 37, 240, 255 at
+                 code by the offset, and the path reads zero. the samples' offset shifter.            both phases)
+R4     medium    I = Q = -128 with both code chips -1 gives   Samples are saturated to -127..127 at   offsets (job 1, samples
+                 +256, which wraps 9 bits; the row and        the lane input. Io uses raw samples.    at -128 and 127)
+                 symbol sums overflow as well.
+R5     medium    A gated lane writes nothing, so disabled     The estimator writes a zero, invalid    quarter (full job then
+                 fingers repeat an older job's result or      record for every disabled slot.         scattered 64)
+                 SRAM contents.
+R6     high      The sweeper's gate closes with the counters  Sequencing, prefetch and gate enables   quarter, offsets (offset
+                 that would reopen it, and a lane gated at    stay outside their gates; a lane's      255 followed by an idle
+                 the next sweep freezes a finger at offset    gate closes only after its last symbol  slot)
+                 255.                                         has drained.
+R7     high      Gate enables start unknown, so the           Every gate enable is forced on during   xcheck (four-state),
+                 synchronous reset never reaches the gated    its domain's reset; the minimum reset   resets
+                 flops and outputs stay unknown.              length counts both gate levels.
+R8     medium    A core reset clears an accepted AXI4-Lite    ``lite_regs`` completes every accepted  resets (core reset in
+                 read in the clk domain and ``rvalid`` never  access, with SLVERR where a core reset  each cycle of an access)
+                 rises.                                       overtook it.
+R9     medium    The kit's macro Liberty adds about 3.7 mW a  The sign-off configuration uses        sign-off power and ir
+                 macro, so IR analysis takes 77 mW of macro   run-time Liberty copies without power   checks
+                 power against the specified 20 mW.           groups.
+R10    medium    The locked cell ceiling of 176,000 would     Not adopted. The size rule sets LANES   runs table, cells column
+                 pass a synthesis far beyond what sign-off    from the first synthesis, which keeps
+                 fits on one level here.                      the design inside that range.
+R11    medium    With 64 scattered fingers every sweep has    Enabled fingers are packed into the     quarter and its power
+                 busy lanes, so no sweep gates and the        first sweeps of each antenna.           ratio
+                 quarter-load ratio is unbudgeted.
+=====  ========  ===========================================  ======================================  =====================
+
+2 Second review
+===============
+
+A second reading of the plan gave the cases below. Each held for the
+plan and is fixed in the specification.
+
+=====  ========  ===========================================  ======================================  =====================
+ID     Severity  Failing case                                 Fix                                     Covered by
+=====  ========  ===========================================  ======================================  =====================
+C1     high      The firmware loads the next job's table,     The job copies the enables, carrier     collide (next setup
+                 enables and carrier after TABLE_FREE while   and shifts at its start and uses only   loaded during a job)
+                 the running job still needs them for its     the copies.
+                 disabled slots and its IIR words.
+C2     high      A cell's frame boundary inside a finger's    RESTART gives the symbol of the         offsets (RESTART 1, 5
+                 ten symbols changes the code, so later       boundary. The lane moves its code back  and 9)
+                 symbols despread to noise and RSCP reads     by 38,400 chips there.
+                 6 dB low.
+C3     medium    Skew between the ``clk`` and ``lite_clk``    A port skew of at most 15 ps is         sign-off timing of
+                 ports is checked nowhere, and the crossing   specified, added to the uncertainty     paths between the
+                 paths are inside the block.                  between the clocks, and required of     clocks
+                                                              the top.
+C4     medium    Cells with no enabled finger have their      The IIR state is updated only for       cells
+                 filtered RSCP halved each job.               cells with an enabled finger, and the
+                                                              cell record's valid bit tells which.
+C5     medium    A job with no enabled finger makes no table  TABLE_FREE is set when no table read    cells (job with no
+                 read, so TABLE_FREE never rises and the      remains, which is at the start of such  enabled finger)
+                 next capture hangs.                          a job.
+=====  ========  ===========================================  ======================================  =====================
