@@ -1,0 +1,115 @@
+#==============================================================================
+# place.tcl : global placement, scan chains, repair and legalisation
+#==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+set build_dir $::env(BUILD_DIR)
+set report_dir [file join $build_dir reports]
+file mkdir $report_dir
+
+read_db [file join $build_dir 2_floorplan.odb]
+read_timing_libraries
+read_constraints func
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set_dont_use $dont_use_cells
+
+#------------------------------------------------------------------------------
+# First global placement and scan chains
+#------------------------------------------------------------------------------
+global_placement -density $place_density -random_seed $place_seed
+source [file join $flow_dir scan_stitch.tcl]
+
+#------------------------------------------------------------------------------
+# Timing-driven placement
+#------------------------------------------------------------------------------
+global_placement -incremental -timing_driven -routability_driven \
+    -density $place_density -random_seed $place_seed
+
+# scan_en is let free while ports and nets are repaired, so that its port
+# gets a buffer and the enable a tree to every flop and gate. It is held at
+# 0 again for the setup repair, as the enable is static in functional mode.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+estimate_parasitics -placement
+puts [format "place: after repair_design, setup WNS %.1f ps, TNS %.1f ps at ss" \
+    [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss]]
+
+# The placer's own repairs leave long chains of inverters on wide nets,
+# such as the bank select of the sample buffer. A setup repair here takes
+# them out before the clock tree is built.
+if {$place_repair_setup} {
+    repair_timing -setup
+}
+
+detailed_placement
+check_placement -verbose
+
+#------------------------------------------------------------------------------
+# Results
+#------------------------------------------------------------------------------
+write_db  [file join $build_dir 3_place.odb]
+write_def [file join $build_dir 3_place.def]
+
+estimate_parasitics -placement
+
+report_checks -corner ss -path_delay max -group_path_count 10 -format end \
+    > [file join $report_dir 3_place_setup_end.txt]
+report_checks -corner ss -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > [file join $report_dir 3_place_setup.txt]
+report_checks -corner ff -path_delay min -group_path_count 10 -format end \
+    > [file join $report_dir 3_place_hold_end.txt]
+report_checks -corner ff -path_delay min -group_path_count 10 -digits 1 \
+    > [file join $report_dir 3_place_hold.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > [file join $report_dir 3_place_electrical.txt]
+
+# Cell count and area without taps, and the memories apart
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+set buffers 0
+set slvt_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match TAPCELL* [$master getName]]} {
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+        if {[regexp {^(BUF|HB)} [$master getName]]} { incr buffers }
+        if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_cells }
+    }
+}
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+
+set summary [open [file join $report_dir 3_place_summary.txt] w]
+foreach {name value} [list \
+    setup_wns_ss_ps  [sta::worst_slack -max -corner ss] \
+    setup_tns_ss_ps  [sta::total_negative_slack -max -corner ss] \
+    hold_wns_ff_ps   [sta::worst_slack -min -corner ff] \
+    hold_tns_ff_ps   [sta::total_negative_slack -min -corner ff] \
+    cells            $cells \
+    buffers          $buffers \
+    slvt_pct         [expr {100.0 * $slvt_cells / $cells}] \
+    cell_area_um2    $cell_area \
+    macro_area_um2   $macro_area \
+    core_area_um2    $core_area \
+    utilization_pct  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] ] {
+    puts $summary [format "%-16s %12.1f" $name $value]
+}
+close $summary
+report_design_area
+
+#------------------------------------------------------------------------------
+# Congestion
+#------------------------------------------------------------------------------
+global_route -allow_congestion -verbose \
+    -congestion_report_file [file join $report_dir 3_place_congestion.rpt]

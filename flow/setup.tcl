@@ -1,0 +1,123 @@
+#==============================================================================
+# setup.tcl : kit, libraries, layers and wire values
+#==============================================================================
+
+set design_name cpich_meas
+set flow_dir    [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+source [file join $flow_dir settings.tcl]
+
+#------------------------------------------------------------------------------
+# Kit
+#------------------------------------------------------------------------------
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set lib_dir      [file join $platform_dir lib NLDM]
+set lef_dir      [file join $platform_dir lef]
+set site_name    asap7sc7p5t
+set row_height   0.270
+set site_width   0.054
+
+# Vt flavours, the first being the base one that also gives the flops
+set vt_flavours  {LVT RVT SLVT}
+set vt_suffix    [dict create LVT L RVT R SLVT SL]
+
+#------------------------------------------------------------------------------
+# Liberty by corner
+#------------------------------------------------------------------------------
+set corner_names [dict create ss SS ff FF tt TT]
+
+proc corner_libraries {corner} {
+    global lib_dir vt_flavours corner_names
+    set tag [dict get $corner_names $corner]
+    set files {}
+    foreach vt $vt_flavours {
+        lappend files \
+            [file join $lib_dir asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib] \
+            [file join $lib_dir asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz] \
+            [file join $lib_dir asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz] \
+            [file join $lib_dir asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz] \
+            [file join $lib_dir asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz]
+    }
+    return $files
+}
+
+# The memories have one typical view, used at every corner.
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
+set macro_libraries [lmap master $macro_masters { file join $lib_dir $master.lib }]
+
+#------------------------------------------------------------------------------
+# LEF
+#------------------------------------------------------------------------------
+set tech_lef   [file join $lef_dir asap7_tech_1x_201209.lef]
+set cell_lefs  [lmap vt $vt_flavours {
+    file join $lef_dir asap7sc7p5t_28_[dict get $vt_suffix $vt]_1x_220121a.lef
+}]
+set macro_lefs [lmap master $macro_masters { file join $lef_dir $master.lef }]
+
+#------------------------------------------------------------------------------
+# Layers
+#------------------------------------------------------------------------------
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+set pin_layer_hor  M4
+set pin_layer_ver  M5
+set tracks_script  [file join $platform_dir openRoad make_tracks.tcl]
+set rc_script      [file join $platform_dir setRC.tcl]
+set rcx_rules      [file join $platform_dir rcx_patterns.rules]
+
+# The kit gives M8 and M9 no resistance, which stops the grid analysis.
+set top_layer_rc {
+    M8 8.4e-3
+    M9 8.9e-3
+}
+
+#------------------------------------------------------------------------------
+# Cells
+#------------------------------------------------------------------------------
+set tap_master    TAPCELL_ASAP7_75t_L
+set tie_high      {TIEHIx1_ASAP7_75t_L H}
+set tie_low       {TIELOx1_ASAP7_75t_L L}
+set port_driver   BUFx4_ASAP7_75t_R
+set hold_buffer   BUFx2_ASAP7_75t_L
+
+# Small cells barred as the platform does, to keep pin access easy.
+# DFFHQx4 has no scan twin, and scan flops come in only with the swap.
+set dont_use_cells {
+    *x1p*_ASAP7*
+    *xp*_ASAP7*
+    DFFHQx4_ASAP7*
+    SDF*
+}
+
+#------------------------------------------------------------------------------
+# Layout session procedures
+#------------------------------------------------------------------------------
+proc read_physical_libraries {} {
+    global tech_lef cell_lefs macro_lefs
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+}
+
+# Slow and fast corners in one session: setup is read at ss, hold at ff.
+proc read_timing_libraries {} {
+    global macro_libraries
+    define_corners ss ff
+    foreach corner {ss ff} {
+        foreach lib [concat [corner_libraries $corner] $macro_libraries] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc set_wire_values {} {
+    global rc_script top_layer_rc
+    source $rc_script
+    foreach {layer resistance} $top_layer_rc {
+        set_layer_rc -layer $layer -resistance $resistance
+    }
+}
+
+proc read_constraints {mode} {
+    global project_dir design_name
+    read_sdc [file join $project_dir constraints ${design_name}_${mode}.sdc]
+}
