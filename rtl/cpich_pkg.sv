@@ -8,7 +8,7 @@ package cpich_pkg;
   // --------------------------------------------------------------------------
   // Sizing
   // --------------------------------------------------------------------------
-  localparam int LANES              = 8;
+  localparam int LANES              = 10;
   localparam int FINGERS            = 256;
   localparam int CELLS              = 32;
   localparam int ROWS               = 176;

@@ -87,17 +87,23 @@ module sample_buffer
   // --------------------------------------------------------------------------
   // Read bank select
   // --------------------------------------------------------------------------
-  logic read_bank_q;
+  // One copy of the bank select for each 32-bit slice of each macro, because
+  // a single register driving all 768 multiplexers misses the clock.
+  logic [BANK_MACROS-1:0][3:0] read_bank_q;
 
   always_ff @(posedge clk) begin
     if (read_enable) begin
-      read_bank_q <= read_bank;
+      read_bank_q <= {4 * BANK_MACROS{read_bank}};
     end
   end
 
   for (genvar position = 0; position < BANK_MACROS; position++) begin : g_read
-    assign read_data[128 * position +: 128] = read_bank_q ? macro_data[BANK_MACROS + position]
-                                                          : macro_data[position];
+    for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+      localparam int LOW = 128 * position + 32 * slice;
+
+      assign read_data[LOW +: 32] = read_bank_q[position][slice] ? macro_data[BANK_MACROS + position][32 * slice +: 32]
+                                                                 : macro_data[position][32 * slice +: 32];
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -414,7 +414,7 @@ module sweeper
   logic       datapath_enable_q;
   logic [2:0] base_q;
   logic [7:0] address_q;
-  logic [2:1] rotate_q;
+  logic [3:0][3:0][2:1] rotate_q;
   logic [7:0] row_number_q;
 
   always_ff @(posedge clk) begin
@@ -460,11 +460,13 @@ module sweeper
     end
   end
 
+  // One copy of the rotation select for each 32-bit slice of each quarter,
+  // because a single register driving all 512 multiplexers misses the clock.
   always_ff @(posedge clk) begin
     if (reset) begin
       rotate_q <= '0;
     end else if (read_enable_q) begin
-      rotate_q <= base_q[2:1];
+      rotate_q <= {16{base_q[2:1]}};
     end
   end
 
@@ -500,9 +502,13 @@ module sweeper
     localparam int FROM4 = (quarter + 4) % BANK_MACROS;
     localparam int FROM2 = (quarter + 2) % BANK_MACROS;
 
-    assign rotated[128 * quarter +: 128] = rotate_q[2] ? read_data[128 * FROM4 +: 128]
-                                         : rotate_q[1] ? read_data[128 * FROM2 +: 128]
-                                         : read_data[128 * quarter +: 128];
+    for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+      localparam int LOW = 128 * quarter + 32 * slice;
+
+      assign rotated[LOW +: 32] = rotate_q[quarter][slice][2] ? read_data[128 * FROM4 + 32 * slice +: 32]
+                                : rotate_q[quarter][slice][1] ? read_data[128 * FROM2 + 32 * slice +: 32]
+                                : read_data[LOW +: 32];
+    end
   end
 
   always_ff @(posedge datapath_clk) begin
