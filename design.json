@@ -12,6 +12,7 @@
     "rtl/sample_buffer.sv",
     "rtl/sweeper.sv",
     "rtl/lane.sv",
+    "rtl/multiply_pipe.sv",
     "rtl/estimator.sv",
     "rtl/cell_filter.sv",
     "rtl/egress.sv",
@@ -46,6 +47,10 @@
   "bench": {
     "top": "cpich_meas_tb",
     "files": [
+      "tb/cpich_tb_pkg.sv",
+      "tb/lite_master.sv",
+      "tb/sample_source.sv",
+      "tb/record_monitor.sv",
       "tb/cpich_meas_tb.sv"
     ],
     "inc": [],
@@ -54,8 +59,19 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=offsets",
+      "+test=cells",
+      "+test=malformed",
+      "+test=collide",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=registers",
+      "+test=xcheck"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/cpich_model.py",
