@@ -1,0 +1,92 @@
+#==============================================================================
+# sim.mk : testbench builds and runs in the simulators
+#==============================================================================
+
+VERILATOR ?= verilator
+POPPY     ?= poppy
+SIM_JOBS  ?= 4
+
+BENCH_DIR    ?= build/tb
+BENCH_TOP    := cpich_meas_tb
+BENCH_FILES  := tb/cpich_tb_pkg.sv tb/lite_master.sv tb/sample_source.sv \
+                tb/record_monitor.sv tb/cpich_meas_tb.sv
+BENCH_RUNS   := tb/runs.txt
+BENCH_PERIOD ?= 0.7407
+
+# RTL as synthesis reads it, then the models of the kit's cells and macros;
+# a model in sim/ takes the place of the one of the same name in tb/models/
+ifndef BENCH_RTL
+BENCH_RTL    := $(shell python3 flow/rtl_files.py rtl)
+endif
+SIM_MODELS   := $(wildcard sim/*.sv)
+BENCH_MODELS := $(SIM_MODELS) \
+                $(filter-out $(addprefix tb/models/,$(notdir $(SIM_MODELS))),$(wildcard tb/models/*.sv))
+BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+
+VERILATOR_BIN = $(BENCH_DIR)/verilator/$(BENCH_TOP)
+
+.PHONY: bench bench-build bench-poppy xcheck
+
+#------------------------------------------------------------------------------
+# Verilator, as sign-off builds and runs the bench
+#------------------------------------------------------------------------------
+bench-build:
+	@mkdir -p $(BENCH_DIR)/verilator $(BENCH_DIR)/logs
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    -j $(SIM_JOBS) --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/verilator \
+	    -o $(BENCH_TOP) $(BENCH_SOURCES) > $(BENCH_DIR)/logs/verilator_build.log 2>&1 \
+	    || { tail -40 $(BENCH_DIR)/logs/verilator_build.log; exit 1; }
+
+# Each run's log is build/tb/logs/NAME.log. A run passes when it exits 0
+# and its last verdict line, before the simulator's closing report, is
+# BENCH PASS.
+bench: bench-build
+	@failed=0; total_start=$$(date +%s.%N); \
+	while read -r plusargs; do \
+	    [ -z "$$plusargs" ] && continue; \
+	    name=$$(echo $$plusargs | sed 's/^+//; s/ +/,/g'); \
+	    log=$(BENCH_DIR)/logs/$$name.log; \
+	    start=$$(date +%s.%N); \
+	    $(VERILATOR_BIN) $$plusargs +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    status=$$?; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | grep -m1 FAIL || grep -E '^BENCH PASS' $$log | tail -1); \
+	    printf '%-24s %6.2f s  exit %d  %s\n' "$$name" "$$seconds" "$$status" "$${verdict:-no verdict}"; \
+	    [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done < $(BENCH_RUNS); \
+	printf '%-24s %6.2f s\n' "all runs" "$$(echo "$$(date +%s.%N) - $$total_start" | bc)"; \
+	exit $$failed
+
+#------------------------------------------------------------------------------
+# Poppy, in four states
+#------------------------------------------------------------------------------
+POPPY_FILES = $(BENCH_DIR)/poppy/files.f
+
+bench-poppy:
+	@mkdir -p $(BENCH_DIR)/logs $(BENCH_DIR)/poppy
+	@printf '%s\n' $(BENCH_SOURCES) > $(POPPY_FILES)
+	@failed=0; \
+	while read -r plusargs; do \
+	    [ -z "$$plusargs" ] && continue; \
+	    name=poppy_$$(echo $$plusargs | sed 's/^+//; s/ +/,/g'); \
+	    start=$$(date +%s.%N); \
+	    $(POPPY) sim -f $(POPPY_FILES) --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(SIM_JOBS) \
+	        --cache $(BENCH_DIR)/poppy/cache --seed 1 $$plusargs +period_ns=$(BENCH_PERIOD) \
+	        > $(BENCH_DIR)/logs/$$name.log 2>&1; \
+	    status=$$?; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/logs/$$name.log | grep -m1 FAIL || grep -E '^BENCH PASS' $(BENCH_DIR)/logs/$$name.log | tail -1); \
+	    printf '%-30s %6.2f s  exit %d  %s\n' "$$name" "$$seconds" "$$status" "$${verdict:-no verdict}"; \
+	    [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done < $(BENCH_RUNS); \
+	exit $$failed
+
+# no control output unknown after reset, in four states
+xcheck:
+	@mkdir -p $(BENCH_DIR)/logs $(BENCH_DIR)/poppy
+	@printf '%s\n' $(BENCH_SOURCES) > $(POPPY_FILES)
+	$(POPPY) sim -f $(POPPY_FILES) --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(SIM_JOBS) \
+	    --cache $(BENCH_DIR)/poppy/cache --seed 1 +test=xcheck +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_DIR)/logs/poppy_xcheck.log 2>&1 \
+	    || { tail -20 $(BENCH_DIR)/logs/poppy_xcheck.log; exit 1; }
+	@grep -E '^BENCH PASS$$' $(BENCH_DIR)/logs/poppy_xcheck.log
