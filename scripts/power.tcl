@@ -1,0 +1,30 @@
+#==============================================================================
+# power.tcl : power of a routed layout from simulated activity
+#==============================================================================
+
+source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
+
+read_physical_libraries
+foreach lib [concat [corner_libraries tt] $macro_libraries] {
+    read_liberty $lib
+}
+read_def $::env(LAYOUT_DEF)
+
+set ::clock_tree_built 1
+read_constraints func
+set_wire_values
+read_spef $::env(PARASITICS)
+
+#------------------------------------------------------------------------------
+# Activity
+#------------------------------------------------------------------------------
+# The dump holds the design's nets, and each net's activity is given to
+# every pin on it.
+read_vcd -scope $::env(ACTIVITY_SCOPE) -nets $::env(ACTIVITY)
+report_activity_annotation
+
+#------------------------------------------------------------------------------
+# Power
+#------------------------------------------------------------------------------
+report_power
+report_power -format json -digits 5 > $::env(POWER_REPORT)
