@@ -1,0 +1,124 @@
+#==============================================================================
+# checks.mk : the project's own sign-off checks
+#==============================================================================
+
+ifndef BENCH_TOP
+include tools/sim.mk
+endif
+
+CHECKS_DIR ?= build/checks
+LAYOUT_DEF ?= $(BUILD_DIR)/6_final.def
+CHECK_CPUS ?= 0-3
+CHECK_JOBS ?= 4
+
+# Every run is pinned to the same four CPUs.
+CHECK_PNR  = taskset -c $(CHECK_CPUS) $(LAYPNR) -threads $(CHECK_JOBS) -no_splash -no_init -exit
+CHECK_SIM  = taskset -c $(CHECK_CPUS) $(POPPY) sim --timescale 1ns/1ps --threads $(CHECK_JOBS) --seed 1
+
+# Kit views and sizes as the flow reads them
+flow_value = $(shell echo 'source flow/setup.tcl; puts $(1)' | tclsh)
+TT_LIBERTY    = $(call flow_value,[corner_libraries tt])
+KIT_LEFS      = $(call flow_value,[concat $$cell_lefs $$macro_lefs])
+MACRO_MASTERS = $(call flow_value,$$macro_masters)
+SCAN_CHAINS   = $(call flow_value,[expr {$$scan_chains_clk + $$scan_chains_lite}])
+
+.PHONY: checks vt_share gated_flops scan_shift power_ratios
+
+# Every check runs, and a failing one does not hide those after it.
+checks:
+	status=0; \
+	for check in vt_share gated_flops scan_shift power_ratios; do \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; \
+	exit $$status
+
+#------------------------------------------------------------------------------
+# Netlist, parasitics and cell models of the final layout
+#------------------------------------------------------------------------------
+FINAL_DIR      := $(CHECKS_DIR)/final
+FINAL_NETLIST  := $(FINAL_DIR)/$(DESIGN).v
+FINAL_SPEF     := $(FINAL_DIR)/$(DESIGN).spef
+CELL_MODELS    := $(FINAL_DIR)/cells.v
+
+# Models of kit cells in the testbench give way to the generated ones.
+NETLIST_MODELS = $(filter-out %_ASAP7_75t_L.sv %_ASAP7_75t_R.sv %_ASAP7_75t_SL.sv,$(BENCH_MODELS))
+
+$(FINAL_NETLIST) $(FINAL_SPEF) &: $(LAYOUT_DEF) scripts/final_netlist.tcl
+	@mkdir -p $(FINAL_DIR)
+	LAYOUT_DEF=$(LAYOUT_DEF) NETLIST=$(FINAL_NETLIST) PARASITICS=$(FINAL_SPEF) \
+	    $(CHECK_PNR) scripts/final_netlist.tcl > $(FINAL_DIR)/final_netlist.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/final_netlist.log; exit 1; }
+
+$(CELL_MODELS): $(FINAL_NETLIST) scripts/cell_models.py scripts/cell_library.py scripts/flat_netlist.py
+	python3 scripts/cell_models.py --liberty $(TT_LIBERTY) --netlist $(FINAL_NETLIST) \
+	    --skip $(MACRO_MASTERS) -o $@
+
+#------------------------------------------------------------------------------
+# Vt share and clock gating
+#------------------------------------------------------------------------------
+vt_share:
+	python3 scripts/vt_share.py --def $(LAYOUT_DEF) --lef $(KIT_LEFS) --max-pct 35
+
+gated_flops: $(FINAL_NETLIST)
+	python3 scripts/gated_flops.py --netlist $(FINAL_NETLIST) --liberty $(TT_LIBERTY) --min-pct 90
+
+#------------------------------------------------------------------------------
+# Scan shift
+#------------------------------------------------------------------------------
+# The trace and the shift both run, so that a broken chain shows in each.
+SCAN_DIR   := $(CHECKS_DIR)/scan
+SCAN_BENCH := $(SCAN_DIR)/scan_shift_tb.sv
+
+scan_shift: $(FINAL_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	status=0; \
+	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --liberty $(TT_LIBERTY) \
+	    --chains $(SCAN_CHAINS) --clocks clk lite_clk --period-ns 5.0 --bench $(SCAN_BENCH) || status=1; \
+	$(CHECK_SIM) --top scan_shift_tb --cache $(SCAN_DIR)/cache $(FINAL_NETLIST) $(CELL_MODELS) \
+	    $(NETLIST_MODELS) $(SCAN_BENCH) > $(SCAN_DIR)/scan_shift.log 2>&1 || status=1; \
+	grep -E '^(chain|SCAN)' $(SCAN_DIR)/scan_shift.log | sed 's/^/  /'; \
+	grep -q '^SCAN PASS$$' $(SCAN_DIR)/scan_shift.log || status=1; \
+	exit $$status
+
+#------------------------------------------------------------------------------
+# Power ratios
+#------------------------------------------------------------------------------
+# Each run goes once on the netlist, to pass and to print its window, and
+# once more up to the window's end with the dump on. Registers start from
+# random values, as in a two-state run: the netlist's scan outputs come
+# from flops without reset, which a four-state run leaves unknown.
+POWER_DIR  := $(CHECKS_DIR)/power
+POWER_TOP  := power_trace
+POWER_RUNS := workload quarter idle
+
+POWER_SOURCES = $(filter %_pkg.sv,$(BENCH_RTL)) $(FINAL_NETLIST) $(CELL_MODELS) $(NETLIST_MODELS) \
+                $(BENCH_FILES) $(POWER_DIR)/$(POWER_TOP).sv
+GATE_SIM = $(CHECK_SIM) -f $(POWER_DIR)/files.f --top $(POWER_TOP) --cache $(POWER_DIR)/cache \
+           --two-state=random:1 --two-state-module $(DESIGN) +period_ns=$(BENCH_PERIOD)
+
+.PRECIOUS: $(POWER_DIR)/%_run.log $(POWER_DIR)/%_power.json
+
+$(POWER_DIR)/files.f: $(filter-out $(POWER_DIR)/%,$(POWER_SOURCES)) scripts/power_ratios.py
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/power_ratios.py top --bench $(BENCH_TOP) --top $(POWER_TOP) \
+	    --output $(POWER_DIR)/$(POWER_TOP).sv
+	printf '%s\n' $(POWER_SOURCES) > $@
+
+$(POWER_DIR)/%_run.log: $(POWER_DIR)/files.f
+	$(GATE_SIM) +test=$* > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/%_run.log
+	window=$$(python3 scripts/power_ratios.py window $<) && set -- $$window && \
+	$(GATE_SIM) +test=$* +dump_from_ns=$$1 +dump_to_ns=$$2 +dump_file=$@ \
+	    > $(POWER_DIR)/$*_dump.log 2>&1 || { tail -20 $(POWER_DIR)/$*_dump.log; exit 1; }
+
+$(POWER_DIR)/%_power.json: $(POWER_DIR)/%.vcd $(FINAL_SPEF) scripts/power.tcl
+	LAYOUT_DEF=$(LAYOUT_DEF) PARASITICS=$(FINAL_SPEF) ACTIVITY=$< \
+	    ACTIVITY_SCOPE=$(POWER_TOP)/u_bench/dut POWER_REPORT=$@ \
+	    $(CHECK_PNR) scripts/power.tcl > $(POWER_DIR)/$*_power.log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/$*_power.log; exit 1; }
+
+power_ratios: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)_power.json)
+	python3 scripts/power_ratios.py report --dir $(POWER_DIR) --full workload \
+	    --limit quarter=40 idle=15 --layout $(LAYOUT_DEF)
