@@ -215,15 +215,17 @@ module cpich_meas_tb;
   end
 
   // no unknown control output after the first reset
+  // scan_out is left out: once the chains are stitched it shows the last
+  // flop of each chain, a datapath register that no reset clears.
   always @(posedge clk) begin
     if (watch_unknown) begin
       if ($isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, s_axil_awready, s_axil_wready,
                       s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid, s_axil_rresp,
-                      irq, scan_out})) begin
-        fail($sformatf("unknown control output: s_tready %b m_tvalid %b m_tlast %b aw %b w %b b %b/%b ar %b r %b/%b irq %b scan %h",
+                      irq})) begin
+        fail($sformatf("unknown control output: s_tready %b m_tvalid %b m_tlast %b aw %b w %b b %b/%b ar %b r %b/%b irq %b",
                        s_axis_tready, m_axis_tvalid, m_axis_tlast, s_axil_awready, s_axil_wready,
                        s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid, s_axil_rresp,
-                       irq, scan_out));
+                       irq));
       end
       if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata)) fail("unknown m_axis_tdata while valid");
     end
