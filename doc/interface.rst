@@ -174,7 +174,9 @@ last beat waits for its job. TABLE_FREE is set when no finger-table read
 remains for the running job. JOB_DONE is set when a job's last record is
 accepted. CAPTURE_ERROR is set when a malformed capture is discarded.
 ``irq`` is high while any STATUS bit from 8 to 10 is set together with
-its IRQ_ENABLE bit.
+its IRQ_ENABLE bit. A STATUS event in the same cycle as a write that
+clears its bit wins, and a write of ARM in the cycle of a job start arms
+the next job.
 
 4.3 Memory windows
 ------------------
@@ -182,7 +184,10 @@ its IRQ_ENABLE bit.
 A memory word is 64 bits wide, or 128 bits for the results. A write of
 the lower word of a finger entry or an IIR word is held in a staging
 register of that window, and a write of the upper word writes the whole
-entry, the staged lower word with it, to the macro. A write of a finger
+entry, the staged lower word with it, to the macro. Each window has one
+staging register, so the lower-word write and the upper-word write of an
+entry must follow each other. A read of a lower word returns the macro's
+contents, not the staging register. A write of a finger
 entry's upper word also sets the entry's bit of the enable register to
 bit 18 of the written data (ENABLE). Reads return the macro's contents.
 The staging registers are cleared by ``rst_n`` only.

@@ -34,7 +34,7 @@ The following figure names are used throughout.
 ===============  ==========================================================
 Name             Meaning
 ===============  ==========================================================
-L                ``LANES``, the number of despread lanes (planned 8)
+L                ``LANES``, the number of despread lanes (10)
 S_A              sweeps per antenna, ceil(256 / L)
 S                sweeps per job, 2 S_A, equal to ceil(512 / L)
 row              16 consecutive chips of one antenna, both phases
@@ -119,8 +119,10 @@ A job is the measurement of one complete capture. It starts when all of
 the following hold: the capture's last beat is offered, the previous
 job's last record has been accepted, and the firmware has armed the
 engine (CONTROL.ARM). The ingress holds ``s_axis_tready`` low on beat
-2,815 until these hold, and the job starts within 4 cycles of that beat
-being accepted. A capture that arrives while a job runs therefore
+2,815 until these hold, and the job starts 3 cycles after that beat is
+accepted, once the last power sums are complete. Beat 2,815 is held in
+this way even when it turns out to lack ``s_axis_tlast``, because the
+ready output is a register and cannot depend on the beat it takes. A capture that arrives while a job runs therefore
 streams into the free bank, and only its last beat waits.
 
 At the start the engine copies the enable register, CARRIER and the
@@ -224,6 +226,13 @@ the same offset shifter as the samples. Shifted row m = r - 1 - (o div 16)
 registers are moved back by 38,400 chips with a fixed linear map, and
 the previous code row is formed again from the moved state.
 
+A finger loaded in cycle T delivers symbol k to the estimator's hand-off
+in cycle T + 21 + 16 k + (o div 16), so the last symbol of a finger at
+offset 255 arrives 4 cycles after the next sweep's load. The hand-off
+holds one symbol until the estimator takes it, and the estimator takes
+every full hand-off within L cycles, before the lane completes its next
+symbol.
+
 3.6 Path estimate
 -----------------
 
@@ -271,7 +280,9 @@ Ec/Io is the truncated unsigned 0.16 quotient
 
     Q_i = floor(65,536 x 11 F'_i / (25 P)),   P = P_0 + P_1
 
-saturated to 65,535 where 11 F'_i >= 25 P, and 0 where F'_i = 0. The
+saturated to 65,535 where 11 F'_i >= 25 P, and 0 where F'_i = 0, which
+holds even where P = 0. A cell with N_i = 0 reports its kept state and
+its quotient against this job's P. The
 factor 11 / 25 equals 5,632 / 12,800: a despread pilot of chip
 amplitude a gives E = 12,800 x (pilot chip energy) on each antenna, and
 each P_a counts 5,632 samples.
@@ -295,11 +306,12 @@ accepted. With ``m_axis_tready`` held high it is at most
 
     176 x ceil(512 / L) + 1,024 cycles
 
-which is 12,288 at 8 lanes. The sum is made of the start (under 10
-cycles), 176 cycles for each sweep, and a tail under 900 cycles: the
-lane and estimator pipelines, the write of the last sweep's results,
-the per-cell filter and division (one cell every two cycles), and 544
-records at one a cycle. The bound holds however many fingers are
+which is 12,288 at 8 lanes. The sum is made of the start (3 cycles to
+the job start and L + 4 more for the first table reads), 176 cycles for
+each sweep, and a tail under 900 cycles: the
+lane and estimator pipelines, the write of the last sweep's results
+(two cycles a slot), and 544 records at one a cycle. The per-cell filter
+and division (14 cycles a cell) run while the path records leave. The bound holds however many fingers are
 enabled, because the sweep count is fixed.
 
 4 Resets
@@ -330,9 +342,11 @@ Reset            Minimum length   What it does alone
 
 The minimum length of ``rst_n`` covers the entry register, two gate
 levels, the flop's own edge and at least one ``lite_clk`` edge after the
-entry register, so that the AXI4-Lite side sees it. While ``rst_n`` is
-asserted, ``s_axis_tready``, ``m_axis_tvalid``, ``s_axil_awready``,
-``s_axil_wready`` and ``s_axil_arready`` are low. While ``lite_rst_n`` is
+entry register, so that the AXI4-Lite side sees it. From the second
+cycle in which ``rst_n`` is asserted until it is released,
+``s_axis_tready`` and ``m_axis_tvalid`` are low, and ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready`` are low from the first
+``lite_clk`` edge after that. While ``lite_rst_n`` is
 asserted, every AXI4-Lite output is low. Every port accepts transfers
 again within 4 cycles of its clock after its reset is released.
 
@@ -411,3 +425,15 @@ Idle power must be at most 15% and quarter-load power at most 40% of
 full-load power. Because enabled fingers are packed, quarter load runs
 S_A / 4 busy sweeps of each antenna, so its ratio is about
 0.25 + 0.75 x (idle ratio).
+
+8 Size
+======
+
+The first synthesis counted the cells, and ``LANES`` was then set so that
+placed cells come nearest the planned 88,000. At 8 lanes synthesis gave
+67,331 cells and placement 75,031 before the clock tree. At 10 lanes
+synthesis gives 79,648 cells, and the same growth gives about 88,750
+placed cells, so ``LANES`` is 10. A job then takes 52 sweeps, and the
+latency bound is 176 x 52 + 1,024 = 10,176 cycles. The record of these
+runs is in runs/.
+

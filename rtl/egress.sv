@@ -153,7 +153,7 @@ module egress
         m_axis_tvalid <= head_low | head_high;
       end
       if (output_take) begin
-        m_axis_tlast <= head_low & slot_last[drain_slot];
+        m_axis_tlast <= slot_last[drain_slot];
       end
     end
   end
