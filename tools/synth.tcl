@@ -48,10 +48,14 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 #------------------------------------------------------------------------------
 # Build
 #------------------------------------------------------------------------------
-synthesize
+synthesize -stages [file join $out_dir stages]
 
 report_results              > [file join $out_dir synth_results.txt]
 report_cell_usage           > [file join $out_dir synth_cells.txt]
 report_estimate             > [file join $out_dir synth_estimate.txt]
 report_checks -path_count 20 > [file join $out_dir synth_paths.txt]
 write_netlist [file join $out_dir 1_synth.v]
+
+# Guides for the equivalence check: the fine clock gates and the kept
+# registers of this run, with the inner stages
+write_hints [file join $out_dir stages]

@@ -14,11 +14,14 @@ THREADS  ?= 8
 SYNTH_RUN  = EDA_NO_STAMP=1 $(GATESYN) tools/synth.tcl
 
 # Place and route: one Tcl script of OpenROAD commands
-PNR_RUN    = $(LAYPNR) -threads $(THREADS) -no_splash -no_init -exit
+PNR_RUN    = PNR_OPTIONS=tools/pnr_options.tcl $(LAYPNR) -threads $(THREADS) -no_splash -no_init -exit
+
+# Equivalence: BUILD_DIR, then the RTL files in order
+EQUIVALENCE_RUN = tools/eqcheck.sh
 
 # Pictures from a DEF
 IMAGE_RUN  = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -no_init -exit
 
 # Files whose change redoes the stages that use them
 SYNTH_TOOL_FILES = tools/tools.mk tools/synth.tcl
-PNR_TOOL_FILES   = tools/tools.mk
+PNR_TOOL_FILES   = tools/tools.mk tools/pnr_options.tcl
