@@ -30,12 +30,8 @@ set_clock_uncertainty -hold  23 -from [get_clocks lite_clk] -to [get_clocks clk]
 #------------------------------------------------------------------------------
 # Mode
 #------------------------------------------------------------------------------
-# With ::scan_enable_free set, the enable stays free, so that a hold repair
-# of the layout also sees the shift paths.
-if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
-    # Scan shift is off in functional mode.
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Scan shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
 
 #------------------------------------------------------------------------------
 # Derates
@@ -46,10 +42,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The memories have a typical view only, so their arcs and checks get 10%.
+# Both of their checks grow: setup by the late derate and hold by the early.
 set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late  1.10 -cell_delay $memories
-set_timing_derate -early 0.90 -cell_check $memories
+set_timing_derate -early 1.10 -cell_check $memories
 set_timing_derate -late  1.10 -cell_check $memories
 
 #------------------------------------------------------------------------------

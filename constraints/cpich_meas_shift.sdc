@@ -43,10 +43,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The memories have a typical view only, so their arcs and checks get 10%.
+# Both of their checks grow: setup by the late derate and hold by the early.
 set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late  1.10 -cell_delay $memories
-set_timing_derate -early 0.90 -cell_check $memories
+set_timing_derate -early 1.10 -cell_check $memories
 set_timing_derate -late  1.10 -cell_check $memories
 
 #------------------------------------------------------------------------------

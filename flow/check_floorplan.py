@@ -242,7 +242,8 @@ def check_memories(report, design, masters, core, settings):
     report.check(abs(results_box[2] - core[2]) < 0.01 and abs(results_box[1] - core[1]) < 0.01
                  and memories[results]["orient"] == "N",
                  "results memory in the south-east corner, pins facing west")
-    report.check(abs(finger_box[0] - iir_box[0]) < 0.01 and abs(iir_box[1] - finger_box[3]) < 0.01
+    stack_gap = float(settings.get("memory_stack_gap", ["0"])[0])
+    report.check(abs(finger_box[0] - iir_box[0]) < 0.01 and abs(iir_box[1] - finger_box[3] - stack_gap) < 0.01
                  and memories[finger]["orient"] == "FN" and memories[iir]["orient"] == "FN",
                  "finger table and IIR state stacked in one column, pins facing east")
     report.check(abs(results_box[0] - finger_box[2] - channel) < CHANNEL_TOLERANCE,

@@ -76,7 +76,9 @@ for {set slice 0} {$slice < 6} {incr slice} {
 set bank_right $x
 
 # Path results in the south-east corner, facing the column of the finger
-# table (below) and the IIR state (above it).
+# table (below) and the IIR state (above it). The IIR state's lowest pin
+# lies 48 nm above its edge, too close to the finger table's M4 obstruction
+# for a wire to reach it, so the two stand twelve M4 tracks apart.
 set results      [lindex [find_macros fakeram_256x128 {u_estimator*u_results*u_macro}] 0]
 set finger_table [lindex [find_macros fakeram_256x64 {u_sweeper*u_finger_table*u_macro}] 0]
 set iir_state    [lindex [find_macros fakeram7_128x64 {u_cell_filter*u_iir_state*u_macro}] 0]
@@ -88,7 +90,7 @@ set results_x [expr {$core_right - [macro_width $results]}]
 set column_x  [expr {$results_x - $macro_channel - [macro_width $finger_table]}]
 place_memory $results      $results_x $core_bottom R0
 place_memory $finger_table $column_x  $core_bottom MY
-place_memory $iir_state    $column_x  [expr {$core_bottom + [macro_height $finger_table]}] MY
+place_memory $iir_state    $column_x  [expr {$core_bottom + [macro_height $finger_table] + $memory_stack_gap}] MY
 
 set macro_top [expr {$core_bottom + [macro_height $results]}]
 

@@ -46,8 +46,16 @@ puts [format "place: after repair_design, setup WNS %.1f ps, TNS %.1f ps at ss" 
 if {$place_repair_setup} {
     repair_timing -setup
 }
-
 detailed_placement
+
+# Legalisation moves some repair cells far from where they were sized (up
+# to 90 um, out of the keep-outs), which cost the row select up to 200 ps.
+# A second repair on the legal placement sizes them for where they stand.
+if {$place_repair_setup} {
+    estimate_parasitics -placement
+    repair_timing -setup
+    detailed_placement
+}
 check_placement -verbose
 
 #------------------------------------------------------------------------------
@@ -69,43 +77,7 @@ report_checks -corner ff -path_delay min -group_path_count 10 -digits 1 \
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > [file join $report_dir 3_place_electrical.txt]
 
-# Cell count and area without taps, and the memories apart
-set cells 0
-set cell_area 0.0
-set macro_area 0.0
-set buffers 0
-set slvt_cells 0
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } elseif {![string match TAPCELL* [$master getName]]} {
-        incr cells
-        set cell_area [expr {$cell_area + $area}]
-        if {[regexp {^(BUF|HB)} [$master getName]]} { incr buffers }
-        if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_cells }
-    }
-}
-set core [[ord::get_db_block] getCoreArea]
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-
-set summary [open [file join $report_dir 3_place_summary.txt] w]
-foreach {name value} [list \
-    setup_wns_ss_ps  [sta::worst_slack -max -corner ss] \
-    setup_tns_ss_ps  [sta::total_negative_slack -max -corner ss] \
-    hold_wns_ff_ps   [sta::worst_slack -min -corner ff] \
-    hold_tns_ff_ps   [sta::total_negative_slack -min -corner ff] \
-    cells            $cells \
-    buffers          $buffers \
-    slvt_pct         [expr {100.0 * $slvt_cells / $cells}] \
-    cell_area_um2    $cell_area \
-    macro_area_um2   $macro_area \
-    core_area_um2    $core_area \
-    utilization_pct  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] ] {
-    puts $summary [format "%-16s %12.1f" $name $value]
-}
-close $summary
+stage_summary [file join $report_dir 3_place_summary.txt]
 report_design_area
 
 #------------------------------------------------------------------------------

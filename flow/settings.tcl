@@ -11,13 +11,14 @@ set clock_gate_min_bits  4
 #------------------------------------------------------------------------------
 # Floorplan
 #------------------------------------------------------------------------------
-# Core sized at 60% utilization from the first synthesis of the full RTL at
-# 8 lanes: 10,452 um2 of cells, 936 um2 more once the 12,845 flops are scan
-# flops, and 19,322 um2 of memories need a core of 51,184 um2. Twice as wide
-# as tall, that is 160.0 um, rounded up to 593 rows of 0.27 um (160.11 um)
-# and 5,930 sites of 0.054 um (320.22 um). The outline is frozen with the RTL.
-set core_width           320.22
-set core_height          160.11
+# Core sized at 60% utilization from the first synthesis at 10 lanes:
+# 12,101 um2 of cells, 1,061 um2 more once the 14,556 flops are scan flops
+# (0.073 um2 each), and 19,322 um2 of memories by their LEF outlines need a
+# core of 54,140 um2. Twice as wide as tall, that is 164.53 um, rounded up
+# to 610 rows of 0.27 um (164.70 um) and 6,100 sites of 0.054 um
+# (329.40 um). The outline is frozen with the RTL.
+set core_width           329.40
+set core_height          164.70
 set core_margin          2.16
 set target_utilization   0.60
 
@@ -26,6 +27,7 @@ set macro_channel        6.048
 set macro_halo_x         3.24
 set macro_halo_y         1.08
 set memory_row_keep_out  4.32
+set memory_stack_gap     0.576
 
 #------------------------------------------------------------------------------
 # Pins
@@ -64,3 +66,57 @@ set place_density        0.60
 set place_seed           1
 set route_adjustment     0.25
 set place_repair_setup   1
+
+#------------------------------------------------------------------------------
+# Clock trees
+#------------------------------------------------------------------------------
+# SLVT buffers keep the insertion under 350 ps at the slow corner, where the
+# LVT tree reached 400 ps after routing. They are under 1% of the cells.
+set clock_wire_layer         M5
+set unit_gate_pattern        *.u_icg
+set cts_root_buffer          BUFx16f_ASAP7_75t_SL
+set cts_buffers              {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_cluster_size         24
+set cts_cluster_diameter     40
+
+# Memory clocks, in ps and um
+set memory_clock_pin         clk
+set memory_clock_buffer      BUFx12f_ASAP7_75t_SL
+set memory_clock_buffer_ps   22
+set memory_clock_ps_per_um   0.3
+set memory_clock_reach       40
+set memory_clock_lead        10
+set memory_clock_late_limit  10
+set memory_clock_passes      2
+
+# lite_clk delay, slowest buffer first
+set lite_delay_buffers       {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
+set lite_delay_limit         24
+set lite_delay_tolerance     8
+
+# Repair after the tree, in ps
+set cts_setup_margin         10
+set cts_hold_margin          15
+
+#------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+set route_setup_margin    5
+set route_hold_margin     10
+set route_slack_allowance 15
+set route_slew_margin     10
+set route_end_iteration   64
+set antenna_margin        10
+
+# Plain fillers only, in each flavour, since a gap takes the implant of its
+# neighbours. Decap cells carry M1 shapes, which can break spacing to wires
+# that were routed before them.
+set fill_cells           {FILLERxp5_ASAP7_75t_L  FILLER_ASAP7_75t_L
+                          FILLERxp5_ASAP7_75t_R  FILLER_ASAP7_75t_R
+                          FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+#------------------------------------------------------------------------------
+# Routed repair
+#------------------------------------------------------------------------------
+set eco_setup_margin      3
+set eco_hold_margin       5

@@ -121,3 +121,79 @@ proc read_constraints {mode} {
     global project_dir design_name
     read_sdc [file join $project_dir constraints ${design_name}_${mode}.sdc]
 }
+
+# Options of the layout tool's own, beyond OpenROAD's, from the file that
+# PNR_OPTIONS names; a step without any runs on OpenROAD's defaults.
+set tool_option_lists [dict create]
+if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
+    source $::env(PNR_OPTIONS)
+}
+
+proc tool_options {step} {
+    global tool_option_lists
+    if {[dict exists $tool_option_lists $step]} { return [dict get $tool_option_lists $step] }
+    return {}
+}
+
+#------------------------------------------------------------------------------
+# Stage summary
+#------------------------------------------------------------------------------
+# Slack at both corners, cells and area without taps, fill and decap, and
+# the memories apart.
+proc stage_summary {file_name {extra {}}} {
+    set cells 0
+    set cell_area 0.0
+    set macro_area 0.0
+    set buffers 0
+    set slvt_cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+            if {[regexp {^(BUF|HB)} [$master getName]]} { incr buffers }
+            if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_cells }
+        }
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+
+    set summary [open $file_name w]
+    foreach {name value} [list \
+        setup_wns_ss_ps  [sta::worst_slack -max -corner ss] \
+        setup_tns_ss_ps  [sta::total_negative_slack -max -corner ss] \
+        hold_wns_ff_ps   [sta::worst_slack -min -corner ff] \
+        hold_tns_ff_ps   [sta::total_negative_slack -min -corner ff] \
+        cells            $cells \
+        buffers          $buffers \
+        slvt_pct         [expr {100.0 * $slvt_cells / $cells}] \
+        cell_area_um2    $cell_area \
+        macro_area_um2   $macro_area \
+        core_area_um2    $core_area \
+        utilization_pct  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] {*}$extra] {
+        puts $summary [format "%-17s %12.1f" $name $value]
+    }
+    close $summary
+}
+
+# Design repair with scan_en let free, so that its own tree is buffered as
+# well: under its case analysis the repair would leave its loads alone.
+proc repair_design_with_scan_enable {args} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design {*}$args
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Signal and clock nets with two pins or more and no wire
+proc unrouted_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr count }
+    }
+    return $count
+}

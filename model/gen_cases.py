@@ -3,6 +3,7 @@
 # gen_cases.py : testbench cases from synthesized CPICH captures
 #==============================================================================
 
+import argparse
 import math
 import pathlib
 import shutil
@@ -578,8 +579,12 @@ def generate(name, seed, jobs, memory, root=CASE_ROOT):
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Write the test cases.")
+    parser.add_argument("--out", type=pathlib.Path, default=CASE_ROOT,
+                        help="folder of the cases (default: tests/cases)")
+    args = parser.parse_args()
     for case in CASES:
-        for line in generate(*case):
+        for line in generate(*case, root=args.out):
             print(line)
 
 

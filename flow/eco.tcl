@@ -1,0 +1,75 @@
+#==============================================================================
+# eco.tcl : last repairs on the routed layout, incremental route
+#==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+set build_dir $::env(BUILD_DIR)
+set report_dir [file join $build_dir reports]
+
+read_db [file join $build_dir 5_route.odb]
+read_timing_libraries
+set ::clock_tree_built 1
+read_constraints func
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+read_spef [file join $build_dir 5_route.spef]
+source [file join $flow_dir clock_report.tcl]
+
+puts [format "eco: before, setup WNS %.1f ps at ss, hold WNS %.1f ps at ff" \
+    [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
+
+#------------------------------------------------------------------------------
+# Repairs on extracted parasitics
+#------------------------------------------------------------------------------
+# Fillers leave first, so that the new and resized cells find room, and
+# come back after the route.
+remove_fillers
+global_route -start_incremental
+repair_design_with_scan_enable -slew_margin $route_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+
+#------------------------------------------------------------------------------
+# Incremental route and fill
+#------------------------------------------------------------------------------
+set drc_report [file join $report_dir 6_eco_drc.rpt]
+detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1 \
+    {*}[tool_options detailed_route]
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+#------------------------------------------------------------------------------
+# Results
+#------------------------------------------------------------------------------
+write_db      [file join $build_dir 6_final.odb]
+write_def     [file join $build_dir 6_final.def]
+write_verilog [file join $build_dir 6_final.v]
+
+set violations 0
+if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+set unrouted [unrouted_nets]
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef [file join $build_dir 6_final.spef]
+read_spef  [file join $build_dir 6_final.spef]
+
+report_checks -corner ss -path_delay max -group_path_count 10 -format end \
+    > [file join $report_dir 6_final_setup_end.txt]
+report_checks -corner ss -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > [file join $report_dir 6_final_setup.txt]
+report_checks -corner ff -path_delay min -group_path_count 10 -format end \
+    > [file join $report_dir 6_final_hold_end.txt]
+report_checks -corner ff -path_delay min -group_path_count 10 -digits 1 \
+    > [file join $report_dir 6_final_hold.txt]
+clock_report [file join $report_dir 6_final_clock.txt]
+stage_summary [file join $report_dir 6_final_summary.txt] \
+    [list router_violations $violations unrouted_nets $unrouted]
