@@ -437,3 +437,21 @@ placed cells, so ``LANES`` is 10. A job then takes 52 sweeps, and the
 latency bound is 176 x 52 + 1,024 = 10,176 cycles. The record of these
 runs is in runs/.
 
+9 RTL freeze
+============
+
+The RTL is frozen at commit c0e1894 with ``LANES`` = 10. Its synthesis
+gives 79,047 cells and 31,068 um2, of which 19,322 um2 are the macros.
+The outline was sized at 60% utilization from the first synthesis at 10
+lanes and is fixed with the RTL, as the table below gives.
+
+============  ==============  ===============  ==============
+Outline       Width (um)      Height (um)      Area (um2)
+============  ==============  ===============  ==============
+core          329.40          164.70           54,252.2
+die           333.72          169.02           56,405.4
+============  ==============  ===============  ==============
+
+From the freeze on, a change of the RTL needs a reason from a report, a
+review or a failing test.
+

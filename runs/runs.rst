@@ -1,0 +1,30 @@
+.. ==========================================================================
+.. runs.rst
+.. Table of the implementation runs
+.. ==========================================================================
+
+=====
+Runs
+=====
+
+Each row is one run of the flow that decided something. Slack is in ps,
+setup at SS (0.63 V, 100 C) in ``func`` mode and hold at FF. Overflow is
+the global router's, DRC the detailed router's marker count, area the
+standard-cell area. The record of each run is the file named in the last
+column.
+
+=====  =======  ======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
+Run    Lanes    Flow    Stage         WNS      TNS    Hold    Overflow  DRC    Area um2  Cells   Record
+=====  =======  ======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
+1      8        362bf5a placement     -160.5   -881   +5.5    504       ..     11,860    75,031  placement_8_lanes.rst
+2      10       362bf5a synthesis     ..       ..     ..      ..        ..     ..        79,648  trial_synthesis.rst
+3      10       3cc8bdb placement     -247.0   ..     ..      ..        ..     ..        ..      route_10_lanes.rst
+4      10       3cc8bdb routing       -5.8     ..     ..      0         0      ..        ..      route_10_lanes.rst
+5      10       3cc8bdb routing       +26.3    0      +11.4   0         0      14,865    96,796  route_10_lanes.rst
+6      10       3cc8bdb routing       +16.8    0      +12.6   0         0      ..        94,477  route_10_lanes.rst
+=====  =======  ======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
+
+Run 1 is before the row-read selects were copied per slice. Runs 3 to 6
+were made while the flow of commit 3cc8bdb was written, so the commit
+names the flow that holds their fixes. Run 6 is the layout that the
+timing and layout groups of sign-off judged (sign_off_timing_layout.rst).
