@@ -25,7 +25,7 @@ SDC    := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: all synth floorplan place cts route gds views check check-route equivalence \
-        early signoff ci-flow ci model-test cases-check signoff-function clean FORCE
+        early signoff ci-flow ci check-clocks model-test cases-check signoff-function clean FORCE
 all: gds
 
 #------------------------------------------------------------------------------
@@ -133,6 +133,10 @@ check: $(BUILD_DIR)/3_place.odb
 check-route: $(BUILD_DIR)/6_final.def
 	python3 flow/check_route.py --summary $(BUILD_DIR)/reports/6_final_summary.txt
 
+# Clock-tree skew, insertion and balance at SS against the plan's targets
+check-clocks: $(BUILD_DIR)/6_final.def
+	python3 flow/check_clocks.py $(BUILD_DIR)/reports/5_route_clock.txt
+
 # The last netlist against the RTL, with scan held off
 equivalence: $(BUILD_DIR)/6_final.def
 	$(call timed,equivalence,$(EQUIVALENCE_RUN) $(BUILD_DIR) $(RTL_FILES),equivalence.log)
@@ -160,6 +164,7 @@ signoff: $(MACRO_LIBS)
 	status=0; \
 	$(MAKE) check || status=1; \
 	$(MAKE) check-route || status=1; \
+	$(MAKE) check-clocks || status=1; \
 	$(MAKE) equivalence || status=1; \
 	$(MAKE) checks || status=1; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff-full || status=1; \
@@ -171,6 +176,7 @@ ci-flow: $(MACRO_LIBS)
 	$(MAKE) route
 	$(MAKE) check
 	$(MAKE) check-route
+	$(MAKE) check-clocks
 	$(MAKE) equivalence
 	@cat $(BUILD_DIR)/stage_times.txt
 

@@ -60,3 +60,11 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [power]
 mode = "func"
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
+reason = "the interface ignores address bits 1:0 and the protection inputs, which AXI4-Lite carries"
