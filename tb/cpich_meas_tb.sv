@@ -741,7 +741,42 @@ module cpich_meas_tb;
     status_expect(ARMED, STATUS_BITS, {"after clearing the error of ", what});
   endtask
 
+  // The tail of an overlong capture goes out in pieces shorter than a
+  // capture, because the source holds a full-length piece as a job's capture.
+  task automatic post_tail(input int slot, input int tail);
+    int rest;
+    int piece;
+    rest = tail;
+    while (rest > 0) begin
+      piece = (rest > CHIPS - 1) ? CHIPS - 1 : rest;
+      rest -= piece;
+      u_source.post(slot, piece, (rest == 0) ? piece - 1 : -1);
+    end
+  endtask
+
+  // The error of an overlong capture is cleared before its tail, which must
+  // then be dropped without a second error, a job or a change of IO0 and IO1.
+  task automatic dropped_tail(input int slot, input int tail);
+    string what;
+    what = $sformatf("a dropped tail of %0d beats", tail);
+    u_source.send(slot, CHIPS, -1);
+    wait_cycles(16);
+    status_expect(ARMED | CAPTURE_ERROR, STATUS_BITS, {"before ", what});
+    reg_write(ADDR_STATUS, CAPTURE_ERROR);
+    post_tail(slot, tail);
+    wait (u_source.sent == u_source.posted);
+    wait_cycles(16);
+    status_expect(ARMED, STATUS_BITS, {"after ", what});
+    reg_expect(ADDR_IO0, 32'd0, {"IO0 after ", what});
+    reg_expect(ADDR_IO1, 32'd0, {"IO1 after ", what});
+  endtask
+
   task automatic test_malformed();
+    localparam int LOUD = MAX_JOBS - 1;
+    int          tails [5] = '{1, 700, CHIPS - 1, CHIPS, CHIPS + 900};
+    logic [63:0] beat;
+    logic [7:0]  magnitude;
+
     load_case("malformed", 1);
     if (jobs == 0) return;
     write_iir_start(0);
@@ -754,9 +789,25 @@ module cpich_meas_tb;
     bad_capture(CHIPS + 200, CHIPS + 199, "a capture without tlast at beat 2,815");
     bad_capture(1, 0, "a capture of one beat");
 
-    // back to back: two short ones, then the good capture
+    // loud samples for the dropped beats, -128 included
+    for (int c = 0; c < CHIPS; c++) begin
+      for (int k = 0; k < 8; k++) begin
+        magnitude         = 8'($urandom_range(64, 127));
+        beat[8 * k +: 8]  = $urandom_range(1) ? magnitude : -magnitude;
+      end
+      if (c % 89 == 0) beat = 64'h8080_8080_8080_8080;
+      u_source.beats[LOUD * CHIPS + c] = beat;
+    end
+
+    // dropped tails shorter than, as long as and longer than a capture
+    /*verilator unroll_disable*/
+    foreach (tails[k]) dropped_tail(LOUD, tails[k]);
+
+    // back to back: two short ones, an overlong one, then the good capture
     u_source.post(0, 1, 0);
     u_source.post(0, 500, 499);
+    u_source.post(LOUD, CHIPS, -1);
+    post_tail(LOUD, 1500);
     u_source.post(0, CHIPS, CHIPS - 1);
     wait_started(1);
     job_started(0);
@@ -947,13 +998,14 @@ module cpich_meas_tb;
   // Backpressure on the results and gaps in the samples
   // --------------------------------------------------------------------------
   task automatic test_backpressure();
-    load_case("full", 1);
+    load_case("full", 2);
     if (jobs == 0) return;
     u_records.ready_percent = 45;
+    u_records.ready_spells  = 1;
     u_records.figures       = 0;
     u_source.gap_percent    = 30;
     u_lite.response_delay   = 3;
-    plan_jobs(0, 0, 0);
+    plan_jobs(0, 1, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1594,9 +1646,9 @@ module cpich_meas_tb;
       "idle":         watchdog = 40_000;
       "offsets":      watchdog = 80_000;
       "cells":        watchdog = 120_000;
-      "malformed":    watchdog = 50_000;
+      "malformed":    watchdog = 100_000;
       "collide":      watchdog = 80_000;
-      "backpressure": watchdog = 60_000;
+      "backpressure": watchdog = 120_000;
       "resets":       watchdog = 200_000;
       "registers":    watchdog = 60_000;
       default:        watchdog = 20_000;

@@ -72,6 +72,29 @@ module lite_master
   end
 
   // --------------------------------------------------------------------------
+  // Idle channel contents
+  // --------------------------------------------------------------------------
+  // Address, data and strobes are noise whenever their valid is low, from the
+  // falling edge after each handshake on, so that the slave must keep its own
+  // copy of every access that is still in flight.
+  function automatic void scramble_write();
+    awaddr = 16'($urandom);
+    awprot = 3'($urandom);
+    wdata  = $urandom;
+    wstrb  = 4'($urandom);
+  endfunction
+
+  function automatic void scramble_read();
+    araddr = 16'($urandom);
+    arprot = 3'($urandom);
+  endfunction
+
+  always @(negedge clk) begin
+    if (!awvalid && !wvalid) scramble_write();
+    if (!arvalid) scramble_read();
+  end
+
+  // --------------------------------------------------------------------------
   // Write channel
   // --------------------------------------------------------------------------
   task automatic write_access(input logic [15:0] address, input logic [31:0] data,
@@ -109,6 +132,7 @@ module lite_master
     @(negedge clk);
     awvalid = 1'b0;
     wvalid  = 1'b0;
+    scramble_write();
     write_accept_wait = waited;
 
     delay  = (response_delay > 0) ? $urandom_range(response_delay) : 0;
@@ -176,6 +200,7 @@ module lite_master
     end
     @(negedge clk);
     arvalid = 1'b0;
+    scramble_read();
     read_accept_wait = waited;
 
     delay  = (response_delay > 0) ? $urandom_range(response_delay) : 0;

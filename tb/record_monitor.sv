@@ -34,6 +34,7 @@ module record_monitor
   // Settings and results
   // --------------------------------------------------------------------------
   int          ready_percent = 100;
+  bit          ready_spells  = 0;
   bit          figures       = 1;
   int          latency_bound = 0;
   int          latency_max   = -1;
@@ -70,8 +71,35 @@ module record_monitor
   // --------------------------------------------------------------------------
   // Backpressure
   // --------------------------------------------------------------------------
+  // With ready_spells, tready runs in spells of random ready, single-cycle
+  // pulses, long stalls and full rate. Spells begin at random points of the
+  // record stream, which lets a stall meet the design's output at any fill.
+  typedef enum int {SPELL_RANDOM, SPELL_PULSES, SPELL_STALL, SPELL_FULL} spell_t;
+
+  spell_t spell      = SPELL_RANDOM;
+  int     spell_left = 0;
+  int     pulse_gap  = 0;
+
   always @(posedge clk) begin
-    tready <= (ready_percent >= 100) || ($urandom_range(99) < ready_percent);
+    if (!ready_spells) begin
+      tready <= (ready_percent >= 100) || ($urandom_range(99) < ready_percent);
+    end else begin
+      if (spell_left == 0) begin
+        spell      = spell_t'($urandom_range(3));
+        spell_left = (spell == SPELL_STALL) ? $urandom_range(20, 400) : $urandom_range(4, 120);
+      end
+      spell_left--;
+
+      case (spell)
+        SPELL_RANDOM: tready <= ($urandom_range(99) < ready_percent);
+        SPELL_PULSES: begin
+          tready <= (pulse_gap == 0);
+          pulse_gap = (pulse_gap == 0) ? $urandom_range(1, 5) : pulse_gap - 1;
+        end
+        SPELL_STALL:  tready <= 1'b0;
+        default:      tready <= 1'b1;
+      endcase
+    end
   end
 
   // --------------------------------------------------------------------------
