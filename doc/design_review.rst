@@ -82,3 +82,26 @@ C5     medium    A job with no enabled finger makes no table  TABLE_FREE is set 
                  read, so TABLE_FREE never rises and the      remains, which is at the start of such  enabled finger)
                  next capture hangs.                          a job.
 =====  ========  ===========================================  ======================================  =====================
+
+3 Findings after the freeze
+===========================
+
+Work on the testbench after the RTL freeze gave the findings below.
+
+=====  ========  ===========================================  ======================================  =====================
+ID     Severity  Failing case                                 Fix                                     Covered by
+=====  ========  ===========================================  ======================================  =====================
+F1     medium    A lite reset in the lite_clk cycle after a   The clk side takes no request while     resets (lite reset
+                 write was performed cleared the answer       the lite reset is asserted.             during accesses)
+                 before the request, so the clk side took
+                 the same write again. A STATUS event between
+                 two such clearing writes would be lost.
+F2     low       With the engine busy, beat 2,814 of the      None in the RTL: the ready output is a  backpressure
+                 next capture can wait one cycle, where the   register. The specification states the
+                 plan said that only the last beat waits.     one-cycle wait, which the latency does
+                                                              not see.
+F3     low       Mutant 18 (egress read slot compare) changes None: its term is always false while a  mutants (listed
+                 only an internal read cycle and never the    read is pending, so the mutant is a     survivor)
+                 stream, for any ready pattern.               survivor by design of the buffer.
+=====  ========  ===========================================  ======================================  =====================
+

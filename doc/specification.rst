@@ -122,7 +122,9 @@ engine (CONTROL.ARM). The ingress holds ``s_axis_tready`` low on beat
 2,815 until these hold, and the job starts 3 cycles after that beat is
 accepted, once the last power sums are complete. Beat 2,815 is held in
 this way even when it turns out to lack ``s_axis_tlast``, because the
-ready output is a register and cannot depend on the beat it takes. A capture that arrives while a job runs therefore
+ready output is a register and cannot depend on the beat it takes. For
+the same reason beat 2,814 can wait one cycle when the job cannot start
+yet, which does not change the latency. A capture that arrives while a job runs therefore
 streams into the free bank, and only its last beat waits.
 
 At the start the engine copies the enable register, CARRIER and the

@@ -248,7 +248,10 @@ module lite_regs
   logic        capture;
 
   assign engine_busy = window_pending || window_closing;
-  assign capture     = request && !answer && !command_valid && !engine_busy;
+  // No capture during a lite reset: the reset clears the answer one
+  // lite_clk cycle before it clears the request, and a performed write
+  // would otherwise be taken and performed a second time.
+  assign capture     = request && !answer && !command_valid && !engine_busy && !lite_reset;
 
   always_ff @(posedge clk) begin
     if (capture) begin
