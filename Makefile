@@ -158,6 +158,7 @@ early: $(BUILD_DIR)/3_place.odb $(MACRO_LIBS)
 
 # From an empty build folder to GDS and views, then the sign-off command and
 # the flow's own checks. A failing step does not hide the ones after it.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: $(MACRO_LIBS)
 	rm -rf $(BUILD_DIR)
 	$(MAKE) gds views
@@ -167,7 +168,7 @@ signoff: $(MACRO_LIBS)
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) equivalence || status=1; \
 	$(MAKE) checks || status=1; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff-full || status=1; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff-full $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # Continuous integration: the flow at full size through detailed routing,

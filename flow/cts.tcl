@@ -53,19 +53,49 @@ puts "cts: [llength $unit_gates] unit gates moved to the centre of their loads"
 detailed_placement
 
 #------------------------------------------------------------------------------
-# Memory clock pins
+# Memory clock buffers
 #------------------------------------------------------------------------------
 # The tree builder would give the memories a tree of their own, clocked well
-# before the registers. Their clock pins leave the net for the tree and are
-# hung on the register tree afterwards.
-set memory_clocks {}
+# before the registers. A strong buffer beside each clock pin hides the pin
+# from it, and the builder then balances the memory behind its buffer with
+# the registers and counts the buffer's load. Buffers hung on the finished
+# tree instead put the registers below their feed up to 12 ps late.
+proc pin_of {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {$direction eq "input" && [$iterm isInputSignal]} { return $iterm }
+        if {$direction eq "output" && [$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+set index 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm $memory_clock_pin]
-    lappend memory_clocks [list $inst [[$pin getNet] getName]]
+    set feed [$pin getNet]
+    set pin_box [$pin getBBox]
+    set memory_box [$inst getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[$pin_box xMin] - [$memory_box xMin] < [$memory_box xMax] - [$pin_box xMax]} {
+        set x [expr {[$memory_box xMin] - [ord::microns_to_dbu $macro_halo_x]}]
+    } else {
+        set x [expr {[$memory_box xMax] + [ord::microns_to_dbu $macro_halo_x]}]
+    }
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] "memory_clock_buffer_$index"]
+    set output_net [odb::dbNet_create $block "memory_clock_$index"]
+    $output_net setSigType CLOCK
     $pin disconnect
+    [pin_of $buffer input] connect $feed
+    [pin_of $buffer output] connect $output_net
+    $pin connect $output_net
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr index
 }
-puts "cts: [llength $memory_clocks] memory clock pins held off the tree"
+global_connect
+detailed_placement
+puts "cts: $index memory clock pins behind buffers of their own"
 
 #------------------------------------------------------------------------------
 # Trees
@@ -73,6 +103,7 @@ puts "cts: [llength $memory_clocks] memory clock pins held off the tree"
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
+    -apply_ndr $cts_ndr_levels \
     {*}[tool_options cts]
 
 #------------------------------------------------------------------------------
@@ -84,128 +115,6 @@ set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
 source [file join $flow_dir clock_report.tcl]
-
-#------------------------------------------------------------------------------
-# Memories on the register tree
-#------------------------------------------------------------------------------
-# Each memory gets a strong buffer of its own, placed beside a buffer of
-# the ungated part of the tree and fed from that buffer's input net, so that
-# the tree's own wires change little. The feed is chosen by the arrival that
-# it gives the memory (the arrival at that input, the new buffer and the
-# wire to the pin) against the mean register arrival less a small lead. A
-# feed beyond reach costs 2 ps a micron more. A memory clocked early costs
-# only the write paths, which have room, and helps the read paths, which
-# have none.
-proc tree_buffers {net} {
-    set found {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending current]
-        foreach iterm [clock_loads $current] {
-            set inst [$iterm getInst]
-            if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} continue
-            lappend found $inst
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            }
-        }
-    }
-    return $found
-}
-
-proc pin_of {inst direction} {
-    foreach iterm [$inst getITerms] {
-        if {$direction eq "input" && [$iterm isInputSignal]} { return $iterm }
-        if {$direction eq "output" && [$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
-
-proc sta_pin {iterm} {
-    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-set index 0
-set memory_buffers {}
-foreach entry $memory_clocks {
-    lassign $entry memory net_name
-    set pin [$memory findITerm $memory_clock_pin]
-    set pin_box [$pin getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    # Clocks are named after their ports.
-    set target [expr {[mean_register_arrival $net_name] - $memory_clock_lead}]
-
-    set best ""
-    set best_cost 0
-    foreach candidate [tree_buffers [$block findNet $net_name]] {
-        if {[string match memory_clock_buffer_* [$candidate getName]]} continue
-        lassign [$candidate getLocation] x y
-        set gap [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-        set arrival [expr {[get_property [sta_pin [pin_of $candidate input]] arrival_max_rise]
-                           + $memory_clock_buffer_ps + $memory_clock_ps_per_um * $gap}]
-        set cost [expr {abs($arrival - $target) + 2.0 * max(0.0, $gap - $memory_clock_reach)}]
-        if {$best eq "" || $cost < $best_cost} {
-            set best $candidate
-            set best_cost $cost
-            set best_gap $gap
-        }
-    }
-    if {$best eq ""} { error "cts: no tree buffer found for [$memory getName]" }
-
-    set feed [[pin_of $best input] getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] "memory_clock_buffer_$index"]
-    set output_net [odb::dbNet_create $block "memory_clock_$index"]
-    $output_net setSigType CLOCK
-    [pin_of $buffer input] connect $feed
-    [pin_of $buffer output] connect $output_net
-    $pin connect $output_net
-    lassign [$best getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s fed from %s, the input of %s, %.1f um away" [$memory getName] \
-        [$feed getName] [$best getName] $best_gap]
-    lappend memory_buffers [list $buffer $pin $net_name]
-    incr index
-}
-global_connect
-detailed_placement
-
-# The choice above rests on estimates. A memory that still comes late is
-# fed one level further up the tree, where the arrival is a buffer earlier,
-# and its buffer moves beside the buffer that it now stands level with, so
-# that the upper net, and every register below it, carries little more wire.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-
-for {set pass 0} {$pass < $memory_clock_passes} {incr pass} {
-    estimate_parasitics -placement
-    set moved 0
-    foreach entry $memory_buffers {
-        lassign $entry buffer pin net_name
-        set late [expr {[get_property [sta_pin $pin] arrival_max_rise] - [mean_register_arrival $net_name]}]
-        if {$late <= $memory_clock_late_limit} continue
-        set input [pin_of $buffer input]
-        set driver [driver_of [$input getNet]]
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-        set parent [[pin_of $driver input] getNet]
-        $input disconnect
-        $input connect $parent
-        lassign [$driver getLocation] x y
-        $buffer setLocation $x $y
-        puts [format "cts: %s came %.1f ps late, now fed from %s" [[$pin getInst] getName] $late [$parent getName]]
-        incr moved
-    }
-    if {$moved == 0} break
-    detailed_placement
-}
-estimate_parasitics -placement
 
 #------------------------------------------------------------------------------
 # lite_clk against clk

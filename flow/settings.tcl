@@ -79,15 +79,15 @@ set cts_buffers              {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7
 set cts_cluster_size         24
 set cts_cluster_diameter     40
 
-# Memory clocks, in ps and um
+# Every level above the register nets takes the tree's spacing rule. With
+# half the levels ruled, the trunks of the gated branches ran 100 to 250 um
+# on M6 at minimum spacing, and their wire capacitance came out 40 to 60%
+# over the estimate.
+set cts_ndr_levels           full
+
+# Memory clocks
 set memory_clock_pin         clk
 set memory_clock_buffer      BUFx12f_ASAP7_75t_SL
-set memory_clock_buffer_ps   22
-set memory_clock_ps_per_um   0.3
-set memory_clock_reach       40
-set memory_clock_lead        10
-set memory_clock_late_limit  10
-set memory_clock_passes      2
 
 # lite_clk delay, slowest buffer first
 set lite_delay_buffers       {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
