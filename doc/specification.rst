@@ -455,5 +455,8 @@ die           333.72          169.02           56,405.4
 ============  ==============  ===============  ==============
 
 From the freeze on, a change of the RTL needs a reason from a report, a
-review or a failing test.
+review or a failing test. One such change followed, in commit eaef892:
+the clk side of ``lite_regs`` takes no request during a lite reset
+(finding F1 of the design review). Its synthesis gives 79,879 cells and
+31,140 um2, inside the frozen outline.
 

@@ -54,11 +54,9 @@ Clock balance
 The tree builder left ``lite_clk`` 190 ps earlier than ``clk``. A chain of
 delay buffers at the ``lite_clk`` root, with a faster cell swapped in
 where a step overshoots, brought the two mean arrivals within -4 to
-+10 ps. Within ``clk`` the skew stays near 46 ps against the plan's 40 ps.
-The estimated tree skew is 14 to 20 ps and routing adds 25 to 30 ps. A
-post-route tree repair and a tighter skew bound for the tree builder
-were tried and changed nothing, so the miss is listed in
-``signoff/pending``.
++10 ps. Within ``clk`` the skew stayed near 48 ps against the plan's
+40 ps. A post-route tree repair and a tighter skew bound for the tree
+builder changed nothing; the cause and the fix are in clock_skew.rst.
 
 Run 6 at each stage
 ===================

@@ -22,9 +22,14 @@ Run    Lanes    Flow    Stage         WNS      TNS    Hold    Overflow  DRC    A
 4      10       3cc8bdb routing       -5.8     ..     ..      0         0      ..        ..      route_10_lanes.rst
 5      10       3cc8bdb routing       +26.3    0      +11.4   0         0      14,865    96,796  route_10_lanes.rst
 6      10       3cc8bdb routing       +16.8    0      +12.6   0         0      ..        94,477  route_10_lanes.rst
+7      10       494a3c9 repair        +3.4     0      +11.2   0         0      ..        ..      clock_skew.rst
+8      10       8cfa0b9 routing       +9.4     0      +8.7    0         0      ..        ..      clock_skew.rst
 =====  =======  ======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
 
 Run 1 is before the row-read selects were copied per slice. Runs 3 to 6
 were made while the flow of commit 3cc8bdb was written, so the commit
 names the flow that holds their fixes. Run 6 is the layout that the
 timing and layout groups of sign-off judged (sign_off_timing_layout.rst).
+Run 7 is CI's clean build of commit 494a3c9, whose routed layout missed
+setup by 16.9 ps and was repaired by the flow's repair stage on the
+routed database. Run 8 adds the clock-tree fix.
