@@ -1,0 +1,72 @@
+.. ==========================================================================
+.. sign_off_full.rst
+.. Whole sign-off runs
+.. ==========================================================================
+
+======================
+Whole sign-off runs
+======================
+
+``make signoff`` rebuilds the level from an empty build folder to GDS
+and views, runs the project's own checks and then the whole sign-off
+command.
+
+First run, commit 3cc8bdb
+=========================
+
+All checks but two passed. ``structure`` found ten unread inputs,
+address bits 1:0 and the protection inputs of AXI4-Lite, which the
+interface ignores; they are now listed under ``[[allow]]``. ``record``
+failed because runs/signoff.csv did not exist yet.
+
+Second run, commit 8cfa0b9
+==========================
+
+The run was made with ``--record`` and gave SIGNOFF FAIL on one check,
+``slack``. Its report lines are below.
+
+::
+
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed      lines 100 %, branches 100 %
+    PASS  mutants      2 of 2 items passed      29 of 30 caught, 19 of 20 in control
+    PASS  gatesim      22 of 22 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed      0.79 % VDD, 0.69 % VSS
+    PASS  clocks       16 of 16 items passed
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.000409 ns (at least 0), scan_in[8] to
+                 g_lane[9].u_lane.prev_z_i_q[4]$_DFFE_PP_/SI
+            fail hold/shift/FF: -0.000409 ns, the same path
+    SIGNOFF FAIL cpich_meas (not signed off): 27 passed; failed: slack
+
+The flow's own timing of the same routed layout puts that endpoint at
++8.7 ps, its worst hold slack. In the sign-off run the external delay of
+``scan_in[8]`` counts from the clock pin of a register that the clock
+reaches at 157.3 ps, and the data arrives 7 ps earlier than in the
+flow's session while the capturing clock comes 2 ps later. The flow's
+hold repair at global route uses a 10 ps margin, which the difference
+uses up. The miss stands in signoff/pending for both modes.
+
+The surviving mutants are 18 (the egress read-slot compare, which is
+always false while a read is pending, so no output changes) and 99 (the
+AXI4-Lite write-data enable, whose change the clk side never reads once
+a lite reset no longer repeats a write).
+
+The own checks on this layout gave the figures in the table below.
+
+==========================  ======================================
+Check                       Result
+==========================  ======================================
+SLVT share                  20.4% of 96,255 cells
+flops behind clock gates    14,614 of 14,741 (99.1%)
+scan shift                  16 chains, no wrong bit
+power, full load            80.64 mW (``+test=workload``)
+power, quarter load         27.46 mW, 34.0% of full load
+power, idle                 11.76 mW, 14.6% of full load
+clock skew within clk       36.1 ps, insertion 313.2 ps
+lite_clk against clk        +8.8 ps
+==========================  ======================================
