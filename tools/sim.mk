@@ -25,7 +25,7 @@ BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 
 VERILATOR_BIN = $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-poppy xcheck
+.PHONY: bench bench-build bench-four-state xcheck
 
 #------------------------------------------------------------------------------
 # Verilator, as sign-off builds and runs the bench
@@ -62,7 +62,7 @@ bench: bench-build
 #------------------------------------------------------------------------------
 POPPY_FILES = $(BENCH_DIR)/poppy/files.f
 
-bench-poppy:
+bench-four-state:
 	@mkdir -p $(BENCH_DIR)/logs $(BENCH_DIR)/poppy
 	@printf '%s\n' $(BENCH_SOURCES) > $(POPPY_FILES)
 	@failed=0; \
