@@ -23,7 +23,8 @@ Run    Lanes    Flow    Stage         WNS      TNS    Hold    Overflow  DRC    A
 5      10       3cc8bdb routing       +26.3    0      +11.4   0         0      14,865    96,796  route_10_lanes.rst
 6      10       3cc8bdb routing       +16.8    0      +12.6   0         0      ..        94,477  route_10_lanes.rst
 7      10       494a3c9 repair        +3.4     0      +11.2   0         0      ..        ..      clock_skew.rst
-8      10       8cfa0b9 routing       +9.4     0      +8.7    0         0      ..        ..      clock_skew.rst
+8      10       8cfa0b9 sign-off      +17.3    0      -0.4    0         0      14,886    96,255  sign_off_full.rst
+9      10       cd6de65 sign-off      ..       0      -0.07   0         0      ..        98,165  sign_off_full.rst
 =====  =======  ======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
 
 Run 1 is before the row-read selects were copied per slice. Runs 3 to 6
@@ -32,4 +33,7 @@ names the flow that holds their fixes. Run 6 is the layout that the
 timing and layout groups of sign-off judged (sign_off_timing_layout.rst).
 Run 7 is CI's clean build of commit 494a3c9, whose routed layout missed
 setup by 16.9 ps and was repaired by the flow's repair stage on the
-routed database. Run 8 adds the clock-tree fix.
+routed database. Run 8 adds the clock-tree fix; its slack figures are
+the sign-off command's (the flow's own were +9.4 ps and +8.7 ps). Run 9
+is a trial of a 20 ps hold margin at global route, in a separate
+checkout, which was not kept.

@@ -70,3 +70,25 @@ power, idle                 11.76 mW, 14.6% of full load
 clock skew within clk       36.1 ps, insertion 313.2 ps
 lite_clk against clk        +8.8 ps
 ==========================  ======================================
+
+Trial of a larger hold margin, run 9
+====================================
+
+A trial raised the hold margin of the repair at global route from 10 ps
+to 20 ps, in a separate checkout of commit cd6de65, and ran the whole
+sign-off again. The flow's own timing gave +7.4 ps setup and +9.4 ps
+hold, with 98,165 cells. Sign-off found the same endpoint short by
+0.07 ps in both modes:
+
+::
+
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -6.6e-05 ns (at least 0), scan_in[8] to
+                 g_lane[9].u_lane.prev_z_i_q[4]$_DFFE_PP_/SI
+
+The margin does not reach the cause, because the flow's timing never
+sees this path below 9 ps. The next step is to time the scan input
+paths in the flow as sign-off does, with the external delay counted
+from the same reference pin, and repair them there. The trial's
+setting was not kept, and the miss stays listed.
+
