@@ -46,30 +46,4 @@ check_placement -verbose
 #------------------------------------------------------------------------------
 # Results
 #------------------------------------------------------------------------------
-write_db      [file join $build_dir 6_final.odb]
-write_def     [file join $build_dir 6_final.def]
-write_verilog [file join $build_dir 6_final.v]
-
-set violations 0
-if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
-set unrouted [unrouted_nets]
-
-extract_parasitics -ext_model_file $rcx_rules
-write_spef [file join $build_dir 6_final.spef]
-read_spef  [file join $build_dir 6_final.spef]
-
-report_checks -corner ss -path_delay max -group_path_count 10 -format end \
-    > [file join $report_dir 6_final_setup_end.txt]
-report_checks -corner ss -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
-    > [file join $report_dir 6_final_setup.txt]
-report_checks -corner ff -path_delay min -group_path_count 10 -format end \
-    > [file join $report_dir 6_final_hold_end.txt]
-report_checks -corner ff -path_delay min -group_path_count 10 -digits 1 \
-    > [file join $report_dir 6_final_hold.txt]
-clock_report [file join $report_dir 6_final_clock.txt]
-stage_summary [file join $report_dir 6_final_summary.txt] \
-    [list router_violations $violations unrouted_nets $unrouted]
+routed_stage_results 6_final $build_dir $report_dir $drc_report

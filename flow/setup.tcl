@@ -136,6 +136,45 @@ proc tool_options {step} {
 }
 
 #------------------------------------------------------------------------------
+# Routed stage results
+#------------------------------------------------------------------------------
+# Database, parasitics, reports and summary of a routed stage, named after
+# it (5_route, 6_final). The database is written before extraction, which
+# drops the router's patches from it. Needs the clock report's procs.
+proc routed_stage_results {stage build_dir report_dir drc_report} {
+    global rcx_rules
+    write_db      [file join $build_dir $stage.odb]
+    write_def     [file join $build_dir $stage.def]
+    write_verilog [file join $build_dir $stage.v]
+
+    set violations 0
+    if {[file exists $drc_report]} {
+        set handle [open $drc_report]
+        set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+        close $handle
+    }
+    set unrouted [unrouted_nets]
+
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef [file join $build_dir $stage.spef]
+    read_spef  [file join $build_dir $stage.spef]
+
+    report_checks -corner ss -path_delay max -group_path_count 10 -format end \
+        > [file join $report_dir ${stage}_setup_end.txt]
+    report_checks -corner ss -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+        > [file join $report_dir ${stage}_setup.txt]
+    report_checks -corner ff -path_delay min -group_path_count 10 -format end \
+        > [file join $report_dir ${stage}_hold_end.txt]
+    report_checks -corner ff -path_delay min -group_path_count 10 -digits 1 \
+        > [file join $report_dir ${stage}_hold.txt]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > [file join $report_dir ${stage}_electrical.txt]
+    clock_report [file join $report_dir ${stage}_clock.txt]
+    stage_summary [file join $report_dir ${stage}_summary.txt] \
+        [list router_violations $violations unrouted_nets $unrouted]
+}
+
+#------------------------------------------------------------------------------
 # Stage summary
 #------------------------------------------------------------------------------
 # Slack at both corners, cells and area without taps, fill and decap, and
