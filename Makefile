@@ -92,10 +92,12 @@ $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(call timed,route,$(PNR_RUN) flow/route.tcl,5_route.log)
 
-# The ECO stage runs only where the routed layout still has a violation.
+# The ECO stage runs only where the routed layout still has a violation, or
+# slack within 3 ps of zero: sign-off's own extraction read about 1 ps
+# less than the flow's.
 route: $(BUILD_DIR)/6_final.def
 $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/5_route.odb flow/eco.tcl
-	if python3 flow/check_route.py --summary $(BUILD_DIR)/reports/5_route_summary.txt --no-pending; then \
+	if python3 flow/check_route.py --summary $(BUILD_DIR)/reports/5_route_summary.txt --no-pending --margin-ps 3; then \
 	    for suffix in odb def v spef; do cp $(BUILD_DIR)/5_route.$$suffix $(BUILD_DIR)/6_final.$$suffix; done; \
 	    cp $(BUILD_DIR)/reports/5_route_summary.txt $(BUILD_DIR)/reports/6_final_summary.txt; \
 	else \

@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--summary", required=True, help="stage summary of the routed layout")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--no-pending", action="store_true", help="count every miss, listed or not")
+    parser.add_argument("--margin-ps", type=float, default=0.0,
+                        help="slack that counts as met, above zero")
     arguments = parser.parse_args()
 
     figures = read_summary(arguments.summary)
@@ -56,7 +58,7 @@ def main():
             failed += 1
             continue
         value = figures[figure]
-        met = value == 0 if least is None else value >= least
+        met = value == 0 if least is None else value >= least + arguments.margin_ps
         if met:
             print(f"PASS  {figure} {value:g}")
             passed += 1

@@ -9,11 +9,14 @@ set report_dir [file join $build_dir reports]
 read_db [file join $build_dir 5_route.odb]
 read_timing_libraries
 set ::clock_tree_built 1
-read_constraints func
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+
+# Parasitics first, so that the port delays count from the register clock
+# pin that the extracted arrivals pick, as in sign-off.
 read_spef [file join $build_dir 5_route.spef]
+read_constraints func
 source [file join $flow_dir clock_report.tcl]
 
 puts [format "eco: before, setup WNS %.1f ps at ss, hold WNS %.1f ps at ff" \

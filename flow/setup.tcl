@@ -159,6 +159,11 @@ proc routed_stage_results {stage build_dir report_dir drc_report} {
     write_spef [file join $build_dir $stage.spef]
     read_spef  [file join $build_dir $stage.spef]
 
+    # Port delays count from a register clock pin picked by its arrival, so
+    # the constraints are read again once the extracted parasitics are in.
+    # Read before them, a scan input's hold read 8 ps better than sign-off.
+    read_constraints func
+
     report_checks -corner ss -path_delay max -group_path_count 10 -format end \
         > [file join $report_dir ${stage}_setup_end.txt]
     report_checks -corner ss -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
