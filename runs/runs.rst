@@ -25,6 +25,8 @@ Run    Lanes    Flow    Stage         WNS      TNS    Hold    Overflow  DRC    A
 7      10       494a3c9 repair        +3.4     0      +11.2   0         0      ..        ..      clock_skew.rst
 8      10       8cfa0b9 sign-off      +17.3    0      -0.4    0         0      14,886    96,255  sign_off_full.rst
 9      10       cd6de65 sign-off      ..       0      -0.07   0         0      ..        98,165  sign_off_full.rst
+10     10       c50a814 sign-off      +17.3    0      +12.8   0         0      14,908    96,533  sign_off_full.rst
+11     10       ad1773d sign-off      +17.3    0      +12.8   0         0      14,908    96,533  sign_off_full.rst
 =====  =======  ======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
 
 Run 1 is before the row-read selects were copied per slice. Runs 3 to 6
@@ -36,4 +38,5 @@ setup by 16.9 ps and was repaired by the flow's repair stage on the
 routed database. Run 8 adds the clock-tree fix; its slack figures are
 the sign-off command's (the flow's own were +9.4 ps and +8.7 ps). Run 9
 is a trial of a 20 ps hold margin at global route, in a separate
-checkout, which was not kept.
+checkout, which was not kept. Runs 10 and 11 time the port paths after
+extraction; run 11 is the whole sign-off that passed.

@@ -92,3 +92,37 @@ paths in the flow as sign-off does, with the external delay counted
 from the same reference pin, and repair them there. The trial's
 setting was not kept, and the miss stays listed.
 
+Port paths timed after extraction, runs 10 and 11
+=================================================
+
+A probe on the routed layout of run 8 timed the ``scan_in[8]`` path in
+the flow's tool twice. With the constraints read before the parasitics,
+as the flow did, the external delay was 163.7 ps and the slack +8.7 ps;
+with the parasitics read first, as sign-off does, the delay was 155.8 ps
+and the slack +0.8 ps. The register clock pin that ``at_mean_arrival``
+picks depends on the arrivals at the time the constraints are read.
+Commit c50a814 reads the constraints again after extraction in the
+routed stage, reads the parasitics first in the repair stage, and runs
+the repair stage where slack comes within 3 ps of zero. The routed
+stage then read +0.8 ps, and the repair stage took hold to +13.0 ps.
+
+Run 10, on c50a814, met hold in both modes (worst +12.8 ps in func) and
+failed only because the two pending rows had nothing left to fail. The
+rows were removed (commit ad1773d), and run 11, a whole ``make signoff``
+from an empty build folder, gave the verdict below.
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed      0.79 % VDD, 0.69 % VSS
+    PASS  goals        1 of 1 items passed      latency_slack_cycles 375
+    SIGNOFF PASS cpich_meas: 28 passed; not applicable: frozen, antenna,
+                 rebuilt, levels, faults, record
+
+The project's own checks in the same run all passed: SLVT 20.4% of
+96,533 cells, 99.1% of flops gated, every chain shifts, clock skew
+36.1 ps, and cell power of 80.67 mW at full load, 27.48 mW at quarter
+load (34.1%) and 11.81 mW idle (14.6%).
+
