@@ -13,6 +13,8 @@ import pathlib
 import re
 import sys
 
+from check_route import read_pending
+
 SKEW_PS = 40.0
 INSERTION_PS = 350.0
 BALANCE_PS = 20.0
@@ -30,16 +32,6 @@ def read_report(path):
         if match:
             balance = float(match.group(1))
     return clocks, balance
-
-
-def read_pending(path):
-    keys = set()
-    if path.exists():
-        for line in path.read_text().splitlines():
-            words = line.split()
-            if words and not words[0].startswith("#"):
-                keys.add(words[0])
-    return keys
 
 
 def main():
