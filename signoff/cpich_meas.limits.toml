@@ -66,3 +66,8 @@ load_ff = 5.0
 figure = "latency_slack_cycles"
 value = "176 * bench_sweeps + 1024 - bench_max_latency_cycles"
 min = 0
+
+# outline fixed at RTL freeze: core 329.40 x 164.70 um at 60% utilization, die 333.72 x 169.02 um
+[[goal]]
+figure = "die_area_um2"
+max = 56406
