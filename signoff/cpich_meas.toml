@@ -57,9 +57,14 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
+# The window is the one that the workload run prints and that the
+# project's own power figures cover: from the first capture beat of the
+# measured job to its last result record.
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
 
 # ----------------------------------------------------------------------------
 # Structure
