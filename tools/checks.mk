@@ -13,6 +13,7 @@ CHECK_JOBS ?= 4
 
 # Every run is pinned to the same four CPUs.
 CHECK_PNR  = taskset -c $(CHECK_CPUS) $(LAYPNR) -threads $(CHECK_JOBS) -no_splash -no_init -exit
+CHECK_STA  = taskset -c $(CHECK_CPUS) $(STA) -threads $(CHECK_JOBS) -no_splash -exit
 CHECK_SIM  = taskset -c $(CHECK_CPUS) $(POPPY) sim --timescale 1ns/1ps --threads $(CHECK_JOBS) --seed 1
 
 # Kit views and sizes as the flow reads them
@@ -22,7 +23,7 @@ KIT_LEFS      = $(call flow_value,[concat $$cell_lefs $$macro_lefs])
 MACRO_MASTERS = $(call flow_value,$$macro_masters)
 SCAN_CHAINS   = $(call flow_value,[expr {$$scan_chains_clk + $$scan_chains_lite}])
 
-.PHONY: checks vt_share gated_flops scan_shift power_ratios
+.PHONY: checks vt_share gated_flops scan_shift power_ratios power_breakdown
 
 # Every check runs, and a failing one does not hide those after it.
 checks:
@@ -96,7 +97,7 @@ POWER_SOURCES = $(filter %_pkg.sv,$(BENCH_RTL)) $(FINAL_NETLIST) $(CELL_MODELS) 
 GATE_SIM = $(CHECK_SIM) -f $(POWER_DIR)/files.f --top $(POWER_TOP) --cache $(POWER_DIR)/cache \
            --two-state=random:1 --two-state-module $(DESIGN) +period_ns=$(BENCH_PERIOD)
 
-.PRECIOUS: $(POWER_DIR)/%_run.log $(POWER_DIR)/%_power.json
+.PRECIOUS: $(POWER_DIR)/%_run.log $(POWER_DIR)/%_power.json $(POWER_DIR)/%_instances.tsv
 
 $(POWER_DIR)/files.f: $(filter-out $(POWER_DIR)/%,$(POWER_SOURCES)) scripts/power_ratios.py
 	@mkdir -p $(POWER_DIR)
@@ -113,12 +114,27 @@ $(POWER_DIR)/%.vcd: $(POWER_DIR)/%_run.log
 	$(GATE_SIM) +test=$* +dump_from_ns=$$1 +dump_to_ns=$$2 +dump_file=$@ \
 	    > $(POWER_DIR)/$*_dump.log 2>&1 || { tail -20 $(POWER_DIR)/$*_dump.log; exit 1; }
 
-$(POWER_DIR)/%_power.json: $(POWER_DIR)/%.vcd $(FINAL_SPEF) scripts/power.tcl
+$(POWER_DIR)/%_power.json $(POWER_DIR)/%_instances.tsv: $(POWER_DIR)/%.vcd $(FINAL_SPEF) scripts/power.tcl
 	LAYOUT_DEF=$(LAYOUT_DEF) PARASITICS=$(FINAL_SPEF) ACTIVITY=$< \
-	    ACTIVITY_SCOPE=$(POWER_TOP)/u_bench/dut POWER_REPORT=$@ \
+	    ACTIVITY_SCOPE=$(POWER_TOP)/u_bench/dut POWER_REPORT=$(POWER_DIR)/$*_power.json \
+	    INSTANCE_REPORT=$(POWER_DIR)/$*_instances.tsv \
 	    $(CHECK_PNR) scripts/power.tcl > $(POWER_DIR)/$*_power.log 2>&1 \
 	    || { tail -20 $(POWER_DIR)/$*_power.log; exit 1; }
 
 power_ratios: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)_power.json)
 	python3 scripts/power_ratios.py report --dir $(POWER_DIR) --full workload \
 	    --limit quarter=40 idle=15 --layout $(LAYOUT_DEF)
+
+#------------------------------------------------------------------------------
+# Power breakdown
+#------------------------------------------------------------------------------
+# Any table of instance power on the final netlist will do, such as one
+# from another power analysis of the same layout.
+BREAKDOWN_RUN       ?= idle
+BREAKDOWN_INSTANCES ?= $(POWER_DIR)/$(BREAKDOWN_RUN)_instances.tsv
+BREAKDOWN_REPORT    ?= $(POWER_DIR)/$(BREAKDOWN_RUN)_breakdown.rst
+
+power_breakdown: $(BREAKDOWN_INSTANCES) $(FINAL_NETLIST) scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py --instances $(BREAKDOWN_INSTANCES) --netlist $(FINAL_NETLIST) \
+	    --liberty $(TT_LIBERTY) --macros $(MACRO_MASTERS) --clocks clk lite_clk \
+	    --title test=$(BREAKDOWN_RUN) --output $(BREAKDOWN_REPORT)

@@ -37,6 +37,10 @@ else
     mkdir -p "$work/inputs/stages"
 fi
 
-sed "s|@LIBERTY@|$liberty_list|" tools/eqcheck_job.yaml > "$work/job.yaml"
+# EQCHECK_THREADS and EQCHECK_GOLDEN_X replace the job's own values for a trial run.
+sed -e "s|@LIBERTY@|$liberty_list|" \
+    -e "s|^threads: .*|threads: ${EQCHECK_THREADS:-8}|" \
+    ${EQCHECK_GOLDEN_X:+-e "s|^golden_x: .*|golden_x: $EQCHECK_GOLDEN_X|"} \
+    tools/eqcheck_job.yaml > "$work/job.yaml"
 cd "$work"
 eqcheck --config job.yaml

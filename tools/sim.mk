@@ -25,7 +25,7 @@ BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 
 VERILATOR_BIN = $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-four-state xcheck
+.PHONY: bench bench-build bench-random-start bench-four-state xcheck
 
 #------------------------------------------------------------------------------
 # Verilator, as sign-off builds and runs the bench
@@ -55,6 +55,43 @@ bench: bench-build
 	    [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done < $(BENCH_RUNS); \
 	printf '%-24s %6.2f s\n' "all runs" "$$(echo "$$(date +%s.%N) - $$total_start" | bc)"; \
+	exit $$failed
+
+#------------------------------------------------------------------------------
+# Verilator from random register values
+#------------------------------------------------------------------------------
+# Every variable without an initializer starts from a value drawn from
+# RANDOM_SEED. A run fails on its verdict and also on any assertion or
+# error message. Seed 2 starts the reset entry registers deasserted, which
+# made the design's assertions fire at the first clk edge before the bench
+# held them off until the first resets.
+RANDOM_DIR  ?= $(BENCH_DIR)/random
+RANDOM_RUNS ?= workload resets xcheck
+RANDOM_SEED ?= 2
+RANDOM_BIN   = $(RANDOM_DIR)/verilator/$(BENCH_TOP)
+
+bench-random-start:
+	@mkdir -p $(RANDOM_DIR)/verilator $(RANDOM_DIR)/logs
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    --x-initial unique --x-assign unique \
+	    -j $(SIM_JOBS) --top-module $(BENCH_TOP) --Mdir $(RANDOM_DIR)/verilator \
+	    -o $(BENCH_TOP) $(BENCH_SOURCES) > $(RANDOM_DIR)/logs/verilator_build.log 2>&1 \
+	    || { tail -40 $(RANDOM_DIR)/logs/verilator_build.log; exit 1; }
+	@failed=0; \
+	for run in $(RANDOM_RUNS); do \
+	    plusargs=$$(grep -E "^\+test=$$run( |$$)" $(BENCH_RUNS)); \
+	    [ -n "$$plusargs" ] || { echo "$$run: not in $(BENCH_RUNS)"; failed=1; continue; }; \
+	    log=$(RANDOM_DIR)/logs/$$run.log; \
+	    $(RANDOM_BIN) $$plusargs +period_ns=$(BENCH_PERIOD) \
+	        +verilator+rand+reset+2 +verilator+seed+$(RANDOM_SEED) > $$log 2>&1; \
+	    status=$$?; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | grep -m1 FAIL || grep -E '^BENCH PASS' $$log | tail -1); \
+	    asserts=$$(grep -c -E 'Assertion failed|%Error|%Warning.*[Aa]ssert' $$log); \
+	    printf '%-12s seed %-4s exit %d  %-12s %d assertion messages\n' \
+	        "$$run" "$(RANDOM_SEED)" "$$status" "$${verdict:-no verdict}" "$$asserts"; \
+	    grep -m5 -E 'Assertion failed|%Error' $$log | sed 's/^/  /'; \
+	    [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && [ $$asserts -eq 0 ] || failed=1; \
+	done; \
 	exit $$failed
 
 #------------------------------------------------------------------------------

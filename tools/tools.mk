@@ -5,6 +5,7 @@
 GATESYN  ?= gatesyn
 LAYPNR   ?= laypnr
 OPENROAD ?= openroad
+STA      ?= sta
 THREADS  ?= 8
 
 #------------------------------------------------------------------------------
