@@ -651,9 +651,9 @@ module lite_regs
   // --------------------------------------------------------------------------
   // Contract checks
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (core_reset) table_grant |-> table_request);
-  assert property (@(posedge clk) disable iff (core_reset) results_grant |-> results_request);
-  assert property (@(posedge clk) disable iff (core_reset) iir_grant |-> iir_request);
-  assert property (@(posedge clk) disable iff (core_reset) job_start |-> armed);
+  table_granted:   assert property (@(posedge clk) disable iff (core_reset) table_grant |-> table_request);
+  results_granted: assert property (@(posedge clk) disable iff (core_reset) results_grant |-> results_request);
+  iir_granted:     assert property (@(posedge clk) disable iff (core_reset) iir_grant |-> iir_request);
+  start_armed:     assert property (@(posedge clk) disable iff (core_reset) job_start |-> armed);
 
 endmodule

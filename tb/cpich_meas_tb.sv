@@ -214,6 +214,21 @@ module cpich_meas_tb;
     end
   end
 
+  // design assertions after the first resets
+  // From a random start the reset entry registers hold random values, so a
+  // disable iff on them does not cover the cycles before the first reset.
+  // The assertions are held off until each reset has been applied for its
+  // minimum length.
+  int lite_reset_age = 0;
+
+  always @(posedge lite_clk) lite_reset_age = lite_rst_n ? 0 : lite_reset_age + 1;
+
+  initial begin
+    $assertoff;
+    wait (core_reset_age >= 8 && lite_reset_age >= 4);
+    $asserton;
+  end
+
   // no unknown control output after the first reset
   // scan_out is left out: once the chains are stitched it shows the last
   // flop of each chain, a datapath register that no reset clears.
