@@ -10,6 +10,11 @@ patience = 3
 # lite_clk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["clk", "lite_clk"]]
 
+# The run whose activity gives the power figure; the idle and quarter runs
+# are timed with -D power_run=idle and -D power_run=quarter.
+[vars]
+power_run = "workload"
+
 [files]
 synth = "build/cpich_meas/1_synth.v"
 def = "build/cpich_meas/6_final.def"
@@ -62,7 +67,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # measured job to its last result record.
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=$power_run"
 from_ns = "window_from_ns"
 to_ns = "window_to_ns"
 
@@ -73,3 +78,107 @@ to_ns = "window_to_ns"
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
 reason = "the interface ignores address bits 1:0 and the protection inputs, which AXI4-Lite carries"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+# Each command is the check's own make target. The copies lack the large
+# built files that no entry names, so needs lists the stage databases and
+# netlists behind each target, or make would redo the flow to get them.
+# A build that starts with 'make -t' marks the copy's built files up to
+# date before planting, because after a checkout the sources are newer
+# than the build and make would redo the ECO and the extraction over the
+# fault. The parasitics are named as well, because 'make -t' touches only
+# the netlist of the rule that writes both.
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py --def build/cpich_meas/3_place.def --register 'u_sweeper.chunk_index_q[2]'"
+command = "make check"
+says = "does not reach scan_out"
+release = true
+needs = ["build/cpich_meas/2_floorplan.odb", "build/cpich_meas/2_floorplan.def",
+         "build/cpich_meas/3_place.odb", "build/cpich_meas/3_place.def"]
+
+[[fault]]
+name = "unrouted_net"
+build = "make -t check-route && python3 tests/faults/summary_figure.py --summary build/cpich_meas/reports/6_final_summary.txt --figure unrouted_nets --value 1"
+command = "make check-route"
+says = "FAIL  unrouted_nets 1"
+release = true
+needs = ["build/cpich_meas/2_floorplan.odb", "build/cpich_meas/2_floorplan.def",
+         "build/cpich_meas/3_place.odb", "build/cpich_meas/3_place.def",
+         "build/cpich_meas/4_cts.odb", "build/cpich_meas/4_cts.def",
+         "build/cpich_meas/5_route.odb", "build/cpich_meas/5_route.spef"]
+
+[[fault]]
+name = "late_clock_leaf"
+build = "make -t check-clocks && python3 tests/faults/late_clock_leaf.py --report build/cpich_meas/reports/5_route_clock.txt --clock clk --delay-ps 30"
+command = "make check-clocks"
+says = "FAIL  skew within clk"
+release = true
+needs = ["build/cpich_meas/2_floorplan.odb", "build/cpich_meas/2_floorplan.def",
+         "build/cpich_meas/3_place.odb", "build/cpich_meas/3_place.def",
+         "build/cpich_meas/4_cts.odb", "build/cpich_meas/4_cts.def",
+         "build/cpich_meas/5_route.odb", "build/cpich_meas/5_route.spef"]
+
+# Every RVT buffer and inverter of the routed layout becomes SLVT, as a
+# repair without its dont-use list would leave them.
+[[fault]]
+name = "slvt_buffers"
+build = "python3 tests/faults/slvt_swap.py --def build/cpich_meas/6_final.def --functions BUF INV --from-vt R"
+command = "make vt_share"
+says = "at most 35%: FAIL"
+release = true
+
+# Every clock gate whose flops all lie in the estimator becomes a buffer.
+[[fault]]
+name = "estimator_gates_bypassed"
+build = "make -t gated_flops build/checks/final/cpich_meas.spef && python3 tests/faults/bypass_clock_gates.py --netlist build/checks/final/cpich_meas.v --unit u_estimator"
+command = "make gated_flops"
+says = "at least 90%: FAIL"
+release = true
+needs = ["build/cpich_meas/2_floorplan.odb", "build/cpich_meas/2_floorplan.def",
+         "build/cpich_meas/3_place.odb", "build/cpich_meas/3_place.def",
+         "build/cpich_meas/4_cts.odb", "build/cpich_meas/4_cts.def",
+         "build/cpich_meas/5_route.odb", "build/cpich_meas/5_route.spef",
+         "build/checks/final/cpich_meas.v", "build/checks/final/cpich_meas.spef"]
+
+[[fault]]
+name = "scan_enable_tied_low"
+build = "make -t scan_shift build/checks/final/cpich_meas.spef && python3 tests/faults/tie_pin.py --netlist build/checks/final/cpich_meas.v --instance 'u_sweeper.chunk_index_q[2]' --pin SE --level 0"
+command = "make scan_shift"
+says = "SCAN FAIL"
+release = true
+needs = ["build/cpich_meas/2_floorplan.odb", "build/cpich_meas/2_floorplan.def",
+         "build/cpich_meas/3_place.odb", "build/cpich_meas/3_place.def",
+         "build/cpich_meas/4_cts.odb", "build/cpich_meas/4_cts.def",
+         "build/cpich_meas/5_route.odb", "build/cpich_meas/5_route.spef",
+         "build/checks/final/cpich_meas.v", "build/checks/final/cpich_meas.spef"]
+
+# The estimator's unit gate is held open, so its clock tree runs while the
+# engine is idle. All three power runs are simulated again on the netlist.
+[[fault]]
+name = "estimator_gate_held_open"
+build = "make -t power_ratios build/checks/final/cpich_meas.spef && python3 tests/faults/tie_pin.py --netlist build/checks/final/cpich_meas.v --instance u_estimator.u_clock_gate.u_icg --pin ENA --level 1"
+command = "make power_ratios"
+says = "power_ratios: FAIL, idle at"
+release = true
+needs = ["build/cpich_meas/2_floorplan.odb", "build/cpich_meas/2_floorplan.def",
+         "build/cpich_meas/3_place.odb", "build/cpich_meas/3_place.def",
+         "build/cpich_meas/4_cts.odb", "build/cpich_meas/4_cts.def",
+         "build/cpich_meas/5_route.odb", "build/cpich_meas/5_route.spef",
+         "build/checks/final/cpich_meas.v", "build/checks/final/cpich_meas.spef"]
+
+[[fault]]
+name = "tlast_without_reset"
+patch = "tests/faults/tlast_without_reset.patch"
+command = "make xcheck"
+says = "unknown control output"
+
+# A grant without its request, which the design's assertions catch in a
+# run from random register values once both resets have been seen.
+[[fault]]
+name = "grant_without_request"
+patch = "tests/faults/assert_grant_without_request.patch"
+command = "make bench-random-start"
+says = "Assertion failed in cpich_meas_tb.dut.u_lite_regs.table_granted"
