@@ -11,8 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 #------------------------------------------------------------------------------
 # M5 to M7 run over the memories as over the logic. M8 and M9 repeat the
-# top's pattern, and the top joins the block on M9.
-define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
+# top's pattern and are the block's supply pins, so that the top's straps
+# on either layer land on them.
+define_pdn_grid -name core_grid -voltage_domains CORE -pins {M8 M9}
 
 add_pdn_stripe -grid core_grid -layer M1 -width $grid_rail_width -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width $grid_rail_width -followpins

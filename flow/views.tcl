@@ -45,13 +45,15 @@ write_spef [file join $view_dir ${design_name}_${corner}.spef]
 read_spef  [file join $view_dir ${design_name}_${corner}.spef]
 
 write_timing_model -library_name ${design_name}_${corner} \
-    [file join $view_dir ${design_name}_${corner}.lib]
+    [file join $view_dir ${design_name}_${corner}_raw.lib]
 
 #------------------------------------------------------------------------------
 # Views that do not depend on the corner
 #------------------------------------------------------------------------------
 if {$corner eq "ss"} {
-    write_abstract_lef [file join $view_dir ${design_name}.lef]
+    # One obstruction a layer over the whole block; finish_views.py keeps
+    # those of M1 to M7, where the block routes.
+    write_abstract_lef -bloat_occupied_layers [file join $view_dir ${design_name}_raw.lef]
     write_verilog -remove_cells [concat $tap_master $fill_cells] [file join $view_dir ${design_name}.v]
     write_sdc [file join $view_dir ${design_name}_func.sdc]
     read_sdc [file join $project_dir constraints ${design_name}_shift.sdc]

@@ -1,0 +1,453 @@
+#!/usr/bin/env python3
+#==============================================================================
+# check_views.py : hand-off views against the layout
+#==============================================================================
+"""Compares the block's hand-off views, as the tools read them back, with
+the routed layout. Each subcommand prints one line a check and exits 1 on
+any miss, or when an input is missing or cannot be read."""
+
+import argparse
+import fnmatch
+import pathlib
+import re
+import sys
+
+import klayout.db as kdb
+
+NM = 1000  # database units of the shape checks, per micron
+
+# Pin edges of the specification's floorplan section. The scan ports have
+# no edge there and take the one that the DEF gives them.
+SPEC_SIDES = [
+    ("s_axis_*", "west"),
+    ("m_axis_*", "east"),
+    ("s_axil_*", "north"),
+    ("irq", "north"),
+    ("clk", "north"),
+    ("lite_clk", "north"),
+    ("rst_n", "north"),
+    ("lite_rst_n", "north"),
+]
+AS_PLACED = ["scan_*"]
+SUPPLY_USE = {"VDD": "POWER", "VSS": "GROUND"}
+
+
+class Results:
+    def __init__(self):
+        self.failed = 0
+
+    def report(self, passed, name, detail=""):
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<28} {detail}")
+        if not passed:
+            self.failed += 1
+
+    def finish(self):
+        print(f"{'FAIL' if self.failed else 'PASS'}  {self.failed} misses")
+        return 1 if self.failed else 0
+
+
+def to_nm(value):
+    return int(round(float(value) * NM))
+
+
+def bit_name(name):
+    return name.replace("\\", "")
+
+
+#------------------------------------------------------------------------------
+# Readers
+#------------------------------------------------------------------------------
+def netlist_ports(path):
+    """{bit name: direction} from the module header of a flat netlist."""
+    ports = {}
+    with open(path) as netlist:
+        for line in netlist:
+            match = re.match(r"\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;", line)
+            if match:
+                direction, _, high, low, name = match.groups()
+                if high is None:
+                    ports[name] = direction
+                else:
+                    low, high = sorted((int(low), int(high)))
+                    for index in range(low, high + 1):
+                        ports[f"{name}[{index}]"] = direction
+            elif re.match(r"\s*(wire|[A-Za-z]\w*\s+[\w\\]+\s*\()", line) and ports:
+                break
+    if not ports:
+        raise ValueError(f"{path}: no ports in the module header")
+    return ports
+
+
+def read_def(path):
+    """Die box, pins {name: {direction, use, shapes [(layer, box)]}} and the
+    special-net stripes [(net, layer, box)], all in nm."""
+    die = None
+    pins = {}
+    stripes = []
+    section = None
+    scale = None
+    pin = None
+    port_shapes = []
+    net = None
+    with open(path) as layout:
+        for line in layout:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and "MICRONS" in words:
+                scale = NM / int(words[words.index("MICRONS") + 1])
+            elif words[0] == "DIEAREA":
+                numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                die = kdb.Box(*[round(number * scale) for number in numbers[:4]])
+            elif words[0] in ("PINS", "SPECIALNETS"):
+                section = words[0]
+            elif words[0] == "END" and len(words) > 1 and words[1] in ("PINS", "SPECIALNETS"):
+                if words[1] == "SPECIALNETS":
+                    break
+                section = None
+            elif section == "PINS":
+                if words[0] == "-":
+                    pin = {"direction": None, "use": None, "shapes": []}
+                    pins[bit_name(words[1])] = pin
+                for key in ("DIRECTION", "USE"):
+                    if key in words:
+                        pin[key.lower()] = words[words.index(key) + 1]
+                if "PORT" in words:
+                    port_shapes = []
+                if "LAYER" in words:
+                    numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                    port_shapes.append((words[words.index("LAYER") + 1], numbers[:4]))
+                for key in ("PLACED", "FIXED"):
+                    if key in words:
+                        at = words.index(key)
+                        x, y, orientation = int(words[at + 2]), int(words[at + 3]), words[at + 5]
+                        if orientation != "N":
+                            raise ValueError(f"{path}: pin orientation {orientation} is not handled")
+                        for layer, (x1, y1, x2, y2) in port_shapes:
+                            pin["shapes"].append((layer, kdb.Box(
+                                round((x + x1) * scale), round((y + y1) * scale),
+                                round((x + x2) * scale), round((y + y2) * scale))))
+            elif section == "SPECIALNETS":
+                if words[0] == "-":
+                    net = words[1]
+                match = re.search(r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+"
+                                  r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", line)
+                if match:
+                    layer, width, x1, y1, x2, y2 = match.groups()
+                    x1, y1 = int(x1), int(y1)
+                    x2 = x1 if x2 == "*" else int(x2)
+                    y2 = y1 if y2 == "*" else int(y2)
+                    half = int(width) // 2
+                    if y1 == y2:
+                        box = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+                    else:
+                        box = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+                    stripes.append((net, layer, kdb.Box(*[round(value * scale) for value in box])))
+    if die is None or not pins:
+        raise ValueError(f"{path}: no DIEAREA or no PINS")
+    return die, pins, stripes
+
+
+def read_lef_dump(path):
+    """Size, pins {name: {direction, use, shapes}} and obstructions, in nm,
+    from the dump of readback_lef.tcl."""
+    size = None
+    pins = {}
+    obstructions = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "size":
+            size = (to_nm(words[1]), to_nm(words[2]))
+        elif words[0] == "pin":
+            pins[bit_name(words[1])] = {"direction": words[2], "use": words[3], "shapes": []}
+        elif words[0] == "shape":
+            box = kdb.Box(*[to_nm(value) for value in words[3:7]])
+            pins[bit_name(words[1])]["shapes"].append((words[2], box))
+        elif words[0] == "obs":
+            box = kdb.Box(*[to_nm(value) for value in words[3:7]])
+            obstructions.setdefault(words[2], kdb.Region()).insert(box)
+    if size is None:
+        raise ValueError(f"{path}: no size line")
+    return size, pins, {layer: region.merged() for layer, region in obstructions.items()}
+
+
+#------------------------------------------------------------------------------
+# LEF
+#------------------------------------------------------------------------------
+def side_of(box, die):
+    sides = []
+    if box.left <= die.left:
+        sides.append("west")
+    if box.right >= die.right:
+        sides.append("east")
+    if box.top >= die.top:
+        sides.append("north")
+    if box.bottom <= die.bottom:
+        sides.append("south")
+    return sides[0] if len(sides) == 1 else "+".join(sides) or "inside"
+
+
+def spec_side(name):
+    for pattern, side in SPEC_SIDES:
+        if fnmatch.fnmatchcase(name, pattern):
+            return side
+    return None
+
+
+def shape_set(shapes):
+    return sorted((layer, box.left, box.bottom, box.right, box.top) for layer, box in shapes)
+
+
+def layer_range(text):
+    low, high = text.split("-")
+    return [f"M{index}" for index in range(int(low[1:]), int(high[1:]) + 1)]
+
+
+def check_lef(arguments):
+    results = Results()
+    die, def_pins, stripes = read_def(arguments.layout)
+    size, lef_pins, obstructions = read_lef_dump(arguments.lef_dump)
+    ports = netlist_ports(arguments.netlist)
+
+    # Outline
+    results.report(size == (die.width(), die.height()), "size equals die",
+                   f"LEF {size[0] / NM} x {size[1] / NM} um, DEF {die.width() / NM} x {die.height() / NM} um")
+
+    # Pin list
+    expected = set(ports) | set(SUPPLY_USE)
+    for name, names in (("LEF", set(lef_pins)), ("DEF", set(def_pins))):
+        missing = sorted(expected - names)
+        extra = sorted(names - expected)
+        results.report(not missing and not extra, f"{name} pins are the ports",
+                       f"{len(names)} pins" + (f", missing {missing[:8]}" if missing else "")
+                       + (f", extra {extra[:8]}" if extra else ""))
+
+    # Signal pins: direction, shapes and edge
+    wrong_direction, moved, wrong_side, def_off_spec = [], [], [], []
+    side_counts = {}
+    for name, direction in sorted(ports.items()):
+        lef, layout = lef_pins.get(name), def_pins.get(name)
+        if lef is None or layout is None:
+            continue
+        if lef["direction"].lower() != direction or (layout["direction"] or "").lower() != direction:
+            wrong_direction.append(name)
+        if shape_set(lef["shapes"]) != shape_set(layout["shapes"]):
+            moved.append(name)
+        layout_sides = {side_of(box, die) for _, box in layout["shapes"]}
+        lef_sides = {side_of(box, kdb.Box(0, 0, *size)) for _, box in lef["shapes"]}
+        wanted = spec_side(name)
+        if wanted is None:
+            if not any(fnmatch.fnmatchcase(name, pattern) for pattern in AS_PLACED):
+                wrong_side.append(f"{name} (no edge given)")
+                continue
+            wanted = layout_sides.pop() if len(layout_sides) == 1 else "unknown"
+        elif layout_sides != {wanted}:
+            def_off_spec.append(f"{name} {'/'.join(sorted(layout_sides))}")
+        if lef_sides != {wanted}:
+            wrong_side.append(f"{name} {'/'.join(sorted(lef_sides))} not {wanted}")
+        side_counts[wanted] = side_counts.get(wanted, 0) + 1
+    results.report(not wrong_direction, "pin directions", ", ".join(wrong_direction[:8]))
+    results.report(not def_off_spec, "DEF pins on specified edges", ", ".join(def_off_spec[:8]))
+    results.report(not moved, "LEF pin shapes equal DEF", ", ".join(moved[:8]))
+    results.report(not wrong_side, "LEF pins on expected edges",
+                   ", ".join(wrong_side[:8]) if wrong_side else
+                   " ".join(f"{side} {count}" for side, count in sorted(side_counts.items())))
+
+    # Supply pins
+    for name, use in SUPPLY_USE.items():
+        lef, layout = lef_pins.get(name), def_pins.get(name)
+        if lef is None or layout is None:
+            results.report(False, f"{name} pin", "missing")
+            continue
+        layers = sorted({layer for layer, _ in lef["shapes"]})
+        missing_layers = [layer for layer in arguments.supply_layers if layer not in layers]
+        results.report(lef["use"] == use and not missing_layers and
+                       shape_set(lef["shapes"]) == shape_set(layout["shapes"]),
+                       f"{name} pin", f"use {lef['use']}, {len(lef['shapes'])} shapes on {','.join(layers)}"
+                       + (f", none on {','.join(missing_layers)}" if missing_layers else ""))
+
+    # Obstructions: the whole outline on each signal layer, less pin access
+    outline = kdb.Region(kdb.Box(0, 0, *size))
+    access = round(arguments.pin_access * NM)
+    for layer in layer_range(arguments.obs_layers):
+        pins_here = kdb.Region()
+        for pin in lef_pins.values():
+            for shape_layer, box in pin["shapes"]:
+                if shape_layer == layer:
+                    pins_here.insert(box)
+        allowed = pins_here.sized(access) & outline
+        blocked = obstructions.get(layer, kdb.Region())
+        open_area = (outline - blocked - allowed).merged()
+        largest = max(open_area.each(), key=lambda polygon: polygon.area(), default=None)
+        results.report(open_area.is_empty(), f"OBS covers {layer}",
+                       f"{open_area.area() / NM ** 2:.1f} um2 open in {open_area.count()} pieces"
+                       + (f", largest {largest.bbox().to_dtype(1 / NM)}" if largest else ""))
+
+    # No obstruction may cover a pin shape on its own layer.
+    covered = []
+    for name, pin in sorted(lef_pins.items()):
+        for layer, box in pin["shapes"]:
+            if not (kdb.Region(box) & obstructions.get(layer, kdb.Region())).is_empty():
+                covered.append(f"{name} {layer}")
+                break
+    results.report(not covered, "pins clear of OBS", f"{len(covered)} covered " + ", ".join(covered[:6]))
+
+    # Grid layers above the signal layers: how the LEF holds the stripes
+    for layer in sorted({layer for _, layer, _ in stripes if layer not in layer_range(arguments.obs_layers)}):
+        grid = kdb.Region([box for _, stripe_layer, box in stripes if stripe_layer == layer]).merged()
+        pin_region = kdb.Region([box for name in SUPPLY_USE for shape_layer, box in lef_pins[name]["shapes"]
+                                 if shape_layer == layer]) if all(name in lef_pins for name in SUPPLY_USE) else kdb.Region()
+        as_pins = (grid - pin_region).is_empty()
+        as_obs = (grid - obstructions.get(layer, kdb.Region())).is_empty()
+        print(f"INFO  {layer} grid: {grid.count()} stripes, "
+              + ("pins" if as_pins else "obstructions" if as_obs else "partly neither pins nor obstructions"))
+
+    return results.finish()
+
+
+#------------------------------------------------------------------------------
+# Liberty arcs
+#------------------------------------------------------------------------------
+def check_arcs(arguments):
+    """Each port of the netlist is the end of an arc or check of the model,
+    but for the clocks, whose own checks are listed apart."""
+    results = Results()
+    ports = netlist_ports(arguments.netlist)
+    ends = {}
+    for line in pathlib.Path(arguments.arcs).read_text().splitlines():
+        words = line.split(maxsplit=2)
+        if len(words) == 3 and words[0] == "arc":
+            ends.setdefault(bit_name(words[1]), set()).add(words[2])
+    model_ports = {bit_name(line.split()[1]) for line in pathlib.Path(arguments.arcs).read_text().splitlines()
+                   if line.startswith("port ")}
+    results.report(model_ports == set(ports), "model ports are the ports",
+                   f"{len(model_ports)} ports" + (f", differ {sorted(model_ports ^ set(ports))[:8]}"
+                                                  if model_ports != set(ports) else ""))
+    clock_roles = {"width", "period", "min clock tree path", "max clock tree path"}
+    missing, allowed, clocks = [], [], []
+    for name in sorted(ports):
+        roles = ends.get(name, set())
+        if name in arguments.clocks:
+            clocks.append(f"{name} ({', '.join(sorted(roles))})")
+            results.report(roles <= clock_roles, f"clock {name} has no data arc", ", ".join(sorted(roles)))
+        elif not roles - clock_roles:
+            allow = any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.allow_missing)
+            (allowed if allow else missing).append(name)
+    results.report(not missing, "ports with an arc or check",
+                   f"{len(ports) - len(missing) - len(allowed) - len(clocks)} of {len(ports)}"
+                   + (f", none on {missing[:12]}" if missing else ""))
+    if allowed:
+        print(f"INFO  no arc on {', '.join(allowed)}, allowed")
+    return results.finish()
+
+
+#------------------------------------------------------------------------------
+# Probe of port timing
+#------------------------------------------------------------------------------
+def read_figures(path):
+    figures = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) == 5:
+            figures[tuple(words[:4])] = float(words[4])
+        elif len(words) == 2 and words[1] == "none":
+            figures[(words[0], "none", "-", "-")] = None
+    if not figures:
+        raise ValueError(f"{path}: no figures")
+    return figures
+
+
+def check_probe(arguments):
+    results = Results()
+    routed = read_figures(arguments.routed)
+    model = read_figures(arguments.model)
+    worst = 0.0
+    print(f"      {'port':<18} {'check':<6} {'clock':<9} {'edge':<5} {'routed':>9} {'model':>9} {'diff':>7} {'ratio':>6}")
+    for key in sorted(set(routed) | set(model)):
+        routed_value, model_value = routed.get(key), model.get(key)
+        if routed_value is None or model_value is None:
+            results.report(False, " ".join(key), f"routed {routed_value} model {model_value}")
+            continue
+        difference = model_value - routed_value
+        tolerance = arguments.tolerance_ps
+        worst = max(worst, abs(difference))
+        passed = abs(difference) <= tolerance
+        print(f"{'PASS' if passed else 'FAIL'}  {key[0]:<18} {key[1]:<6} {key[2]:<9} {key[3]:<5} "
+              f"{routed_value:9.2f} {model_value:9.2f} {difference:7.2f} {routed_value / model_value:6.3f}")
+        if not passed:
+            results.failed += 1
+    ports = {key[0] for key in routed}
+    results.report(bool(ports) and not results.failed, "probe", f"{len(ports)} ports, {len(routed)} figures, "
+                   f"largest difference {worst:.2f} ps, tolerance {arguments.tolerance_ps} ps")
+    return results.finish()
+
+
+#------------------------------------------------------------------------------
+# Wrapper of the block for the model session
+#------------------------------------------------------------------------------
+def write_wrapper(arguments):
+    ports = netlist_ports(arguments.netlist)
+    buses = {}
+    for name, direction in ports.items():
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        base, index = (match.group(1), int(match.group(2))) if match else (name, None)
+        low, high, _ = buses.get(base, (index, index, direction))
+        if index is not None:
+            low, high = min(low, index), max(high, index)
+        buses[base] = (low, high, direction)
+    lines = [f"module {arguments.top} ({', '.join(buses)});"]
+    for base, (low, high, direction) in buses.items():
+        width = f" [{high}:{low}]" if low is not None else ""
+        lines.append(f"  {direction}{width} {base};")
+    connections = ",\n    ".join(f".{base}({base})" for base in buses)
+    lines += [f"  {arguments.block} u_block (\n    {connections});", "endmodule", ""]
+    pathlib.Path(arguments.output).write_text("\n".join(lines))
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    lef = commands.add_parser("lef", help="the LEF against the DEF and the specified pin edges")
+    lef.add_argument("--layout", required=True, help="routed DEF")
+    lef.add_argument("--lef-dump", required=True, help="LEF as readback_lef.tcl dumped it")
+    lef.add_argument("--netlist", required=True, help="netlist view, for the port list")
+    lef.add_argument("--obs-layers", default="M1-M7")
+    lef.add_argument("--supply-layers", nargs="+", default=["M8", "M9"])
+    lef.add_argument("--pin-access", type=float, default=0.5,
+                     help="distance around a pin, in um, that may stay open on its layer")
+    lef.set_defaults(run=check_lef)
+
+    arcs = commands.add_parser("arcs", help="an arc or check at every port of the model")
+    arcs.add_argument("--arcs", required=True, help="arc list of readback_liberty.tcl")
+    arcs.add_argument("--netlist", required=True)
+    arcs.add_argument("--clocks", nargs="+", default=["clk", "lite_clk"])
+    arcs.add_argument("--allow-missing", nargs="*", default=[], help="name patterns of ports that may lack an arc")
+    arcs.set_defaults(run=check_arcs)
+
+    probe = commands.add_parser("probe", help="model figures against routed figures")
+    probe.add_argument("--routed", required=True)
+    probe.add_argument("--model", required=True)
+    probe.add_argument("--tolerance-ps", type=float, required=True)
+    probe.set_defaults(run=check_probe)
+
+    wrapper = commands.add_parser("wrapper", help="a top holding one instance of the block")
+    wrapper.add_argument("--netlist", required=True)
+    wrapper.add_argument("--block", required=True)
+    wrapper.add_argument("--top", required=True)
+    wrapper.add_argument("--output", required=True)
+    wrapper.set_defaults(run=write_wrapper)
+
+    arguments = parser.parse_args()
+    try:
+        return arguments.run(arguments)
+    except (OSError, ValueError, KeyError) as error:
+        print(f"FAIL  {arguments.command}: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
