@@ -47,7 +47,11 @@ module sample_buffer
 
     assign write_hit[position]     = buffer_write & (hit0 | hit1);
     assign write_address[position] = hit0 ? buffer_addr0 : buffer_addr1;
-    assign write_data[position]    = hit0 ? buffer_data0 : buffer_data1;
+
+    // The data reaches a position only in a cycle that writes it. The
+    // ingress words change at every beat, and passed on they toggled the
+    // data pins of all twelve macros for a third of the idle power.
+    assign write_data[position] = {128{write_hit[position]}} & (hit0 ? buffer_data0 : buffer_data1);
 
     // Quarter (position - base) mod 6 of the row. Positions below the base
     // hold the row's later quarters, one address further on.
