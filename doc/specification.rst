@@ -90,7 +90,10 @@ antenna a lies in word w = 704 a + j at bits 32 q + 31 to 32 q, with the
 antenna's 32 bits in the order of the beat (phase 0 I in the lowest
 byte). Word w is stored in macro (w mod 6) of the bank at address
 (w div 6). After beat 4j + 3 both words j and 704 + j are written in one
-cycle. They lie in different macros, because 704 mod 6 = 2.
+cycle. They lie in different macros, because 704 mod 6 = 2. A macro's
+write data is zero except in a cycle that writes it, because the words
+being packed change at every beat and would otherwise toggle the data
+pins of all twelve macros.
 
 Row r (0 to 175) of antenna a is the four words 4 R to 4 R + 3 with
 R = 176 a + r. These lie in four different macros, so a row is read in
@@ -455,8 +458,17 @@ die           333.72          169.02           56,405.4
 ============  ==============  ===============  ==============
 
 From the freeze on, a change of the RTL needs a reason from a report, a
-review or a failing test. One such change followed, in commit eaef892:
-the clk side of ``lite_regs`` takes no request during a lite reset
-(finding F1 of the design review). Its synthesis gives 79,879 cells and
-31,140 um2, inside the frozen outline.
+review or a failing test. Two such changes followed, as the table below
+gives. Each synthesis stays inside the frozen outline.
+
+==========  ========  ==================================================  ==========  ==========
+Commit      Finding   Change                                              Cells       Area
+==========  ========  ==================================================  ==========  ==========
+eaef892     F1        the clk side of ``lite_regs`` takes no request      79,879      31,140 um2
+                      during a lite reset
+0c7f5a3     G3        a sample macro's write data is zero except in a     79,194      31,051 um2
+                      cycle that writes it (section 2.3)
+==========  ========  ==================================================  ==========  ==========
+
+The design review gives each finding.
 
