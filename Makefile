@@ -254,6 +254,9 @@ signoff: $(MACRO_LIBS)
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) equivalence || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) views-check || status=1; \
+	$(MAKE) memory-paths || status=1; \
+	$(MAKE) bench-random-start || status=1; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff-full $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
@@ -286,6 +289,7 @@ signoff-function: $(MACRO_LIBS)
 ci: $(MACRO_LIBS)
 	$(MAKE) model-test
 	$(MAKE) cases-check
+	$(MAKE) bench-random-start
 	$(MAKE) signoff-function
 	$(MAKE) ci-flow
 	$(MAKE) early

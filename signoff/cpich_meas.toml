@@ -80,6 +80,22 @@ names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_ara
 reason = "the interface ignores address bits 1:0 and the protection inputs, which AXI4-Lite carries"
 
 # ----------------------------------------------------------------------------
+# Release views
+# ----------------------------------------------------------------------------
+# The LEF and Liberty of the release are committed; make views rebuilds them.
+[[rebuilt]]
+committed = "views/cpich_meas.lef"
+built = "build/cpich_meas/views/cpich_meas.lef"
+
+[[rebuilt]]
+committed = "views/cpich_meas_ss.lib"
+built = "build/cpich_meas/views/cpich_meas_ss.lib"
+
+[[rebuilt]]
+committed = "views/cpich_meas_ff.lib"
+built = "build/cpich_meas/views/cpich_meas_ff.lib"
+
+# ----------------------------------------------------------------------------
 # Faults of the project's own checks
 # ----------------------------------------------------------------------------
 # Each command is the check's own make target. The copies lack the large
