@@ -171,11 +171,12 @@ needs = ["build/cpich_meas/2_floorplan.odb", "build/cpich_meas/2_floorplan.def",
          "build/cpich_meas/5_route.odb", "build/cpich_meas/5_route.spef",
          "build/checks/final/cpich_meas.v", "build/checks/final/cpich_meas.spef"]
 
-# The estimator's unit gate is held open, so its clock tree runs while the
-# engine is idle. All three power runs are simulated again on the netlist.
+# The unit gates of the sweeper's datapath and of the estimator are held
+# open, so their clock trees run while the engine is idle. All three power
+# runs are simulated again on the netlist.
 [[fault]]
-name = "estimator_gate_held_open"
-build = "make -t power_ratios build/checks/final/cpich_meas.spef && python3 tests/faults/tie_pin.py --netlist build/checks/final/cpich_meas.v --instance u_estimator.u_clock_gate.u_icg --pin ENA --level 1"
+name = "unit_gates_held_open"
+build = "make -t power_ratios build/checks/final/cpich_meas.spef && python3 tests/faults/tie_pin.py --netlist build/checks/final/cpich_meas.v --instance u_sweeper.u_datapath_gate.u_icg --pin ENA --level 1 && python3 tests/faults/tie_pin.py --netlist build/checks/final/cpich_meas.v --instance u_estimator.u_clock_gate.u_icg --pin ENA --level 1"
 command = "make power_ratios"
 says = "power_ratios: FAIL, idle at"
 release = true
