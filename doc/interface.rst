@@ -15,45 +15,45 @@ a BUFx4_ASAP7_75t_R and outputs as loaded with 5 fF. Budgets are in
 functional mode and count from the mean clock arrival at the registers.
 The ports are listed in the table below.
 
-======================  =====  ========  ====  ==================================
-Port                    Dir    Clock     Edge  Budget (in and out)
-======================  =====  ========  ====  ==================================
-``clk``                 in     ..        N     740.7 ps period
-``rst_n``               in     clk       N     50% of the period
-``lite_clk``            in     ..        N     1,481.4 ps period
-``lite_rst_n``          in     lite_clk  N     50% of the period
-``s_axis_tdata[63:0]``  in     clk       W     370 ps
-``s_axis_tvalid``       in     clk       W     370 ps
-``s_axis_tlast``        in     clk       W     370 ps
-``s_axis_tready``       out    clk       W     370 ps
-``m_axis_tdata[63:0]``  out    clk       E     300 ps
-``m_axis_tvalid``       out    clk       E     300 ps
-``m_axis_tlast``        out    clk       E     300 ps
-``m_axis_tready``       in     clk       E     300 ps
-``s_axil_awaddr[15:0]`` in     lite_clk  N     600 ps
-``s_axil_awprot[2:0]``  in     lite_clk  N     accepted and ignored
-``s_axil_awvalid``      in     lite_clk  N     600 ps
-``s_axil_awready``      out    lite_clk  N     600 ps
-``s_axil_wdata[31:0]``  in     lite_clk  N     600 ps
-``s_axil_wstrb[3:0]``   in     lite_clk  N     600 ps
-``s_axil_wvalid``       in     lite_clk  N     600 ps
-``s_axil_wready``       out    lite_clk  N     600 ps
-``s_axil_bresp[1:0]``   out    lite_clk  N     600 ps
-``s_axil_bvalid``       out    lite_clk  N     600 ps
-``s_axil_bready``       in     lite_clk  N     600 ps
-``s_axil_araddr[15:0]`` in     lite_clk  N     600 ps
-``s_axil_arprot[2:0]``  in     lite_clk  N     accepted and ignored
-``s_axil_arvalid``      in     lite_clk  N     600 ps
-``s_axil_arready``      out    lite_clk  N     600 ps
-``s_axil_rdata[31:0]``  out    lite_clk  N     600 ps
-``s_axil_rresp[1:0]``   out    lite_clk  N     600 ps
-``s_axil_rvalid``       out    lite_clk  N     600 ps
-``s_axil_rready``       in     lite_clk  N     600 ps
-``irq``                 out    lite_clk  N     600 ps, level
-``scan_en``             in     both      W     50% of the period in shift
-``scan_in[15:0]``       in     both      W     50% of the period in shift
-``scan_out[15:0]``      out    both      E     50% of the period in shift
-======================  =====  ========  ====  ==================================
+=======================  =====  ========  ====  ==================================
+Port                     Dir    Clock     Edge  Budget (in and out)
+=======================  =====  ========  ====  ==================================
+``clk``                  in     ..        N     740.7 ps period
+``rst_n``                in     clk       N     50% of the period
+``lite_clk``             in     ..        N     1,481.4 ps period
+``lite_rst_n``           in     lite_clk  N     50% of the period
+``s_axis_tdata[63:0]``   in     clk       W     370 ps
+``s_axis_tvalid``        in     clk       W     370 ps
+``s_axis_tlast``         in     clk       W     370 ps
+``s_axis_tready``        out    clk       W     370 ps
+``m_axis_tdata[63:0]``   out    clk       E     300 ps
+``m_axis_tvalid``        out    clk       E     300 ps
+``m_axis_tlast``         out    clk       E     300 ps
+``m_axis_tready``        in     clk       E     300 ps
+``s_axil_awaddr[15:0]``  in     lite_clk  N     600 ps
+``s_axil_awprot[2:0]``   in     lite_clk  N     accepted and ignored
+``s_axil_awvalid``       in     lite_clk  N     600 ps
+``s_axil_awready``       out    lite_clk  N     600 ps
+``s_axil_wdata[31:0]``   in     lite_clk  N     600 ps
+``s_axil_wstrb[3:0]``    in     lite_clk  N     600 ps
+``s_axil_wvalid``        in     lite_clk  N     600 ps
+``s_axil_wready``        out    lite_clk  N     600 ps
+``s_axil_bresp[1:0]``    out    lite_clk  N     600 ps
+``s_axil_bvalid``        out    lite_clk  N     600 ps
+``s_axil_bready``        in     lite_clk  N     600 ps
+``s_axil_araddr[15:0]``  in     lite_clk  N     600 ps
+``s_axil_arprot[2:0]``   in     lite_clk  N     accepted and ignored
+``s_axil_arvalid``       in     lite_clk  N     600 ps
+``s_axil_arready``       out    lite_clk  N     600 ps
+``s_axil_rdata[31:0]``   out    lite_clk  N     600 ps
+``s_axil_rresp[1:0]``    out    lite_clk  N     600 ps
+``s_axil_rvalid``        out    lite_clk  N     600 ps
+``s_axil_rready``        in     lite_clk  N     600 ps
+``irq``                  out    lite_clk  N     600 ps, level
+``scan_en``              in     both      W     50% of the period in shift
+``scan_in[15:0]``        in     both      W     50% of the period in shift
+``scan_out[15:0]``       out    both      E     50% of the period in shift
+=======================  =====  ========  ====  ==================================
 
 ``scan_en`` is held at 0 in functional mode. Chains 0 to 14 are clocked
 by ``clk`` and chain 15 by ``lite_clk``.

@@ -191,7 +191,7 @@ advances it by one chip:
     y_18 = y_0 xor y_5 xor y_7 xor y_10
     (x_0 .. x_17) <- (x_1 .. x_18),  (y_0 .. y_17) <- (y_1 .. y_18)
 
-The code chip of a state is
+The code chip of a state is ::
 
     z_I = x_0 xor y_0
     z_Q = x_4 xor x_6 xor x_15 xor y_5 xor y_6 xor y_8 xor y_9 xor y_10
@@ -259,7 +259,7 @@ RSCP              E - B, or 0 where B > E                     32 unsigned
 ================  =========================================  ==========
 
 With symbols of pilot amplitude A and noise variance v per component,
-E has a mean of 100 |A|² + 10 v (two components) and D a mean of 18 v,
+E has a mean of 100 \|A|² + 10 v (two components) and D a mean of 18 v,
 so B removes the noise bias with the factor 10 / 18 (36,409 / 65,536 is
 within 3 x 10^-6 of it).
 

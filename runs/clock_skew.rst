@@ -34,13 +34,13 @@ Only 56 clock nets carried the tree's non-default rule, and the other
 Their wire capacitance grew after routing, as the table below shows for
 two trunks of fine gates and one ruled net.
 
-==========================  ======  =============  ==========  =======
-Net                         Rule    Estimate (fF)  Routed (fF)  Change
-==========================  ======  =============  ==========  =======
-``_018195_``                none    25.1           40.4        +61%
-``clknet_0__017833_``       none    33.5           47.7        +43%
-``clknet_0__016543_``       yes     37.8           37.7        0%
-==========================  ======  =============  ==========  =======
+==========================  ======  =============  ===========  =======
+Net                         Rule    Estimate (fF)  Routed (fF)   Change
+==========================  ======  =============  ===========  =======
+``_018195_``                none    25.1           40.4         +61%
+``clknet_0__017833_``       none    33.5           47.7         +43%
+``clknet_0__016543_``       yes     37.8           37.7         0%
+==========================  ======  =============  ===========  =======
 
 Every level above the register nets now takes the rule (717 nets).
 

@@ -13,21 +13,21 @@ the global router's, DRC the detailed router's marker count, area the
 standard-cell area. The record of each run is the file named in the last
 column.
 
-=====  =======  ======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
-Run    Lanes    Flow    Stage         WNS      TNS    Hold    Overflow  DRC    Area um2  Cells   Record
-=====  =======  ======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
-1      8        362bf5a placement     -160.5   -881   +5.5    504       ..     11,860    75,031  placement_8_lanes.rst
-2      10       362bf5a synthesis     ..       ..     ..      ..        ..     ..        79,648  trial_synthesis.rst
-3      10       3cc8bdb placement     -247.0   ..     ..      ..        ..     ..        ..      route_10_lanes.rst
-4      10       3cc8bdb routing       -5.8     ..     ..      0         0      ..        ..      route_10_lanes.rst
-5      10       3cc8bdb routing       +26.3    0      +11.4   0         0      14,865    96,796  route_10_lanes.rst
-6      10       3cc8bdb routing       +16.8    0      +12.6   0         0      ..        94,477  route_10_lanes.rst
-7      10       494a3c9 repair        +3.4     0      +11.2   0         0      ..        ..      clock_skew.rst
-8      10       8cfa0b9 sign-off      +17.3    0      -0.4    0         0      14,886    96,255  sign_off_full.rst
-9      10       cd6de65 sign-off      ..       0      -0.07   0         0      ..        98,165  sign_off_full.rst
-10     10       c50a814 sign-off      +17.3    0      +12.8   0         0      14,908    96,533  sign_off_full.rst
-11     10       ad1773d sign-off      +17.3    0      +12.8   0         0      14,908    96,533  sign_off_full.rst
-=====  =======  ======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
+=====  =======  =======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
+Run    Lanes    Flow     Stage         WNS      TNS    Hold    Overflow  DRC    Area um2  Cells   Record
+=====  =======  =======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
+1      8        362bf5a  placement     -160.5   -881   +5.5    504       ..     11,860    75,031  placement_8_lanes.rst
+2      10       362bf5a  synthesis     ..       ..     ..      ..        ..     ..        79,648  trial_synthesis.rst
+3      10       3cc8bdb  placement     -247.0   ..     ..      ..        ..     ..        ..      route_10_lanes.rst
+4      10       3cc8bdb  routing       -5.8     ..     ..      0         0      ..        ..      route_10_lanes.rst
+5      10       3cc8bdb  routing       +26.3    0      +11.4   0         0      14,865    96,796  route_10_lanes.rst
+6      10       3cc8bdb  routing       +16.8    0      +12.6   0         0      ..        94,477  route_10_lanes.rst
+7      10       494a3c9  repair        +3.4     0      +11.2   0         0      ..        ..      clock_skew.rst
+8      10       8cfa0b9  sign-off      +17.3    0      -0.4    0         0      14,886    96,255  sign_off_full.rst
+9      10       cd6de65  sign-off      ..       0      -0.07   0         0      ..        98,165  sign_off_full.rst
+10     10       c50a814  sign-off      +17.3    0      +12.8   0         0      14,908    96,533  sign_off_full.rst
+11     10       ad1773d  sign-off      +17.3    0      +12.8   0         0      14,908    96,533  sign_off_full.rst
+=====  =======  =======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
 
 Run 1 is before the row-read selects were copied per slice. Runs 3 to 6
 were made while the flow of commit 3cc8bdb was written, so the commit
