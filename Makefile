@@ -24,7 +24,7 @@ SDC    := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 # KLayout's Python module streams the GDS.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: all synth floorplan place cts route gds views release-views views-check memory-paths check check-route equivalence \
+.PHONY: all synth floorplan place cts route gds views release-views views-check memory-paths power-signoff check check-route equivalence \
         early signoff ci-flow ci check-clocks model-test cases-check signoff-function clean FORCE
 all: gds
 
@@ -258,7 +258,20 @@ signoff: $(MACRO_LIBS)
 	$(MAKE) memory-paths || status=1; \
 	$(MAKE) bench-random-start || status=1; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff-full $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) power-signoff || status=1; \
 	exit $$status
+
+# The power ratios once more, with the activity and parasitics of the
+# sign-off command's own power check: one run of it for each load, side by
+# side, each in its own folder.
+POWER_SIGNOFF_RUNS := workload quarter idle
+power-signoff: $(MACRO_LIBS)
+	for run in $(POWER_SIGNOFF_RUNS); do \
+	    signoff run signoff/$(DESIGN).toml --only power -j 4 -D power_run=$$run \
+	        --out build/signoff-power-$$run > build/signoff-power-$$run.log 2>&1 & \
+	done; wait
+	python3 scripts/power_ratios.py signoff --pattern 'build/signoff-power-NAME' --full workload \
+	    --limit quarter=40 idle=15
 
 # Continuous integration: the flow at full size through detailed routing,
 # the routed checks and the equivalence check

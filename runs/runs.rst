@@ -27,6 +27,8 @@ Run    Lanes    Flow     Stage         WNS      TNS    Hold    Overflow  DRC    
 9      10       cd6de65  sign-off      ..       0      -0.07   0         0      ..        98,165  sign_off_full.rst
 10     10       c50a814  sign-off      +17.3    0      +12.8   0         0      14,908    96,533  sign_off_full.rst
 11     10       ad1773d  sign-off      +17.3    0      +12.8   0         0      14,908    96,533  sign_off_full.rst
+12     10       e63eac6  sign-off      +8.4     0      +13.3   0         0      14,881    95,308  views_readback.rst
+13     10       0c7f5a3  routing       +9.7     0      +13.3   0         0      14,665    94,992  power_sources.rst
 =====  =======  =======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
 
 Run 1 is before the row-read selects were copied per slice. Runs 3 to 6
@@ -39,4 +41,8 @@ routed database. Run 8 adds the clock-tree fix; its slack figures are
 the sign-off command's (the flow's own were +9.4 ps and +8.7 ps). Run 9
 is a trial of a 20 ps hold margin at global route, in a separate
 checkout, which was not kept. Runs 10 and 11 time the port paths after
-extraction; run 11 is the whole sign-off that passed.
+extraction; run 11 is the whole sign-off that passed. Run 12 makes the
+M8 straps supply pins of the abstract, and its slack figures are those of
+the sign-off command's timing groups. Run 13 gates the sample macros'
+write data, and its figures are the flow's; its power was timed by both
+sources.

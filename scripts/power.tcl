@@ -28,3 +28,17 @@ report_activity_annotation
 #------------------------------------------------------------------------------
 report_power
 report_power -format json -digits 5 > $::env(POWER_REPORT)
+
+#------------------------------------------------------------------------------
+# Power of each instance
+#------------------------------------------------------------------------------
+if {[info exists ::env(INSTANCE_REPORT)]} {
+    set table [open $::env(INSTANCE_REPORT) w]
+    puts $table [join {instance cell internal_w switching_w leakage_w total_w} \t]
+    foreach inst [sta::network_leaf_instances] {
+        set name [string map {\\ {}} [get_full_name $inst]]
+        puts $table [join [list $name [get_property $inst ref_name] \
+                               {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
+    }
+    close $table
+}

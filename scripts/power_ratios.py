@@ -143,6 +143,48 @@ def report(args):
     return 1 if faults else 0
 
 
+def signoff_ratios(args):
+    """The same ratios from the sign-off command's power check, one folder
+    a run, with its macro power taken off."""
+    limits = {name: float(pct) for name, pct in (entry.split("=") for entry in args.limit)}
+    figures = {}
+    faults = []
+    print("power_ratios: standard cells from the sign-off power check")
+    for name in [args.full] + list(limits):
+        path = pathlib.Path(args.pattern.replace("NAME", name)) / "report.json"
+        if not path.exists():
+            faults.append("%s: no %s" % (name, path))
+            continue
+        result = json.loads(path.read_text())
+        check = result.get("checks", {}).get("power", {})
+        numbers = result.get("figures", {})
+        if check.get("status") != "pass":
+            faults.append("%s: the power check did not pass (%s)" % (name, check.get("status", "not run")))
+            continue
+        if "power_mw" not in numbers or "macro_power_mw" not in numbers:
+            faults.append("%s: no power_mw or macro_power_mw in %s" % (name, path))
+            continue
+        figures[name] = numbers["power_mw"] - numbers["macro_power_mw"]
+        print("  %-10s %10.2f  of %.2f mW with macros, %s" % (name, figures[name], numbers["power_mw"], path))
+
+    if args.full in figures and figures[args.full] > 0:
+        for name, limit in limits.items():
+            if name in figures:
+                ratio = 100.0 * figures[name] / figures[args.full]
+                verdict = "PASS" if ratio <= limit else "FAIL"
+                print("power_ratios: %s / %s = %.2f%%, at most %.0f%%: %s" % (name, args.full, ratio, limit, verdict))
+                if verdict == "FAIL":
+                    faults.append("%s at %.2f%% of %s" % (name, ratio, args.full))
+    else:
+        faults.append("no full-load figure")
+
+    for fault in faults:
+        print("power_ratios: FAIL, %s" % fault)
+    if not faults:
+        print("power_ratios: PASS")
+    return 1 if faults else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     commands = parser.add_subparsers(dest="command", required=True)
@@ -164,8 +206,14 @@ def main():
     summary.add_argument("--min-annotated-pct", type=float, default=95.0,
                          help="least share of pins whose activity comes from the dump")
 
+    second = commands.add_parser("signoff", help="ratios from the sign-off power check's reports")
+    second.add_argument("--pattern", required=True, help="folder of each run, with NAME for the run")
+    second.add_argument("--full", required=True)
+    second.add_argument("--limit", nargs="+", required=True)
+
     args = parser.parse_args()
-    return {"top": write_top, "window": print_window, "report": report}[args.command](args)
+    return {"top": write_top, "window": print_window, "report": report,
+            "signoff": signoff_ratios}[args.command](args)
 
 
 if __name__ == "__main__":
