@@ -26,7 +26,8 @@ R2     high      A waiting job starts a few cycles after the  Jobs are armed by 
                  carrier, so all 544 records are wrong.       ``irq`` mark the last table read.
 R3     medium    A table state taken at the finger's offset   The table holds the state for capture   offsets (offsets 0, 15,
                  instead of capture chip 0 misaligns the      chip 0, and code rows pass through      16, 37, 240, 255 at
-                 code by the offset, and the path reads zero. the samples' offset shifter.            both phases)
+                 code by the offset, and the path reads       the samples' offset shifter.            both phases)
+                 zero.
 R4     medium    I = Q = -128 with both code chips -1 gives   Samples are saturated to -127..127 at   offsets (job 1, samples
                  +256, which wraps 9 bits; the row and        the lane input. Io uses raw samples.    at -128 and 127)
                  symbol sums overflow as well.
@@ -43,7 +44,7 @@ R7     high      Gate enables start unknown, so the           Every gate enable 
 R8     medium    A core reset clears an accepted AXI4-Lite    ``lite_regs`` completes every accepted  resets (core reset in
                  read in the clk domain and ``rvalid`` never  access, with SLVERR where a core reset  each cycle of an access)
                  rises.                                       overtook it.
-R9     medium    The kit's macro Liberty adds about 3.7 mW a  The sign-off configuration uses        sign-off power and ir
+R9     medium    The kit's macro Liberty adds about 3.7 mW a  The sign-off configuration uses         sign-off power and ir
                  macro, so IR analysis takes 77 mW of macro   run-time Liberty copies without power   checks
                  power against the specified 20 mW.           groups.
 R10    medium    The locked cell ceiling of 176,000 would     Not adopted. The size rule sets LANES   runs table, cells column
@@ -88,20 +89,76 @@ C5     medium    A job with no enabled finger makes no table  TABLE_FREE is set 
 
 Work on the testbench after the RTL freeze gave the findings below.
 
-=====  ========  ===========================================  ======================================  =====================
-ID     Severity  Failing case                                 Fix                                     Covered by
-=====  ========  ===========================================  ======================================  =====================
-F1     medium    A lite reset in the lite_clk cycle after a   The clk side takes no request while     resets (lite reset
-                 write was performed cleared the answer       the lite reset is asserted.             during accesses)
+=====  ========  ============================================  ======================================  =====================
+ID     Severity  Failing case                                  Fix                                     Covered by
+=====  ========  ============================================  ======================================  =====================
+F1     medium    A lite reset in the lite_clk cycle after a    The clk side takes no request while     resets (lite reset
+                 write was performed cleared the answer        the lite reset is asserted.             during accesses)
                  before the request, so the clk side took
                  the same write again. A STATUS event between
                  two such clearing writes would be lost.
-F2     low       With the engine busy, beat 2,814 of the      None in the RTL: the ready output is a  backpressure
-                 next capture can wait one cycle, where the   register. The specification states the
-                 plan said that only the last beat waits.     one-cycle wait, which the latency does
-                                                              not see.
-F3     low       Mutant 18 (egress read slot compare) changes None: its term is always false while a  mutants (listed
-                 only an internal read cycle and never the    read is pending, so the mutant is a     survivor)
-                 stream, for any ready pattern.               survivor by design of the buffer.
+F2     low       With the engine busy, beat 2,814 of the       None in the RTL: the ready output is a  backpressure
+                 next capture can wait one cycle, where the    register. The specification states the
+                 plan said that only the last beat waits.      one-cycle wait, which the latency does
+                                                               not see.
+F3     low       Mutant 18 (egress read slot compare)          None: its term is always false while a  mutants (listed
+                 changes only an internal read cycle and       read is pending, so the mutant is a     survivor)
+                 never the stream, for any ready pattern.      survivor by design of the buffer.
+=====  ========  ============================================  ======================================  =====================
+
+
+4 Findings of a reading of the signed-off block
+===============================================
+
+A reading of the block that was signed off at commit ad1773d (its
+README, documents, run records, constraints, flow and bench) gave the
+cases below. Each ends in a test, an assertion or a run, named in the
+last column, and run 14 is the whole sign-off of the result.
+
+=====  ========  ===========================================  ======================================  =====================
+ID     Severity  Failing case                                 Fix                                     Covered by
+=====  ========  ===========================================  ======================================  =====================
+G1     medium    The outline frozen at RTL freeze stood in    The limits hold a goal of at most       run 14, goal
+                 the specification alone, so a larger die     56,406 um2 on ``die_area_um2``.         ``die_area_um2``
+                 would have passed sign-off.
+G2     medium    The memories' Liberty is typical only, but   Paths at memory pins are reported       run 14,
+                 the slack figures did not say which of them  apart at SS and FF and marked as        ``memory-paths``
+                 rest on it.                                  estimates. No port arc passes a
+                                                              memory.
+G3     high      Under the sign-off command's own activity,   Each sample macro's write data is zero  run 14,
+                 idle cell power was 15.04% of full load,     outside its write cycles (0c7f5a3):     ``power_ratios`` and
+                 over the 15% limit. The write data of all    idle 11.3% under the project's runs,    ``power-signoff``
+                 twelve sample macros changed at every beat.  11.7% under the sign-off check's.
+G4     low       From random register values the design's     The bench holds the assertions off      ``bench-random-start``
+                 assertions fired before the first reset, in  until both resets have been applied     and the fault
+                 18 of 30 random-start runs.                  for their minimum length.               ``grant_without_request``
+G5     low       The equivalence job treated an x of the      No array is read past its end. The      run 14, equivalence
+                 reference as any value, for array reads      job keeps the reference's x free, and
+                 past their end.                              the routed netlist still passes.
+G6     low       The README's size row gave 1.5 times the     The row states the bar that sign-off    run 14, ``size``
+                 planned 88,000 as the bar, where sign-off    applies, 264,000, and a second row
+                 applies 1.5 times the limits' 176,000.       compares placed cells with the plan.
 =====  ========  ===========================================  ======================================  =====================
 
+5 Findings on the hand-off views
+================================
+
+Reading each hand-off view back as the top reads it gave the cases
+below.
+
+=====  ========  ===========================================  ======================================  =====================
+ID     Severity  Failing case                                 Fix                                     Covered by
+=====  ========  ===========================================  ======================================  =====================
+V1     high      The abstract left 6,000 to 28,800 um2 of     One obstruction a layer over the whole  ``views-check``
+                 each layer from M1 to M7 open, so a top      block on M1 to M7, opened over each
+                 could route through the block, and it        signal pin, and none on M8 and M9.
+                 covered 284 of the 294 pins.
+V2     medium    The M8 straps were obstructions and not      The grid makes its pins on M8 and M9.   ``views-check``
+                 pins, so a top strap on M8 had nothing to
+                 join.
+V3     medium    The Liberty's clock-to-output arcs leave     None in the views. The integration      ``views-check`` (probe
+                 out the 5% OCV derate that its input checks  notes require the top to derate the     with the top's
+                 hold, 21 to 25 ps at SS.                     block as any cell.                      derate)
+V4     low       The own checks' failures on bad inputs were  Each is a fault of the sign-off         release run, faults
+                 on record nowhere.                           configuration.
+=====  ========  ===========================================  ======================================  =====================
