@@ -10,23 +10,71 @@ cpich_meas integration
 1 Views
 =======
 
-The block is delivered as one hard macro. The hand-off views are built by
-``make views`` from the routed database, as listed in the table below.
+The block is delivered as one hard macro of 333.72 x 169.02 um. The
+hand-off views are built by ``make views`` from the routed database, as
+listed in the table below. The LEF and the two Liberty views of the
+release are committed in views/, and every whole sign-off run checks
+that the release rebuilds them. The others are built only.
 
-==================  ==========================================================
-View                Contents
-==================  ==========================================================
-GDS                 the merged layout of the block
-LEF                 the abstract, with pins on their edges and obstructions
-                    on M1 to M7
-Liberty             timing models at the slow (SS, 0.63 V, 100 C) and fast
-                    corners, each written in a session with one corner loaded
-netlist             the scan-inserted netlist
-SPEF                the extracted parasitics at each corner
-SDC                 one file for each mode (``func``, ``shift``)
-==================  ==========================================================
+==================  ===================================  ==============================
+View                Contents                             Where
+==================  ===================================  ==============================
+GDS                 the merged layout of the block       build only
+LEF                 the abstract: size, pins, one        views/cpich_meas.lef
+                    obstruction a layer on M1 to M7
+Liberty SS          timing model at SS, 0.63 V, 100 C    views/cpich_meas_ss.lib
+Liberty FF          timing model at FF, 0.77 V, 0 C      views/cpich_meas_ff.lib
+netlist             the scan-inserted netlist, without   build only
+                    taps and fillers
+SPEF                the extracted parasitics, one file   build only
+                    a corner
+SDC                 one file for each mode (``func``,    build only
+                    ``shift``)
+==================  ===================================  ==============================
 
-2 Clocks
+Each Liberty view is written in a session with one corner loaded, from
+the functional constraints without their driving cell, so that neither
+corner's delays nor the block's own input drive enter the other.
+The views do not contain the following.
+
+* The Liberty models the functional mode only. Scan shift is timed
+  from the shift SDC on the netlist and SPEF.
+* The paths between ``clk`` and ``lite_clk`` lie wholly inside the
+  block, so no Liberty arc shows them (section 3).
+* The Liberty holds no power data. The power figures of section 7 are
+  for the top's budget.
+* The memories' timing rests on a typical-only model. Every figure that
+  depends on it is an estimate (section 4).
+
+The run record of the views read back as the top reads them is in
+runs/, with the ports probed and the tolerances.
+
+2 Pins
+======
+
+The pins lie on the edges given in the table below, on the layers of
+the LEF. Pins are 24 nm wide and sit at least 0.192 um apart, and
+4.32 um of each corner is kept free.
+
+=====================  =====  =======  ======  =========================
+Interface              Pins   Edge     Layer   Clock
+=====================  =====  =======  ======  =========================
+``s_axis_*``           67     west     M4      clk
+``scan_en``,           17     west     M4      clk, lite_clk (chain 15)
+``scan_in[15:0]``
+``m_axis_*``           67     east     M4      clk
+``scan_out[15:0]``     16     east     M4      clk, lite_clk (chain 15)
+``s_axil_*``           120    north    M5      lite_clk
+``irq``                1      north    M5      lite_clk
+``clk``, ``lite_clk``  2      north    M5      ..
+``rst_n``,             2      north    M5      clk, lite_clk
+``lite_rst_n``
+``VDD``, ``VSS``       ..     top      M8, M9  ..
+=====================  =====  =======  ======  =========================
+
+The interface document gives each port's direction, clock and budget.
+
+3 Clocks
 ========
 
 ``lite_clk`` must be ``clk`` divided by 2, with its rising edges on every
@@ -39,10 +87,78 @@ inside the block and are absent from its Liberty model, so the top's own
 timing run cannot see them. The top must therefore check the skew of the
 two clock pins itself, at each corner.
 
-In scan shift both clocks run at 5 ns. Chains 0 to 14 are clocked by
-``clk`` and chain 15 by ``lite_clk``, so no chain crosses a clock.
+The clock trees of the two clocks are balanced to each other inside the
+block. Their insertion delays at SS stand in the table below, from the
+routed layout of the release.
 
-3 Resets
+==================  ================  ===============================
+Clock               Insertion (SS)    Skew (SS)
+==================  ================  ===============================
+``clk``             321.3 ps          34.7 ps
+``lite_clk``        310.7 ps          8.7 ps against ``clk``
+==================  ================  ===============================
+
+The Liberty views carry the clock pins' insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the top's
+tree builder can balance to.
+
+4 Port timing
+=============
+
+Inputs are constrained as driven by a BUFx4_ASAP7_75t_R and outputs as
+loaded with 5 fF. Each budget counts from the mean clock arrival at the
+block's registers, as the table below gives in functional mode.
+
+=========================================  ========  =====================
+Ports                                      Clock     Budget, in and out
+=========================================  ========  =====================
+``s_axis_*``                               clk       370 ps
+``m_axis_*``                               clk       300 ps
+``s_axil_*``, ``irq``                      lite_clk  600 ps
+``rst_n``                                  clk       50% of the period
+``lite_rst_n``                             lite_clk  50% of the period
+=========================================  ========  =====================
+
+Every port's hold budget is 0 ps. The Liberty views give, at their
+corner, a setup and a hold check for every input against its clock and
+a clock-to-output arc with early and late times for every output. Those
+figures come from the routed layout and include the block's own clock
+insertion.
+
+The table below gives, for each interface, the largest setup and
+hold checks of its probed inputs and the latest and earliest
+clock-to-output times of its probed outputs, as the Liberty views hold
+them, in ps from the block's clock pin.
+
+==================  ======  ======  ======  ======  ======  ======  ======  ======
+Interface           SS                              FF
+------------------  ------------------------------  ------------------------------
+..                  Setup   Hold    Late    Early   Setup   Hold    Late    Early
+==================  ======  ======  ======  ======  ======  ======  ======  ======
+``s_axis_*``        22.7    108.3   487.3   420.0   -32.0   93.4    301.3   261.0
+``m_axis_*``        86.8    125.3   455.3   337.0   11.0    101.3   260.6   203.6
+``s_axil_*``,       -68.6   210.1   499.8   400.7   -55.9   126.8   262.8   215.0
+``irq``
+``rst_n``           -40.4   119.0   ..      ..      -60.4   106.4   ..      ..
+``lite_rst_n``      -113.5  201.4   ..      ..      -77.8   123.1   ..      ..
+==================  ======  ======  ======  ======  ======  ======  ======  ======
+
+The input checks include the block's 5% OCV derate. The clock-to-output
+arcs do not, and the top must derate them as it derates its own cells
+(0.95 early, 1.05 late), which brings them to the block's own routed
+figures within 1 ps. Clock uncertainty is in neither. The top must time
+the block with propagated clocks, because the arcs count from the
+clock pin and include the block's clock insertion.
+
+The memory macros have a typical view only, and the constraints derate
+their arcs and checks by 10% at every corner. No port's arc passes a
+memory, so no figure of the Liberty views rests on that model. Inside
+the block, the slacks of the paths that start or end at a memory pin
+are estimates. At the release the worst of them are +65.2 ps setup at
+SS and +21.7 ps hold at FF, against +11.2 ps and +13.1 ps for the other
+paths.
+
+5 Resets
 ========
 
 Both resets are synchronous to their own clock at the pin and are
@@ -51,11 +167,75 @@ registered once inside. ``rst_n`` must be held low for at least 8
 Either reset may be applied alone. The specification, section 4, gives
 what each does.
 
-4 Power
+6 Scan
+======
+
+The block holds 16 scan chains of muxed scan flops, which the top's test
+logic drives through ``scan_in[15:0]`` and ``scan_out[15:0]``.
+``scan_en`` is active high: 1 shifts and 0 captures, and it must be 0 in
+functional mode. Chains 0 to 14 are clocked by ``clk`` and chain 15 by
+``lite_clk``, so no chain crosses a clock and none needs a lockup
+latch. The block's flops have no asynchronous reset.
+
+The chains are listed in the table below. A chain of odd length
+inverts, because each scan flop stores its scan input inverted.
+
+==========  ============  ==========  ==========
+Chains      Clock         Flops       Polarity
+==========  ============  ==========  ==========
+0, 2 .. 12  ``clk``       976 each    true
+1, 3 .. 13  ``clk``       977 each    inverting
+14          ``clk``       977         inverting
+15          ``lite_clk``  93          inverting
+==========  ============  ==========  ==========
+
+Shift is timed at 5 ns on both clocks (200 MHz), with ``scan_en`` at 1
+by case analysis, by the shift SDC of the views
+(``cpich_meas_shift.sdc``). Every scan port's budget in shift is 50% of
+the period. Capture runs in functional mode. The project's scan check
+shifts a pattern through every chain of the routed netlist.
+
+7 Power
 =======
 
-The block has one supply pair, VDD and VSS, on its M8 and M9 grid, laid
-out in the top's pattern. The static IR drop inside the block is at most
-2% of the supply for each rail, counted from the M9 points where the
-top's bumps land. Because the drops of the levels add, the top's own
-share of the chip's IR budget must leave room for the block's 2%.
+The block has one supply pair, VDD and VSS. Its grid ends in the top's
+pattern on M8 and M9, which are the block's supply pins, as the table
+below gives. Positions are the straps' lower or left edges from the
+die's lower left corner, and the pattern repeats at the pitch across
+the die.
+
+=====  ==========  ========  ========  ==========  ==========
+Layer  Direction   Width     Pitch     First VSS   First VDD
+=====  ==========  ========  ========  ==========  ==========
+M8     horizontal  1.60 um   21.60 um  y 3.36 um   y 5.96 um
+M9     vertical    1.60 um   21.60 um  x 3.36 um   x 5.96 um
+=====  ==========  ========  ========  ==========  ==========
+
+The top's M8 and M9 straps must continue this pattern across the block.
+The static IR drop inside the block is at most 2% of the supply for
+each rail, counted from the M9 points where the top's bumps land.
+Because the drops of the levels add, the top's own share of the chip's
+IR budget must leave room for the block's 2%.
+
+The power figures for the top's budget are given in the table below,
+at the typical corner (TT, 0.7 V, 25 C), over each run's power window.
+Cell power comes from the bench's runs on the routed netlist with the
+extracted parasitics, from two sources: the project's own gate-level
+runs and the sign-off command's power check. Macro power is the
+sign-off analysis's own figure for the fifteen macros, which includes
+the specified 1.5 mW for each 256x128 macro and 0.8 mW for each of the
+other two (21.1 mW in all).
+
+=========  ==================  =========  ==========  ========
+Load       Run                 Cells,     Cells,      Macros
+                               own (mW)   sign-off    (mW)
+                                          (mW)
+=========  ==================  =========  ==========  ========
+full       ``+test=workload``  77.63      76.32       22.93
+quarter    ``+test=quarter``   26.31      25.94       21.68
+idle       ``+test=idle``      8.80       8.96        21.41
+=========  ==================  =========  ==========  ========
+
+Leakage is under 0.4 mW of each cell figure at the typical corner. The
+runs record on the power sources gives their difference and the idle
+breakdown.
