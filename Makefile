@@ -24,7 +24,7 @@ SDC    := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 # KLayout's Python module streams the GDS.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: all synth floorplan place cts route gds views release-views views-check memory-paths power-signoff check check-route equivalence \
+.PHONY: all synth floorplan place cts route gds views release-views picture views-check memory-paths power-signoff check check-route equivalence \
         early signoff ci-flow ci check-clocks model-test cases-check signoff-function clean FORCE
 all: gds
 
@@ -131,6 +131,10 @@ $(VIEW_DIR)/$(DESIGN).gds: $(BUILD_DIR)/6_final.gds flow/views.tcl
 	        --note "the top derates them as it derates any cell." || exit 1; \
 	done
 	cp $(BUILD_DIR)/6_final.gds $@
+
+# The README's picture of the routed layout
+picture: $(BUILD_DIR)/6_final.def
+	STAGE_DEF=$< STAGE_IMAGE=doc/layout.png $(IMAGE_RUN) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 
 # The release's LEF and Liberty are committed in views/, and each whole
 # sign-off run checks that they rebuild.
