@@ -29,6 +29,8 @@ Run    Lanes    Flow     Stage         WNS      TNS    Hold    Overflow  DRC    
 11     10       ad1773d  sign-off      +17.3    0      +12.8   0         0      14,908    96,533  sign_off_full.rst
 12     10       e63eac6  sign-off      +8.4     0      +13.3   0         0      14,881    95,308  views_readback.rst
 13     10       0c7f5a3  routing       +9.7     0      +13.3   0         0      14,665    94,992  power_sources.rst
+14     10       4c0064e  sign-off      +9.8     0      +11.6   0         0      14,665    94,992  release_1_0.rst
+15     10       03ffd45  release       +9.8     0      +11.6   0         0      14,665    94,992  release_1_0.rst
 =====  =======  =======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
 
 Run 1 is before the row-read selects were copied per slice. Runs 3 to 6
@@ -45,4 +47,5 @@ extraction; run 11 is the whole sign-off that passed. Run 12 makes the
 M8 straps supply pins of the abstract, and its slack figures are those of
 the sign-off command's timing groups. Run 13 gates the sample macros'
 write data, and its figures are the flow's; its power was timed by both
-sources.
+sources. Run 14 is the whole sign-off of a clean checkout, and run 15
+the release run on its build.
