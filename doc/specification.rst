@@ -409,6 +409,10 @@ states its own clock and leakage power (about 3.7 mW a macro at
 1.35 GHz). The sign-off configuration therefore gives the three macro
 kinds run-time Liberty copies with the power groups removed and the
 timing unchanged, so that exactly the specified macro power is used.
+The macros' timing model is typical only, and the constraints derate
+its arcs and checks by 10% at every corner. Every slack of a path that
+starts or ends at a memory pin is therefore an estimate, and the
+documents mark it so. No port's path passes a memory.
 
 7 Power
 =======
