@@ -132,7 +132,7 @@ G3     high      Under the sign-off command's own activity,   Each sample macro'
 G4     low       From random register values the design's     The bench holds the assertions off      ``bench-random-start``
                  assertions fired before the first reset, in  until both resets have been applied     and the fault
                  18 of 30 random-start runs.                  for their minimum length.               ``grant_without_request``
-G5     low       The equivalence job treated an x of the      No array is read past its end. The      run 14, equivalence
+G5     low       The equivalence job treated an x of the      No array is read past its end. The      run 14, equivalence, and the run record on array reads
                  reference as any value, for array reads      job keeps the reference's x free, and
                  past their end.                              the routed netlist still passes.
 G6     low       The README's size row gave 1.5 times the     The row states the bar that sign-off    run 14, ``size``
