@@ -93,6 +93,28 @@ def cell_power_mw(path):
     return 1e3 * (total - other), 1e3 * other
 
 
+def verdict(figures, full, limits, faults, digits):
+    """Each partial load against its limit, then the check's verdict."""
+    if full in figures and figures[full] > 0:
+        for name, limit in limits.items():
+            if name not in figures:
+                continue
+            ratio = 100.0 * figures[name] / figures[full]
+            passed = ratio <= limit
+            print("power_ratios: %s / %s = %.*f%%, at most %.0f%%: %s"
+                  % (name, full, digits, ratio, limit, "PASS" if passed else "FAIL"))
+            if not passed:
+                faults.append("%s at %.*f%% of %s" % (name, digits, ratio, full))
+    else:
+        faults.append("no full-load figure")
+
+    for fault in faults:
+        print("power_ratios: FAIL, %s" % fault)
+    if not faults:
+        print("power_ratios: PASS")
+    return 1 if faults else 0
+
+
 def report(args):
     directory = pathlib.Path(args.dir)
     runs = [args.full] + [entry.split("=")[0] for entry in args.limit]
@@ -124,23 +146,7 @@ def report(args):
               % (name, cells, macros, name, args.layout, *(window or ("?", "?")),
                  format(annotated or 0, ",")))
 
-    if args.full in figures and figures[args.full] > 0:
-        for name, limit in limits.items():
-            if name not in figures:
-                continue
-            ratio = 100.0 * figures[name] / figures[args.full]
-            verdict = "PASS" if ratio <= limit else "FAIL"
-            print("power_ratios: %s / %s = %.1f%%, at most %.0f%%: %s" % (name, args.full, ratio, limit, verdict))
-            if verdict == "FAIL":
-                faults.append("%s at %.1f%% of %s" % (name, ratio, args.full))
-    else:
-        faults.append("no full-load figure")
-
-    for fault in faults:
-        print("power_ratios: FAIL, %s" % fault)
-    if not faults:
-        print("power_ratios: PASS")
-    return 1 if faults else 0
+    return verdict(figures, args.full, limits, faults, digits=1)
 
 
 def signoff_ratios(args):
@@ -167,22 +173,7 @@ def signoff_ratios(args):
         figures[name] = numbers["power_mw"] - numbers["macro_power_mw"]
         print("  %-10s %10.2f  of %.2f mW with macros, %s" % (name, figures[name], numbers["power_mw"], path))
 
-    if args.full in figures and figures[args.full] > 0:
-        for name, limit in limits.items():
-            if name in figures:
-                ratio = 100.0 * figures[name] / figures[args.full]
-                verdict = "PASS" if ratio <= limit else "FAIL"
-                print("power_ratios: %s / %s = %.2f%%, at most %.0f%%: %s" % (name, args.full, ratio, limit, verdict))
-                if verdict == "FAIL":
-                    faults.append("%s at %.2f%% of %s" % (name, ratio, args.full))
-    else:
-        faults.append("no full-load figure")
-
-    for fault in faults:
-        print("power_ratios: FAIL, %s" % fault)
-    if not faults:
-        print("power_ratios: PASS")
-    return 1 if faults else 0
+    return verdict(figures, args.full, limits, faults, digits=2)
 
 
 def main():
