@@ -133,7 +133,8 @@ The registers are listed in the table below, with their reset values.
 =======  ===========  ======  =========  ===================================
 Offset   Name         Access  Reset      Contents
 =======  ===========  ======  =========  ===================================
-0x0000   ID           RO      4350_4D01  block identifier
+0x0000   ID           RO      4350_4D02  block identifier (4350_4D01 in
+                                         release 1.0)
 0x0004   PARAMS       RO      ..         7:0 L, 15:8 S (sweeps a job)
 0x0008   CONTROL      RW      0          0 ARM: write 1 to arm the next job;
                                          reads 1 while armed. Writing 0
@@ -144,8 +145,10 @@ Offset   Name         Access  Reset      Contents
                                          9 JOB_DONE, 10 CAPTURE_ERROR
                                          (bits 8 to 10 are sticky, cleared
                                          by writing 1)
-0x0014   IRQ_ENABLE   RW      0          8 to 10 enable the matching
-                                         STATUS bit onto ``irq``
+0x0014   IRQ_ENABLE   RW      0          2 enables the capture-waiting
+                                         source (release 1.1), 8 to 10
+                                         enable the matching STATUS bit
+                                         onto ``irq``
 0x0018   IO0          RO      0          27:0 P_0 of the running or last
                                          job's capture
 0x001C   IO1          RO      0          27:0 P_1, likewise
@@ -169,14 +172,17 @@ Offset   Name         Access  Reset      Contents
 =======  ===========  ======  =========  ===================================
 
 BUSY is high from a job's start to the acceptance of its last record.
-ARMED is CONTROL.ARM. CAPTURE_READY is high while a complete capture's
-last beat waits for its job. TABLE_FREE is set when no finger-table read
-remains for the running job. JOB_DONE is set when a job's last record is
-accepted. CAPTURE_ERROR is set when a malformed capture is discarded.
-``irq`` is high while any STATUS bit from 8 to 10 is set together with
-its IRQ_ENABLE bit. A STATUS event in the same cycle as a write that
-clears its bit wins, and a write of ARM in the cycle of a job start arms
-the next job.
+ARMED is CONTROL.ARM. CAPTURE_READY is high while the ingress holds a
+capture's last beat (beat 2,815), from the ``clk`` cycle after beat 2,814
+is counted to the cycle in which beat 2,815 is counted. TABLE_FREE is set
+when no finger-table read remains for the running job. JOB_DONE is set
+when a job's last record is accepted. CAPTURE_ERROR is set when a
+malformed capture is discarded. ``irq`` is high while any STATUS bit from
+8 to 10 is set together with its IRQ_ENABLE bit, or while the
+capture-waiting source of section 4.5 is high together with IRQ_ENABLE
+bit 2. A STATUS event in the same cycle as a write that clears its bit
+wins, and a write of ARM in the cycle of a job start arms the next job.
+Unused bits of each register read as 0 and are ignored when written.
 
 4.3 Memory windows
 ------------------
@@ -229,4 +235,76 @@ capture during a job                      Streams into the free bank. Its last b
 malformed capture                         Discarded with CAPTURE_ERROR, as the
                                           specification's section 2.2 gives.
 read and write offered together           Served one after the other, order not given.
+========================================  ===============================================
+
+4.5 Capture-waiting interrupt
+-----------------------------
+
+Release 1.1 adds an interrupt source that tells the firmware that a
+capture waits for a job, so that it can write the finger table and arm
+the job without polling STATUS. The source is high in a ``clk`` cycle in
+which CAPTURE_READY is high, ARMED is low and no ARM write is performed.
+The interrupt level is a ``clk`` register that is high in the cycle after
+any enabled source was high, and ``irq`` is that level registered on
+``lite_clk``, as for the other sources. ``irq`` therefore follows the
+source 2 or 3 ``clk`` cycles later, and rises at most 4 ``clk`` cycles
+after the edge at which beat 2,814 is accepted at the pins. Writing ARM is
+the acknowledge: the level falls at the edge that performs the write, so
+``irq`` is low from the ``lite_clk`` cycle in which that write's response
+is valid, unless another enabled source holds it high.
+
+The outcome of each case is given in the table below. A cycle is a
+``clk`` cycle unless it is named otherwise.
+
+========================================  ===============================================
+Case                                      Outcome
+========================================  ===============================================
+capture lands, no job armed, IRQ_ENABLE   ``irq`` rises and stays high until ARM is
+bit 2 set                                 written. The last beat is held meanwhile, and
+                                          the job starts after the ARM write as section
+                                          3.1 of the specification gives.
+IRQ_ENABLE bit 2 clear                    The source does not reach ``irq``. STATUS
+                                          still shows CAPTURE_READY.
+capture lands while a job is armed and    CAPTURE_READY is high for one cycle and the
+the engine is idle                        source never rises.
+capture lands while a job is armed and    CAPTURE_READY stays high until the running job
+the engine is busy with the previous job  ends and the last beat is taken. ARMED is high
+                                          throughout, so the source never rises.
+capture lands while the engine is busy    The source rises at once, before the running
+and no job is armed                       job ends.
+last beat without ``s_axis_tlast``        The held beat is judged only when it is taken,
+                                          so the source and ``irq`` rise as for a good
+                                          capture. The ARM write lowers them, the beat is
+                                          taken and discarded with CAPTURE_ERROR, no job
+                                          starts, and ARM stays set for the next capture.
+ARM performed in the cycle in which the   The source stays low, so ``irq`` does not
+source would rise                         rise. The job starts.
+ARM performed while the source is high    The level falls at the edge that performs the
+                                          write, as above.
+IRQ_ENABLE bit 2 written in the cycle in  The level takes the enable's new value one
+which the source rises                    cycle later. Written 1, the level rises one
+                                          cycle later than otherwise. Written 0, the
+                                          level is high for one cycle, so ``irq`` is
+                                          high for one ``lite_clk`` cycle or stays low.
+IRQ_ENABLE bit 2 cleared in the cycle in  The level is high for two cycles, so ``irq``
+which the level rises                     is high for exactly one ``lite_clk`` cycle.
+IRQ_ENABLE bit 2 cleared while ``irq``    The level falls one cycle after the edge that
+is high from the source                   performs the write, so ``irq`` is low by the
+                                          ``lite_clk`` cycle after the one in which the
+                                          write's response becomes valid.
+write of 1 to STATUS bit 2                No effect, because CAPTURE_READY is read-only.
+                                          A clear of bits 8 to 10 in the cycle in which
+                                          the source rises or falls acts as it does
+                                          alone, and neither changes the other.
+``rst_n`` alone while ``irq`` is high     The core reset clears IRQ_ENABLE, ARM, the
+from the source                           level and the held capture, so ``irq`` is low
+                                          at most 3 cycles after the edge at which
+                                          ``rst_n`` is first sampled low, and stays low
+                                          until a new capture waits and bit 2 is set
+                                          again.
+``lite_rst_n`` alone while ``irq`` is     ``irq`` is low from the second ``lite_clk``
+high from the source                      edge after ``lite_rst_n`` is first sampled low
+                                          to the second edge after it is sampled high,
+                                          and is then high again. IRQ_ENABLE, ARMED and
+                                          the held capture are kept.
 ========================================  ===============================================
