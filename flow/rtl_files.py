@@ -10,13 +10,13 @@ rtl_dir = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "rtl")
 design = pathlib.Path("design.json")
 
 # Every SystemVerilog file of the folder, packages first. design.json gives
-# the order of the files that it lists; a file that it misses comes after
-# them, and a warning names it.
+# the order of the files that it lists, also in a patched copy of rtl/; a
+# file that it misses comes after them, and a warning names it.
 packages = sorted(rtl_dir.glob("*_pkg.sv"))
 found = packages + sorted(path for path in rtl_dir.glob("*.sv") if path not in packages)
 ordered = []
-if rtl_dir == pathlib.Path("rtl") and design.exists():
-    ordered = [pathlib.Path(name) for name in json.loads(design.read_text())["files"]]
+if design.exists():
+    ordered = [rtl_dir / pathlib.Path(name).name for name in json.loads(design.read_text())["files"]]
     missing = [path for path in found if path not in ordered]
     if missing:
         print("rtl_files: design.json lacks " + " ".join(map(str, missing)), file=sys.stderr)
