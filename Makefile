@@ -3,6 +3,7 @@
 #==============================================================================
 
 include tools/tools.mk
+include tools/eco.mk
 
 DESIGN    := cpich_meas
 BUILD_DIR ?= build/$(DESIGN)
@@ -315,3 +316,73 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 SHELL := /bin/bash
+
+#------------------------------------------------------------------------------
+# Release 1.1: functional ECO on release 1.0's routed layout
+#------------------------------------------------------------------------------
+# The base stays as released. The patches in eco/ go to a copy of the RTL,
+# bench, model and cases, whose synthesis gives the changed registers'
+# cones, and the ECO stage brings them into the released database.
+ECO_NAME       := $(DESIGN)_eco1
+ECO_DIR        := build/$(ECO_NAME)
+ECO_SRC        := $(ECO_DIR)/src
+ECO_STAMPS     := $(ECO_DIR)/stamps
+ECO_PATCHES    := eco/rtl.patch eco/tests.patch
+ECO_COPIED     := rtl tb model sim tests/cases
+ECO_RTL_FILES   = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_LIBERTY     = $(call flow_value,[join [concat [corner_libraries ss] $$macro_libraries] " "])
+BASE_DIR       := $(BUILD_DIR)
+
+# Registers of the patch that stay on the free clock with a hold
+# multiplexer, as the released IRQ_ENABLE flops do
+ECO_UNGATED    := u_lite_regs.irq_enable* u_lite_regs.capture_irq_enable
+
+.PHONY: eco1 eco1-src eco1-synth eco1-points eco1-scope
+eco_timed = mkdir -p $(ECO_DIR); start=$$(date +%s); \
+	$(2) 2>&1 | tee $(ECO_DIR)/$(3); status=$${PIPESTATUS[0]}; \
+	printf '%-12s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$status >> $(ECO_DIR)/stage_times.txt; \
+	test $$status -eq 0
+$(ECO_STAMPS):
+	mkdir -p $@
+
+$(ECO_STAMPS)/src: FORCE | $(ECO_STAMPS)
+	$(call write_stamp,$(shell find $(ECO_COPIED) -type f | sort) $(ECO_PATCHES),$(ECO_COPIED))
+
+eco1-src: $(ECO_SRC)/applied
+$(ECO_SRC)/applied: $(ECO_STAMPS)/src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model sim $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do test -s $$patch || continue; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	cp $< $@
+
+$(ECO_STAMPS)/synth: $(ECO_SRC)/applied FORCE | $(ECO_STAMPS)
+	$(call write_stamp,$(ECO_RTL_FILES) $(SETUP) $(SDC) $(SYNTH_TOOL_FILES) $(SYNTH_ECO_TOOL_FILES),$(SYNTH_ECO_RUN) $(ECO_UNGATED))
+
+eco1-synth: $(ECO_DIR)/1_synth.v
+$(ECO_DIR)/1_synth.v: $(ECO_STAMPS)/synth
+	$(call eco_timed,eco1-synth,ECO_UNGATED='$(ECO_UNGATED)' $(SYNTH_ECO_RUN) $(ECO_DIR) $(ECO_RTL_FILES),1_synth.log)
+
+# The registers whose next state the patch changes, by comparing the two
+# syntheses register by register
+$(ECO_STAMPS)/points: $(ECO_DIR)/1_synth.v $(BASE_DIR)/1_synth.v FORCE | $(ECO_STAMPS)
+	$(call write_stamp,$(ECO_DIR)/1_synth.v $(BASE_DIR)/1_synth.v flow/eco_cones.py $(POINTS_TOOL_FILES),points)
+
+eco1-points: $(ECO_DIR)/changed_points.txt
+$(ECO_DIR)/changed_points.txt: $(ECO_STAMPS)/points
+	python3 flow/eco_cones.py pad --base $(BASE_DIR)/1_synth.v --patched $(ECO_DIR)/1_synth.v \
+	    --liberty $(ECO_LIBERTY) --padded $(ECO_DIR)/base_padded.v
+	$(POINTS_RUN) $(ECO_DIR)/points $(ECO_DIR)/base_padded.v $(ECO_DIR)/1_synth.v $@
+	python3 flow/eco_cones.py cones --base $(BASE_DIR)/1_synth.v --patched $(ECO_DIR)/1_synth.v \
+	    --liberty $(ECO_LIBERTY) --points $@ --edits $(ECO_DIR)/eco_edits.tcl --report $(ECO_DIR)/eco_cones.txt
+
+# The ECO stage on the released routed database
+$(ECO_STAMPS)/eco: $(ECO_DIR)/changed_points.txt $(BASE_DIR)/6_final.def FORCE | $(ECO_STAMPS)
+	$(call write_stamp,$(ECO_DIR)/eco_edits.tcl $(BASE_DIR)/6_final.def $(BASE_DIR)/6_final.spef $(SETUP) $(SDC) \
+	    flow/functional_eco.tcl flow/eco_settings.tcl $(PNR_TOOL_FILES),$(PNR_RUN))
+
+eco1: $(ECO_DIR)/6_final.def
+$(ECO_DIR)/6_final.def: $(ECO_STAMPS)/eco
+	$(call eco_timed,eco1,BUILD_DIR=$(ECO_DIR) ECO_BASE_DIR=$(BASE_DIR) ECO_EDITS=$(ECO_DIR)/eco_edits.tcl \
+	    $(PNR_RUN) flow/functional_eco.tcl,6_eco1.log)
