@@ -3,13 +3,16 @@
 # finish_views.py : hand-off LEF and Liberty from the raw views
 #==============================================================================
 """Gives each view its own first line, keeps the LEF's obstructions on the
-block's routing layers and opens them over the signal pins.
+block's routing layers and opens them over the signal pins, and keeps the
+GDS to the kit's layers.
 
     finish_views.py lef RAW OUT --obs-layers M1 M2 ... --title TEXT
     finish_views.py lib RAW OUT --title TEXT [--note TEXT ...]
+    finish_views.py gds RAW OUT --layer-table KIT.lyp
 """
 
 import argparse
+import pathlib
 import re
 import sys
 
@@ -183,19 +186,57 @@ def finish_lib(lines, title, notes):
 
 
 #------------------------------------------------------------------------------
+# GDS
+#------------------------------------------------------------------------------
+def kit_layers(path):
+    """(layer, datatype) of each entry of a KLayout layer table."""
+    found = re.findall(r"<source>(\d+)/(\d+)@", pathlib.Path(path).read_text())
+    if not found:
+        fail(f"no layers in {path}")
+    return {(int(layer), int(datatype)) for layer, datatype in found}
+
+
+def finish_gds(raw, out, layer_table):
+    """The DEF reader puts the placement blockage on a layer of its own
+    choosing (31/0), which the kit does not have, so every layer outside
+    the kit's table is dropped."""
+    import klayout.db as db
+
+    keep = kit_layers(layer_table)
+    layout = db.Layout()
+    layout.read(raw)
+    dropped = []
+    for index in list(layout.layer_indexes()):
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) not in keep:
+            dropped.append(f"{info.layer}/{info.datatype}")
+            layout.delete_layer(index)
+    layout.write(out)
+    print("finish_views: GDS without " + (", ".join(dropped) if dropped else "any layer dropped"))
+
+
+#------------------------------------------------------------------------------
 # Main
 #------------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["lef", "lib"])
+    parser.add_argument("kind", choices=["lef", "lib", "gds"])
     parser.add_argument("raw")
     parser.add_argument("out")
-    parser.add_argument("--title", required=True)
+    parser.add_argument("--title")
+    parser.add_argument("--layer-table", help="KLayout layer properties of the kit")
     parser.add_argument("--obs-layers", nargs="+", default=[])
     parser.add_argument("--pin-clearance", type=float, default=0.024)
     parser.add_argument("--note", action="append", default=[])
     args = parser.parse_args()
 
+    if args.kind == "gds":
+        if not args.layer_table:
+            fail("--layer-table is required for a GDS")
+        finish_gds(args.raw, args.out, args.layer_table)
+        return 0
+    if not args.title:
+        fail("--title is required for a LEF or Liberty")
     with open(args.raw) as source:
         lines = source.read().splitlines()
     if not lines:
