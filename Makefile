@@ -167,8 +167,9 @@ release-views: $(VIEW_DIR)/$(DESIGN).gds
 	for suffix in $(RELEASE_VIEWS); do cp $(VIEW_DIR)/$(DESIGN)$$suffix views/$(VIEW_NAME)$$suffix; done
 
 # The views read back as a top reads them: the LEF against the DEF and the
-# specified pin edges, the netlist linked to the kit, each SPEF on the
-# netlist, and each Liberty against the routed timing of the probe ports.
+# specified pin edges, the GDS against the DEF and the kit's cells, the
+# netlist linked to the kit, each SPEF on the netlist, and each Liberty
+# against the routed timing of the probe ports.
 # Run after make views. Every step runs, and a failing one does not hide
 # those after it.
 CHECK_VIEW_DIR ?= $(VIEW_DIR)
@@ -190,6 +191,9 @@ views-check:
 	    $(CHECK_PNR) flow/readback_lef.tcl > $(VIEWS_CHECK)/lef.log 2>&1 || { tail -5 $(VIEWS_CHECK)/lef.log; status=1; }; \
 	python3 flow/check_views.py lef --layout $(BUILD_DIR)/6_final.def --lef-dump $(VIEWS_CHECK)/lef_dump.txt \
 	    --netlist $(CHECK_VIEW_DIR)/$(DESIGN).v || status=1; \
+	echo "--- gds"; \
+	taskset -c $(CHECK_CPUS) $(KLAYOUT_PYTHON) flow/check_views.py gds --gds $(CHECK_VIEW_DIR)/$(DESIGN).gds \
+	    --layout $(BUILD_DIR)/6_final.def --top $(DESIGN) || status=1; \
 	python3 flow/check_views.py wrapper --netlist $(CHECK_VIEW_DIR)/$(DESIGN).v --block $(DESIGN) \
 	    --top $(DESIGN)_top --output $(VIEW_TOP) || status=1; \
 	for corner in ss ff; do \

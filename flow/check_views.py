@@ -14,6 +14,8 @@ import sys
 
 import klayout.db as kdb
 
+import merge_gds
+
 NM = 1000  # database units of the shape checks, per micron
 
 # Pin edges of the specification's floorplan section. The scan ports have
@@ -385,6 +387,134 @@ def check_probe(arguments):
 
 
 #------------------------------------------------------------------------------
+# GDS
+#------------------------------------------------------------------------------
+def def_use(path):
+    """Die box in nm, the layer names of the DEF's pins, of its wires and of
+    the vias that they use, and the masters of its components."""
+    text = pathlib.Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    if not units or not die:
+        raise ValueError(f"{path}: no UNITS or DIEAREA")
+    scale = NM / int(units.group(1))
+    die_box = kdb.Box(*[round(int(value) * scale) for value in die.groups()])
+
+    sections = {name: body for name, body in
+                re.findall(r"^(VIAS|COMPONENTS|PINS|SPECIALNETS|NETS) \d+ ;(.*?)^END \1", text, re.M | re.S)}
+    for name in ("COMPONENTS", "PINS", "NETS"):
+        if name not in sections:
+            raise ValueError(f"{path}: no {name} section")
+
+    vias = {}
+    for name, body in re.findall(r"^\s*-\s+(\S+)(.*?);", sections.get("VIAS", ""), re.M | re.S):
+        layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", body)
+        vias[name] = set(layers.groups()) if layers else set(re.findall(r"\+ RECT (\S+)", body))
+    lef = pathlib.Path(merge_gds.TECH_LEF).read_text()
+    for name, body in re.findall(r"^VIA (\S+).*?$(.*?)^END \1", lef, re.M | re.S):
+        vias[name] = set(re.findall(r"^\s*LAYER (\S+)", body, re.M))
+
+    wires = sections.get("SPECIALNETS", "") + sections["NETS"]
+    layers = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", wires))
+    for name in set(re.findall(r"\)\s+(\w+)", wires)) & set(vias):
+        layers |= vias[name]
+    pin_layers = set(re.findall(r"\+ LAYER (\w+)", sections["PINS"]))
+    masters = set(re.findall(r"^\s*-\s+\S+\s+(\S+)", sections["COMPONENTS"], re.M))
+    return die_box, layers, pin_layers, masters
+
+
+def layer_map(path):
+    """{DEF layer name: (layer, datatype)} of the reader's LEF/DEF map."""
+    found = re.findall(r"'([\w.]+) : (\d+)/(\d+)'", pathlib.Path(path).read_text())
+    if not found:
+        raise ValueError(f"{path}: no LEF/DEF layer map")
+    return {name: (int(layer), int(datatype)) for name, layer, datatype in found}
+
+
+def layers_with_shapes(layout, cells):
+    """(layer, datatype) of each layer with a shape in one of the cells or
+    below it."""
+    found = set()
+    for index in layout.layer_indexes():
+        if any(not cell.bbox_per_layer(index).empty() for cell in cells):
+            info = layout.get_info(index)
+            found.add((info.layer, info.datatype))
+    return found
+
+
+def layer_text(layers):
+    return " ".join(f"{layer}/{datatype}" for layer, datatype in sorted(layers))
+
+
+def check_gds(arguments):
+    results = Results()
+    die, wire_layers, pin_layers, masters = def_use(arguments.layout)
+    mapping = layer_map(merge_gds.LAYER_TECH)
+    layout = kdb.Layout()
+    layout.read(arguments.gds)
+
+    # Top cell and outline
+    tops = [cell.name for cell in layout.top_cells()]
+    results.report(tops == [arguments.top], "top cell", f"{', '.join(tops) or 'none'}, expected {arguments.top}")
+    top = layout.cell(arguments.top) if layout.has_cell(arguments.top) else next(iter(layout.top_cells()), None)
+    box = top.dbbox() if top else kdb.DBox()
+    size = kdb.Box(*[round(value * NM) for value in (box.left, box.bottom, box.right, box.top)])
+    results.report(size == die, "bounding box equals die",
+                   f"GDS {box.width():.3f} x {box.height():.3f} um at ({box.left:g}, {box.bottom:g}), "
+                   f"DEF {die.width() / NM} x {die.height() / NM} um")
+
+    # Layers of the DEF: wires and vias drawn, pins drawn, as pins and as
+    # labels. The top's own shapes and the DEF's vias hold them, and the
+    # other cells are the components' masters.
+    unmapped = sorted(name for name in wire_layers | pin_layers if name not in mapping)
+    from_def = {mapping[name] for name in wire_layers | pin_layers if name in mapping}
+    from_def |= {mapping[f"{name}.{kind}"] for name in pin_layers for kind in ("PIN", "LABEL")
+                 if f"{name}.{kind}" in mapping}
+    from_def.add(mapping["DIEAREA"])
+    placed = [layout.cell(index) for index in top.each_child_cell()] if top else []
+    wiring = layers_with_shapes(layout, [top] + [cell for cell in placed if cell.name not in masters]) if top else set()
+    missing = from_def - wiring
+    results.report(not missing and not unmapped, "layers of the DEF",
+                   f"{len(from_def)} layers from {len(wire_layers)} wire and via layers and "
+                   f"{len(pin_layers)} pin layers" + (f", missing {layer_text(missing)}" if missing else "")
+                   + (f", no GDS layer for {' '.join(unmapped)}" if unmapped else ""))
+
+    # Cells: each master is a cell of the GDS, with the layers of the kit's
+    # layout. The memories have none in the kit and stay empty.
+    library = kdb.Layout()
+    for path in merge_gds.CELL_GDS:
+        library.read(str(path))
+    from_cells, no_cell, memories, not_empty = set(), [], [], []
+    for master in sorted(masters):
+        cell = layout.cell(master) if layout.has_cell(master) else None
+        if cell is None:
+            no_cell.append(master)
+        elif merge_gds.EMPTY_CELLS.search(master):
+            memories.append(master)
+            if not cell.is_empty():
+                not_empty.append(master)
+        elif library.has_cell(master):
+            from_cells |= layers_with_shapes(library, [library.cell(master)])
+        else:
+            no_cell.append(f"{master} (not in the kit)")
+    results.report(not no_cell and not not_empty, "cells of the DEF",
+                   f"{len(masters)} masters, {len(memories)} memories as empty cells"
+                   + (f", missing {', '.join(no_cell[:6])}" if no_cell else "")
+                   + (f", not empty {', '.join(not_empty)}" if not_empty else ""))
+    cell_layers = layers_with_shapes(layout, [cell for cell in placed if cell.name in masters])
+    missing = from_cells - cell_layers
+    results.report(not missing, "layers of the cells",
+                   f"{len(from_cells)} layers" + (f", missing {layer_text(missing)}" if missing else ""))
+
+    # Nothing else
+    present = wiring | cell_layers
+    unexpected = present - from_def - from_cells
+    results.report(not unexpected, "no other layers",
+                   f"{len(present)} layers in the GDS" + (f", unexpected {layer_text(unexpected)}" if unexpected else ""))
+    return results.finish()
+
+
+#------------------------------------------------------------------------------
 # Wrapper of the block for the model session
 #------------------------------------------------------------------------------
 def write_wrapper(arguments):
@@ -433,6 +563,12 @@ def main():
     probe.add_argument("--model", required=True)
     probe.add_argument("--tolerance-ps", type=float, required=True)
     probe.set_defaults(run=check_probe)
+
+    gds = commands.add_parser("gds", help="the GDS against the DEF and the kit's cell layouts")
+    gds.add_argument("--gds", required=True)
+    gds.add_argument("--layout", required=True, help="routed DEF")
+    gds.add_argument("--top", required=True, help="name of the top cell")
+    gds.set_defaults(run=check_gds)
 
     wrapper = commands.add_parser("wrapper", help="a top holding one instance of the block")
     wrapper.add_argument("--netlist", required=True)
