@@ -167,9 +167,9 @@ release-views: $(VIEW_DIR)/$(DESIGN).gds
 	for suffix in $(RELEASE_VIEWS); do cp $(VIEW_DIR)/$(DESIGN)$$suffix views/$(VIEW_NAME)$$suffix; done
 
 # The views read back as a top reads them: the LEF against the DEF and the
-# specified pin edges, the GDS against the DEF and the kit's cells, the
-# netlist linked to the kit, each SPEF on the netlist, and each Liberty
-# against the routed timing of the probe ports.
+# specified pin edges, the GDS against the DEF and the kit's cells, each
+# SDC on the netlist, the netlist linked to the kit, each SPEF on the
+# netlist, and each Liberty against the routed timing of the probe ports.
 # Run after make views. Every step runs, and a failing one does not hide
 # those after it.
 CHECK_VIEW_DIR ?= $(VIEW_DIR)
@@ -194,6 +194,14 @@ views-check:
 	echo "--- gds"; \
 	taskset -c $(CHECK_CPUS) $(KLAYOUT_PYTHON) flow/check_views.py gds --gds $(CHECK_VIEW_DIR)/$(DESIGN).gds \
 	    --layout $(BUILD_DIR)/6_final.def --top $(DESIGN) || status=1; \
+	for mode in func shift; do \
+	    echo "--- $$mode sdc"; \
+	    VIEW_MODE=$$mode VIEW_DIR=$(CHECK_VIEW_DIR) \
+	        $(CHECK_PNR) flow/readback_sdc.tcl > $(VIEWS_CHECK)/sdc_$$mode.log 2>&1 \
+	        || { tail -5 $(VIEWS_CHECK)/sdc_$$mode.log; status=1; }; \
+	    python3 flow/check_views.py sdc --sdc $(CHECK_VIEW_DIR)/$(DESIGN)_$$mode.sdc \
+	        --log $(VIEWS_CHECK)/sdc_$$mode.log --mode $$mode || status=1; \
+	done; \
 	python3 flow/check_views.py wrapper --netlist $(CHECK_VIEW_DIR)/$(DESIGN).v --block $(DESIGN) \
 	    --top $(DESIGN)_top --output $(VIEW_TOP) || status=1; \
 	for corner in ss ff; do \

@@ -515,6 +515,48 @@ def check_gds(arguments):
 
 
 #------------------------------------------------------------------------------
+# SDC
+#------------------------------------------------------------------------------
+# readback_sdc.tcl prints these two marks around the view's reading.
+SDC_START = "readback_sdc: reading "
+SDC_END = "readback_sdc: read, clocks"
+
+
+def check_sdc(arguments):
+    """The session's log of one SDC view on the netlist view. Every object
+    that the view names must match, so that the timer warns of none."""
+    results = Results()
+    view = pathlib.Path(arguments.sdc).read_text()
+    lines = pathlib.Path(arguments.log).read_text().splitlines()
+    starts = [index for index, line in enumerate(lines) if line.startswith(SDC_START)]
+    ends = [index for index, line in enumerate(lines) if line.startswith(SDC_END)]
+    finished = bool(starts) and bool(ends) and ends[-1] > starts[0]
+    results.report(finished, f"{arguments.mode} SDC read on netlist",
+                   f"{len(view.splitlines())} lines" if finished else "the session did not finish the view")
+
+    lookups = len(re.findall(r"\[get_(?:ports|pins|cells|nets|clocks)\b", view))
+    unmatched = [line.strip() for line in lines if re.search(r"\bnot found\b", line)]
+    results.report(finished and not unmatched, f"{arguments.mode} SDC objects match",
+                   f"{lookups} lookups, {len(unmatched)} not found" + (f": {unmatched[0]}" if unmatched else ""))
+
+    # The clocks that the session made against those that the view creates
+    wanted = {name: float(period) for period, name in
+              re.findall(r"^create_clock\s+.*?-period\s+([\d.]+).*?-name\s+(\S+)", view, re.M)}
+    wanted |= {name: float(period) for name, period in
+               re.findall(r"^create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)", view, re.M)}
+    made = {}
+    if finished:
+        for item in lines[ends[-1]][len(SDC_END):].split(","):
+            words = item.split()
+            if len(words) == 2:
+                made[words[0]] = float(words[1])
+    results.report(bool(wanted) and made == wanted, f"{arguments.mode} SDC clocks",
+                   ", ".join(f"{name} {period:g} ps" for name, period in sorted(made.items()))
+                   + ("" if made == wanted else f", view creates {sorted(wanted.items())}"))
+    return results.finish()
+
+
+#------------------------------------------------------------------------------
 # Wrapper of the block for the model session
 #------------------------------------------------------------------------------
 def write_wrapper(arguments):
@@ -569,6 +611,12 @@ def main():
     gds.add_argument("--layout", required=True, help="routed DEF")
     gds.add_argument("--top", required=True, help="name of the top cell")
     gds.set_defaults(run=check_gds)
+
+    sdc = commands.add_parser("sdc", help="an SDC view as readback_sdc.tcl read it on the netlist")
+    sdc.add_argument("--sdc", required=True, help="the SDC view")
+    sdc.add_argument("--log", required=True, help="log of readback_sdc.tcl")
+    sdc.add_argument("--mode", required=True)
+    sdc.set_defaults(run=check_sdc)
 
     wrapper = commands.add_parser("wrapper", help="a top holding one instance of the block")
     wrapper.add_argument("--netlist", required=True)
