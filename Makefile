@@ -169,9 +169,9 @@ release-views: $(VIEW_DIR)/$(DESIGN).gds
 # The views read back as a top reads them: the LEF against the DEF and the
 # specified pin edges, the GDS against the DEF and the kit's cells, each
 # SDC on the netlist, the netlist linked to the kit, each SPEF on the
-# netlist, and each Liberty against the routed timing of the probe ports.
-# Run after make views. Every step runs, and a failing one does not hide
-# those after it.
+# netlist, and each Liberty against the routed timing of the probe ports
+# in its mode. Run after make views. Every step runs, and a failing one
+# does not hide those after it.
 CHECK_VIEW_DIR ?= $(VIEW_DIR)
 VIEWS_CHECK    := $(CHECKS_DIR)/views
 VIEW_TOP       := $(VIEWS_CHECK)/$(DESIGN)_top.v
@@ -183,6 +183,38 @@ PROBE_PORTS    := s_axis_tdata[0] s_axis_tdata[63] s_axis_tvalid s_axis_tlast s_
 # Inputs that the interface ignores, and scan_en, held at 0 in functional mode
 NO_ARC_PORTS   := s_axil_araddr?[01]? s_axil_awaddr?[01]? s_axil_arprot* s_axil_awprot* scan_en
 PROBE_TOLERANCE_PS := 1.0
+
+# Shift: a clk chain's ends, the lite_clk chain's, and scan_en. The shift
+# constraints hold scan_en at 1 and its view lets it free, so the routed
+# session takes its figures once its case analysis is off.
+SHIFT_PROBE_PORTS  := scan_in[0] scan_in[14] scan_in[15] scan_out[0] scan_out[14] scan_out[15] scan_en
+SHIFT_FREE_PORTS   := scan_en
+SHIFT_NO_ARC_PORTS := s_axil_araddr?[01]? s_axil_awaddr?[01]? s_axil_arprot* s_axil_awprot*
+SHIFT_ARCS         := --expect 'scan_in[0:14]' setup,hold clk --expect 'scan_in[15]' setup,hold lite_clk \
+                      --expect scan_en setup,hold clk,lite_clk \
+                      --expect 'scan_out[0:14]' output clk --expect 'scan_out[15]' output lite_clk
+
+# One mode's Liberty at one corner: its arcs, and its probe against the
+# routed layout in the same mode. $(1) is the mode and $(2) the prefix of
+# its port lists.
+view_timing_check = \
+	tag=$(if $(filter func,$(1)),,$(1)_)$$corner; \
+	echo "--- $$tag"; \
+	VIEW_CORNER=$$corner VIEW_MODE=$(1) READBACK_DIR=$(VIEWS_CHECK) \
+	    PROBE_PORTS='$($(2)PROBE_PORTS)' FREE_PORTS='$($(2)FREE_PORTS)' \
+	    $(CHECK_PNR) flow/port_timing.tcl > $(VIEWS_CHECK)/routed_$$tag.log 2>&1 \
+	    || { tail -5 $(VIEWS_CHECK)/routed_$$tag.log; status=1; }; \
+	VIEW_CORNER=$$corner VIEW_MODE=$(1) VIEW_DIR=$(CHECK_VIEW_DIR) READBACK_DIR=$(VIEWS_CHECK) WRAPPER=$(VIEW_TOP) \
+	    MODE_SDC=constraints/$(DESIGN)_$(1).sdc PROBE_PORTS='$($(2)PROBE_PORTS)' \
+	    $(CHECK_STA) flow/readback_liberty.tcl > $(VIEWS_CHECK)/model_$$tag.log 2>&1 \
+	    || { tail -5 $(VIEWS_CHECK)/model_$$tag.log; status=1; }; \
+	python3 flow/check_views.py arcs --arcs $(VIEWS_CHECK)/arcs_$$tag.txt --netlist $(CHECK_VIEW_DIR)/$(DESIGN).v \
+	    --allow-missing $(foreach pattern,$($(2)NO_ARC_PORTS),'$(pattern)') $($(2)ARCS) || status=1; \
+	python3 flow/check_views.py probe --routed $(VIEWS_CHECK)/routed_$$tag.txt \
+	    --model $(VIEWS_CHECK)/model_$$tag.txt --tolerance-ps $(PROBE_TOLERANCE_PS) \
+	    > $(VIEWS_CHECK)/probe_$$tag.txt || status=1; \
+	grep -E '^FAIL' $(VIEWS_CHECK)/probe_$$tag.txt | head -6; \
+	grep -E '^(PASS|FAIL)  (probe|[0-9]+ misses)' $(VIEWS_CHECK)/probe_$$tag.txt
 
 views-check:
 	@mkdir -p $(VIEWS_CHECK)
@@ -205,24 +237,12 @@ views-check:
 	python3 flow/check_views.py wrapper --netlist $(CHECK_VIEW_DIR)/$(DESIGN).v --block $(DESIGN) \
 	    --top $(DESIGN)_top --output $(VIEW_TOP) || status=1; \
 	for corner in ss ff; do \
-	    echo "--- $$corner"; \
+	    echo "--- netlist $$corner"; \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(CHECK_VIEW_DIR) READBACK_RESULT=$(VIEWS_CHECK)/netlist_$$corner.txt \
 	        $(CHECK_PNR) flow/readback_netlist.tcl > $(VIEWS_CHECK)/netlist_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(readback|Error)' $(VIEWS_CHECK)/netlist_$$corner.log; \
-	    VIEW_CORNER=$$corner READBACK_DIR=$(VIEWS_CHECK) PROBE_PORTS='$(PROBE_PORTS)' \
-	        $(CHECK_PNR) flow/port_timing.tcl > $(VIEWS_CHECK)/routed_$$corner.log 2>&1 \
-	        || { tail -5 $(VIEWS_CHECK)/routed_$$corner.log; status=1; }; \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(CHECK_VIEW_DIR) READBACK_DIR=$(VIEWS_CHECK) WRAPPER=$(VIEW_TOP) \
-	        FUNC_SDC=constraints/$(DESIGN)_func.sdc PROBE_PORTS='$(PROBE_PORTS)' \
-	        $(CHECK_STA) flow/readback_liberty.tcl > $(VIEWS_CHECK)/model_$$corner.log 2>&1 \
-	        || { tail -5 $(VIEWS_CHECK)/model_$$corner.log; status=1; }; \
-	    python3 flow/check_views.py arcs --arcs $(VIEWS_CHECK)/arcs_$$corner.txt \
-	        --netlist $(CHECK_VIEW_DIR)/$(DESIGN).v --allow-missing $(foreach pattern,$(NO_ARC_PORTS),'$(pattern)') || status=1; \
-	    python3 flow/check_views.py probe --routed $(VIEWS_CHECK)/routed_$$corner.txt \
-	        --model $(VIEWS_CHECK)/model_$$corner.txt --tolerance-ps $(PROBE_TOLERANCE_PS) \
-	        > $(VIEWS_CHECK)/probe_$$corner.txt || status=1; \
-	    grep -E '^FAIL' $(VIEWS_CHECK)/probe_$$corner.txt | head -6; \
-	    grep -E '^(PASS|FAIL)  (probe|[0-9]+ misses)' $(VIEWS_CHECK)/probe_$$corner.txt; \
+	    $(call view_timing_check,func,); \
+	    $(call view_timing_check,shift,SHIFT_); \
 	done; \
 	exit $$status
 

@@ -312,16 +312,33 @@ def check_lef(arguments):
 #------------------------------------------------------------------------------
 # Liberty arcs
 #------------------------------------------------------------------------------
+# Short names of the timer's arc roles
+ROLES = {"setup": "setup", "hold": "hold", "output": "Reg Clk to Q"}
+
+
+def port_range(text):
+    """Bit names of NAME, NAME[I] or NAME[LOW:HIGH]."""
+    match = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", text)
+    if not match:
+        return [text]
+    name, low, high = match.group(1), int(match.group(2)), int(match.group(3))
+    return [f"{name}[{index}]" for index in range(low, high + 1)]
+
+
 def check_arcs(arguments):
     """Each port of the netlist is the end of an arc or check of the model,
-    but for the clocks, whose own checks are listed apart."""
+    but for the clocks, whose own checks are listed apart. Ports given with
+    --expect need each of their roles against each of their clocks."""
     results = Results()
     ports = netlist_ports(arguments.netlist)
     ends = {}
+    related = {}
     for line in pathlib.Path(arguments.arcs).read_text().splitlines():
-        words = line.split(maxsplit=2)
-        if len(words) == 3 and words[0] == "arc":
-            ends.setdefault(bit_name(words[1]), set()).add(words[2])
+        words = line.split(maxsplit=3)
+        if len(words) == 4 and words[0] == "arc":
+            name, clock, role = bit_name(words[1]), bit_name(words[2]), words[3]
+            ends.setdefault(name, set()).add(role)
+            related.setdefault((name, role), set()).add(clock)
     model_ports = {bit_name(line.split()[1]) for line in pathlib.Path(arguments.arcs).read_text().splitlines()
                    if line.startswith("port ")}
     results.report(model_ports == set(ports), "model ports are the ports",
@@ -342,6 +359,18 @@ def check_arcs(arguments):
                    + (f", none on {missing[:12]}" if missing else ""))
     if allowed:
         print(f"INFO  no arc on {', '.join(allowed)}, allowed")
+
+    for names, roles, expected_clocks in arguments.expect:
+        bits = port_range(names)
+        lacking = []
+        for name in bits:
+            for role in roles.split(","):
+                found = related.get((name, ROLES.get(role, role)), set())
+                lacking += [f"{name} {role} {clock}" for clock in expected_clocks.split(",")
+                            if clock not in found or name not in ports]
+        results.report(not lacking, f"{names} {roles}",
+                       f"{len(bits)} port{'s' if len(bits) > 1 else ''} against {expected_clocks}"
+                       + (f", missing {', '.join(lacking[:6])}" if lacking else ""))
     return results.finish()
 
 
@@ -598,6 +627,9 @@ def main():
     arcs.add_argument("--netlist", required=True)
     arcs.add_argument("--clocks", nargs="+", default=["clk", "lite_clk"])
     arcs.add_argument("--allow-missing", nargs="*", default=[], help="name patterns of ports that may lack an arc")
+    arcs.add_argument("--expect", nargs=3, action="append", default=[], metavar=("PORTS", "ROLES", "CLOCKS"),
+                      help="ports (NAME or NAME[LOW:HIGH]) that need each role (setup, hold, output) "
+                           "against each clock, both lists joined by commas")
     arcs.set_defaults(run=check_arcs)
 
     probe = commands.add_parser("probe", help="model figures against routed figures")

@@ -77,9 +77,10 @@ proc output_figures {port} {
     }
 }
 
-# One line a figure: port, check, clock, port edge, value.
-proc write_port_figures {file_name ports} {
-    set out [open $file_name w]
+# One line a figure: port, check, clock, port edge, value. Access "a"
+# appends to the file.
+proc write_port_figures {file_name ports {access w}} {
+    set out [open $file_name $access]
     foreach name $ports {
         set port [get_ports $name]
         if {$port eq ""} { error "port_figures: no port $name" }

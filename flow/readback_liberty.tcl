@@ -6,8 +6,13 @@ set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir port_figures.tcl]
 set design_name cpich_meas
 set corner   $::env(VIEW_CORNER)
+set mode     $::env(VIEW_MODE)
 set out_dir  $::env(READBACK_DIR)
-set lib_name ${design_name}_${corner}
+set mode_sdc $::env(MODE_SDC)
+
+# Functional views are named after the corner alone, such as cpich_meas_ss.
+set tag      [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+set lib_name ${design_name}_$tag
 
 read_liberty [file join $::env(VIEW_DIR) ${lib_name}.lib]
 set cell [get_lib_cells $lib_name/$design_name]
@@ -20,7 +25,7 @@ proc port_name {port} {
     expr {$port eq "NULL" ? "-" : [get_name $port]}
 }
 
-set arcs [open [file join $out_dir arcs_${corner}.txt] w]
+set arcs [open [file join $out_dir arcs_${tag}.txt] w]
 set ports [$cell liberty_port_iterator]
 while {[$ports has_next]} {
     set port [$ports next]
@@ -34,7 +39,7 @@ while {[$ports has_next]} {
 }
 $ports finish
 foreach arc_set [$cell timing_arc_sets] {
-    puts $arcs "arc [port_name [$arc_set to]] [$arc_set role]"
+    puts $arcs "arc [port_name [$arc_set to]] [port_name [$arc_set from]] [$arc_set role]"
 }
 close $arcs
 
@@ -45,12 +50,12 @@ read_verilog $::env(WRAPPER)
 link_design [file rootname [file tail $::env(WRAPPER)]]
 
 # The block's own periods; the figures do not depend on them.
-set constraints [open $::env(FUNC_SDC)]
+set constraints [open $mode_sdc]
 set text [read $constraints]
 close $constraints
 foreach name {clk_period lite_period} {
     if {![regexp "set\\s+$name\\s+(\[0-9.\]+)" $text -> $name]} {
-        error "readback_liberty: no $name in $::env(FUNC_SDC)"
+        error "readback_liberty: no $name in $mode_sdc"
     }
 }
 create_clock -name clk      -period $clk_period  [get_ports clk]
@@ -73,9 +78,9 @@ set_load 5 [all_outputs]
 # clock-to-output arcs do not.
 foreach edge {early late} {
     if {![regexp "set_timing_derate\\s+-$edge\\s+(\[0-9.\]+)\\s+-cell_delay\\s*\n" $text -> factor]} {
-        error "readback_liberty: no $edge cell-delay derate in $::env(FUNC_SDC)"
+        error "readback_liberty: no $edge cell-delay derate in $mode_sdc"
     }
     set_timing_derate -$edge $factor -cell_delay
 }
 
-write_port_figures [file join $out_dir model_${corner}.txt] $::env(PROBE_PORTS)
+write_port_figures [file join $out_dir model_${tag}.txt] $::env(PROBE_PORTS)

@@ -81,12 +81,14 @@ result spef_partial $partial [expr {$partial != 0}]
 #------------------------------------------------------------------------------
 # Liberty view in the place-and-route tool
 #------------------------------------------------------------------------------
-set view_lib [file join $view_dir ${design_name}_${corner}.lib]
-if {[catch {read_liberty $view_lib} message]} {
-    result liberty_read [string map {\n " "} $message] 1
-} else {
-    set pins [llength [get_lib_pins -quiet ${design_name}_${corner}/${design_name}/*]]
-    result liberty_cell_pins $pins [expr {$pins == 0}]
+# The functional view, then the shift view of the corner
+foreach {prefix lib_name} [list "" ${design_name}_$corner shift_ ${design_name}_shift_$corner] {
+    if {[catch {read_liberty [file join $view_dir $lib_name.lib]} message]} {
+        result ${prefix}liberty_read [string map {\n " "} $message] 1
+    } else {
+        set pins [llength [get_lib_pins -quiet $lib_name/$design_name/*]]
+        result ${prefix}liberty_cell_pins $pins [expr {$pins == 0}]
+    }
 }
 
 close $result
