@@ -232,7 +232,8 @@ views-check:
 	        $(CHECK_PNR) flow/readback_sdc.tcl > $(VIEWS_CHECK)/sdc_$$mode.log 2>&1 \
 	        || { tail -5 $(VIEWS_CHECK)/sdc_$$mode.log; status=1; }; \
 	    python3 flow/check_views.py sdc --sdc $(CHECK_VIEW_DIR)/$(DESIGN)_$$mode.sdc \
-	        --log $(VIEWS_CHECK)/sdc_$$mode.log --mode $$mode || status=1; \
+	        --constraints constraints/$(DESIGN)_$$mode.sdc --log $(VIEWS_CHECK)/sdc_$$mode.log \
+	        --mode $$mode || status=1; \
 	done; \
 	python3 flow/check_views.py wrapper --netlist $(CHECK_VIEW_DIR)/$(DESIGN).v --block $(DESIGN) \
 	    --top $(DESIGN)_top --output $(VIEW_TOP) || status=1; \

@@ -568,6 +568,14 @@ def check_sdc(arguments):
     results.report(finished and not unmatched, f"{arguments.mode} SDC objects match",
                    f"{lookups} lookups, {len(unmatched)} not found" + (f": {unmatched[0]}" if unmatched else ""))
 
+    # Every kind of constraint of the mode's own file, such as its driving
+    # cell or its case analysis, is in the view.
+    commands = re.compile(r"^\s*((?:set|create)_\w+)", re.M)
+    kinds = set(commands.findall(pathlib.Path(arguments.constraints).read_text()))
+    lacking = sorted(kinds - set(commands.findall(view)))
+    results.report(bool(kinds) and not lacking, f"{arguments.mode} SDC commands",
+                   f"{len(kinds)} kinds of the constraints" + (f", none of {', '.join(lacking)}" if lacking else ""))
+
     # The clocks that the session made against those that the view creates
     wanted = {name: float(period) for period, name in
               re.findall(r"^create_clock\s+.*?-period\s+([\d.]+).*?-name\s+(\S+)", view, re.M)}
@@ -647,6 +655,7 @@ def main():
     sdc = commands.add_parser("sdc", help="an SDC view as readback_sdc.tcl read it on the netlist")
     sdc.add_argument("--sdc", required=True, help="the SDC view")
     sdc.add_argument("--log", required=True, help="log of readback_sdc.tcl")
+    sdc.add_argument("--constraints", required=True, help="the mode's own SDC")
     sdc.add_argument("--mode", required=True)
     sdc.set_defaults(run=check_sdc)
 
