@@ -161,4 +161,13 @@ V3     medium    The Liberty's clock-to-output arcs leave     None in the views.
                  hold, 21 to 25 ps at SS.                     block as any cell.                      derate)
 V4     low       The own checks' failures on bad inputs were  Each is a fault of the sign-off         release run, faults
                  on record nowhere.                           configuration.
+V5     medium    No view modelled shift, so ``scan_en`` had   Shift-mode Liberty views at SS and FF,  ``views-check`` (arcs
+                 no arc and the top could not time the        written with ``scan_en`` free.          and probe in shift)
+                 chains through the block.
+V6     low       The GDS view held the DEF's placement        The GDS view keeps the kit's layers     ``views-check`` (GDS)
+                 blockage on layer 31/0, which the kit does   alone.
+                 not have.
+V7     low       The func SDC view lacked the driving cell,   Each SDC view is written from its       ``views-check`` (SDC)
+                 because it was written from the copy that    mode's whole constraints, in a session
+                 the timing views use.                        of its own.
 =====  ========  ===========================================  ======================================  =====================

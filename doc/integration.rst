@@ -12,33 +12,40 @@ cpich_meas integration
 
 The block is delivered as one hard macro of 333.72 x 169.02 um. The
 hand-off views are built by ``make views`` from the routed database, as
-listed in the table below. The LEF and the two Liberty views of the
+listed in the table below. The LEF and the four Liberty views of the
 release are committed in views/, and every whole sign-off run checks
-that the release rebuilds them. The others are built only.
+that the release rebuilds the LEF and the functional Liberty views. The
+others are built only.
 
-==================  ===================================  ==============================
+==================  ===================================  ==================================
 View                Contents                             Where
-==================  ===================================  ==============================
-GDS                 the merged layout of the block       build only
+==================  ===================================  ==================================
+GDS                 the merged layout of the block, on   build only
+                    the kit's layers alone
 LEF                 the abstract: size, pins, one        views/cpich_meas.lef
                     obstruction a layer on M1 to M7
 Liberty SS          timing model at SS, 0.63 V, 100 C    views/cpich_meas_ss.lib
 Liberty FF          timing model at FF, 0.77 V, 0 C      views/cpich_meas_ff.lib
+Liberty shift SS    shift-mode timing model at SS        views/cpich_meas_shift_ss.lib
+Liberty shift FF    shift-mode timing model at FF        views/cpich_meas_shift_ff.lib
 netlist             the scan-inserted netlist, without   build only
                     taps and fillers
 SPEF                the extracted parasitics, one file   build only
                     a corner
 SDC                 one file for each mode (``func``,    build only
                     ``shift``)
-==================  ===================================  ==============================
+==================  ===================================  ==================================
 
-Each Liberty view is written in a session with one corner loaded, from
-the functional constraints without their driving cell, so that neither
-corner's delays nor the block's own input drive enter the other.
-The views do not contain the following.
+Each Liberty view is written in a session with one corner and one mode
+loaded, from the mode's constraints without their driving cell, so that
+neither corner's delays nor the block's own input drive enter the other.
+Each SDC view holds its mode's whole constraints. The views do not
+contain the following.
 
-* The Liberty models the functional mode only. Scan shift is timed
-  from the shift SDC on the netlist and SPEF.
+* The functional Liberty views hold ``scan_en`` at 0, so it has no arc
+  there. The shift views model the scan ports at the shift period and
+  leave ``scan_en`` free, so that they carry its setup and hold (section
+  6). Capture is timed with the functional views.
 * The paths between ``clk`` and ``lite_clk`` lie wholly inside the
   block, so no Liberty arc shows them (section 3).
 * The Liberty holds no power data. The power figures of section 7 are
@@ -194,6 +201,14 @@ by case analysis, by the shift SDC of the views
 (``cpich_meas_shift.sdc``). Every scan port's budget in shift is 50% of
 the period. Capture runs in functional mode. The project's scan check
 shifts a pattern through every chain of the routed netlist.
+
+The shift Liberty views give each ``scan_in`` bit a setup and a hold
+check and each ``scan_out`` bit a clock-to-output arc against its
+chain's clock, and ``scan_en`` a setup and a hold check against both
+clocks. They are written with ``scan_en`` free, because at 1 it would
+have no arc. The top's shift mode must therefore hold it at 1 itself,
+and the enable's own path is timed against these checks in a mode that
+lets it free.
 
 7 Power
 =======

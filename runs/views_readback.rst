@@ -150,8 +150,9 @@ The following table lists what each view leaves out.
 View       Not contained
 =========  ==================================================================
 LEF        antenna data
-Liberty    the shift mode, since the model is written from the functional
-           constraints alone, so ``scan_en`` has no arc
+Liberty    the shift mode, since the functional model is written from the
+           functional constraints alone, so ``scan_en`` has no arc (the
+           shift views of section 3 model shift)
 Liberty    the paths between ``clk`` and ``lite_clk``, which lie wholly
            inside the block
 Liberty    clock uncertainty, and the derates on the output arcs (1.3)
@@ -193,8 +194,8 @@ net ``_005002_`` removed from the SS SPEF             one loaded net unannotated
 
 The LEF was not used to route a top, so pin access through the
 obstructions was judged from the shapes alone. The GDS and SDC views were
-not read back. The model was compared at zero input slew and at a 5 fF
-load only.
+not read back in these runs (section 3 reads them). The model was
+compared at zero input slew and at a 5 fF load only.
 
 2 Paths at the memory pins
 ==========================
@@ -228,3 +229,135 @@ sets either worst figure of the layout. Because the memory views are
 typical only, the two memory columns are estimates. On the layout of
 commit deb2b3b the figures were 88.2, 12.2 and 9.4 ps for setup and
 160.9, 23.3 and 13.0 ps for hold, in the same order.
+
+3 Shift views, GDS and SDC read back
+====================================
+
+The hand-off views now include a shift-mode Liberty view at each corner
+(``cpich_meas_shift_ss.lib`` and ``cpich_meas_shift_ff.lib``), because the
+top's test logic times the scan chains through the block. Each is written
+in a session with one corner loaded, from the shift constraints less
+``set_driving_cell`` and less the case analysis that holds ``scan_en``
+at 1. Held at 1, ``scan_en`` has no arc. Left free, it gets its setup and
+hold at the SE pins of the flops and clock gates. A model written with
+it held was compared once at each corner. The scan ports' arcs were the same, and
+no other figure moved by more than 0.22 ps (the pulse-width check of
+``clk`` at FF). The top holds ``scan_en`` at 1 in its own shift mode.
+Each SDC view is now written in a session of its own from the mode's
+whole constraints, read after the parasitics as the routed stage reads
+them.
+
+``make views`` was run with an empty views folder and ``make views-check``
+after it, both on the release's routed layout (run 14). The functional
+LEF and Liberty views rebuilt byte for byte, as did the netlist and the
+SPEF files. A second run rebuilt the shift views byte for byte too. The
+views took about 40 s and the check about 30 s.
+
+3.1 Results
+-----------
+
+The new checks of ``views-check`` and their results are given in the
+table below.
+
+=========  =============================================  ==========================================
+View       Check                                          Result
+=========  =============================================  ==========================================
+GDS        top cell name                                  pass, ``cpich_meas``
+GDS        bounding box equals the DEF die                pass, 333.72 x 169.02 um
+GDS        layers of the DEF's wires, vias and pins       pass, 26 layers
+GDS        cells of the DEF, memories empty               pass, 273 masters, 3 memories
+GDS        layers of the kit's cell layouts               pass, 21 layers
+GDS        no other layer                                 pass, 44 layers in all
+SDC func   read on the netlist, every object matches      pass, 2,129 lookups, none unmatched
+SDC shift  read on the netlist, every object matches      pass, 2,129 lookups, none unmatched
+SDC        every kind of command of the constraints       pass, 9 kinds in each mode
+SDC        clocks as the view creates them                pass, 740.7 and 1481.4 ps, 5000 ps
+Liberty    shift views read in both tools, SS and FF      pass, 292 pins
+Liberty    shift: an arc or check at every port           pass, 280 of 292
+Liberty    shift: ``scan_in`` and ``scan_en`` setup and   pass at SS and FF
+           hold, ``scan_out`` clock-to-output, each
+           against its chain's clock
+Liberty    shift: probe of 7 scan ports                   pass, within 0.78 ps at SS and 0.41 ps
+                                                          at FF
+=========  =============================================  ==========================================
+
+The probe takes ``scan_in[0]``, ``scan_in[14]``, ``scan_in[15]``, the same
+three ``scan_out`` bits and ``scan_en``. The routed side is timed with
+the shift constraints less the driving cell, so that the scan ports are
+compared with ``scan_en`` held at 1. Its ``scan_en`` figures are taken
+once the case analysis is off, as in the session of the view. The 1.0 ps
+tolerance is that of the functional probe. Some lines of the SS report
+are given below.
+
+::
+
+  PASS  scan_en            setup  clk       rise    1068.40   1068.40    0.00  1.000
+  PASS  scan_en            hold   lite_clk  rise    -277.02   -277.02    0.00  1.000
+  PASS  scan_in[0]         setup  clk       rise     -43.04    -43.04    0.00  1.000
+  PASS  scan_out[0]        late   clk       fall     507.50    508.28    0.78  0.998
+  PASS  scan_en setup,hold           1 port against clk,lite_clk
+  PASS  probe                        7 ports, 32 figures, largest difference 0.78 ps, tolerance 1.0 ps
+
+3.2 Changes of the GDS and SDC views
+------------------------------------
+
+The first run of the GDS check, on the release's GDS view, failed on
+layer 31/0. The DEF reader of the GDS merge puts the routed DEF's soft
+placement blockage on a layer of its own choosing, which the kit does
+not have. The GDS view is now written from the merged layout without
+any layer outside the kit's layer table. The merged layout that
+sign-off reads still holds the shape.
+
+The functional and shift SDC views were written in one session, the
+shift one after the functional one. The shift view of that session is
+byte for byte the one that a session of its own writes, so it carried no
+functional constraint. The functional view, however, was written from
+the copy of the constraints that the timing views use. The table below
+gives how the two SDC views differ from those of the release.
+
+=================================  ==============================  ==============================
+SDC view                           Release                         Now
+=================================  ==============================  ==============================
+func, ``set_driving_cell``         none                            167 ports, as in the
+                                                                   constraints
+func, reference pin of the port    two register clock pins         two others, picked after the
+delays                             picked before the parasitics    parasitics as in the shift view
+shift                              ..                              unchanged
+=================================  ==============================  ==============================
+
+3.3 Checks seen to fail
+-----------------------
+
+Each new check was run once through ``views-check`` on a copy of the
+views with one fault put in, in a scratch folder, and the SDC check also
+on the release's func SDC view. Every run exited non-zero, as the table
+below shows.
+
+==================================================  ==========================================
+Fault                                               Reported
+==================================================  ==========================================
+top cell of the GDS renamed ``cpich_meas_top``      top cell fails
+layer 40/251 (M4 pins) deleted from the GDS         layers of the DEF fail, missing 40/251
+one port delay of the func SDC on                   func SDC objects fail, 1 not found
+``s_axis_tuser``, which does not exist
+setup group of ``scan_en`` against ``clk``          ``scan_en`` setup and hold fail, and its
+removed from the SS shift Liberty                   two setup figures are missing in the probe
+the release's func SDC view                         func SDC commands fail, no
+                                                    ``set_driving_cell``
+==================================================  ==========================================
+
+The SDC check also failed on a log that did not exist and on a log cut
+short before the end of the reading.
+
+3.4 Not checked
+---------------
+
+The GDS check compares layers and cells, not shapes. The view was not
+compared with the DEF shape for shape, and no DRC or LVS was run on it.
+The SDC views were read with the SS cells only and were not used to
+time the netlist. The shift views were probed at 7 scan ports, at zero
+input slew and a 5 fF load. Their arcs on the functional ports, which
+are those of shift at 5 ns, were not probed. Because shift holds
+``scan_en`` at 1, its figures rest on the same free case on both sides.
+The sign-off configuration does not yet check that the shift views
+rebuild.
