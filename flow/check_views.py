@@ -14,6 +14,8 @@ import sys
 
 import klayout.db as kdb
 
+import merge_gds
+
 NM = 1000  # database units of the shape checks, per micron
 
 # Pin edges of the specification's floorplan section. The scan ports have
@@ -310,16 +312,33 @@ def check_lef(arguments):
 #------------------------------------------------------------------------------
 # Liberty arcs
 #------------------------------------------------------------------------------
+# Short names of the timer's arc roles
+ROLES = {"setup": "setup", "hold": "hold", "output": "Reg Clk to Q"}
+
+
+def port_range(text):
+    """Bit names of NAME, NAME[I] or NAME[LOW:HIGH]."""
+    match = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", text)
+    if not match:
+        return [text]
+    name, low, high = match.group(1), int(match.group(2)), int(match.group(3))
+    return [f"{name}[{index}]" for index in range(low, high + 1)]
+
+
 def check_arcs(arguments):
     """Each port of the netlist is the end of an arc or check of the model,
-    but for the clocks, whose own checks are listed apart."""
+    but for the clocks, whose own checks are listed apart. Ports given with
+    --expect need each of their roles against each of their clocks."""
     results = Results()
     ports = netlist_ports(arguments.netlist)
     ends = {}
+    related = {}
     for line in pathlib.Path(arguments.arcs).read_text().splitlines():
-        words = line.split(maxsplit=2)
-        if len(words) == 3 and words[0] == "arc":
-            ends.setdefault(bit_name(words[1]), set()).add(words[2])
+        words = line.split(maxsplit=3)
+        if len(words) == 4 and words[0] == "arc":
+            name, clock, role = bit_name(words[1]), bit_name(words[2]), words[3]
+            ends.setdefault(name, set()).add(role)
+            related.setdefault((name, role), set()).add(clock)
     model_ports = {bit_name(line.split()[1]) for line in pathlib.Path(arguments.arcs).read_text().splitlines()
                    if line.startswith("port ")}
     results.report(model_ports == set(ports), "model ports are the ports",
@@ -340,6 +359,18 @@ def check_arcs(arguments):
                    + (f", none on {missing[:12]}" if missing else ""))
     if allowed:
         print(f"INFO  no arc on {', '.join(allowed)}, allowed")
+
+    for names, roles, expected_clocks in arguments.expect:
+        bits = port_range(names)
+        lacking = []
+        for name in bits:
+            for role in roles.split(","):
+                found = related.get((name, ROLES.get(role, role)), set())
+                lacking += [f"{name} {role} {clock}" for clock in expected_clocks.split(",")
+                            if clock not in found or name not in ports]
+        results.report(not lacking, f"{names} {roles}",
+                       f"{len(bits)} port{'s' if len(bits) > 1 else ''} against {expected_clocks}"
+                       + (f", missing {', '.join(lacking[:6])}" if lacking else ""))
     return results.finish()
 
 
@@ -385,6 +416,184 @@ def check_probe(arguments):
 
 
 #------------------------------------------------------------------------------
+# GDS
+#------------------------------------------------------------------------------
+def def_use(path):
+    """Die box in nm, the layer names of the DEF's pins, of its wires and of
+    the vias that they use, and the masters of its components."""
+    text = pathlib.Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    if not units or not die:
+        raise ValueError(f"{path}: no UNITS or DIEAREA")
+    scale = NM / int(units.group(1))
+    die_box = kdb.Box(*[round(int(value) * scale) for value in die.groups()])
+
+    sections = {name: body for name, body in
+                re.findall(r"^(VIAS|COMPONENTS|PINS|SPECIALNETS|NETS) \d+ ;(.*?)^END \1", text, re.M | re.S)}
+    for name in ("COMPONENTS", "PINS", "NETS"):
+        if name not in sections:
+            raise ValueError(f"{path}: no {name} section")
+
+    vias = {}
+    for name, body in re.findall(r"^\s*-\s+(\S+)(.*?);", sections.get("VIAS", ""), re.M | re.S):
+        layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", body)
+        vias[name] = set(layers.groups()) if layers else set(re.findall(r"\+ RECT (\S+)", body))
+    lef = pathlib.Path(merge_gds.TECH_LEF).read_text()
+    for name, body in re.findall(r"^VIA (\S+).*?$(.*?)^END \1", lef, re.M | re.S):
+        vias[name] = set(re.findall(r"^\s*LAYER (\S+)", body, re.M))
+
+    wires = sections.get("SPECIALNETS", "") + sections["NETS"]
+    layers = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", wires))
+    for name in set(re.findall(r"\)\s+(\w+)", wires)) & set(vias):
+        layers |= vias[name]
+    pin_layers = set(re.findall(r"\+ LAYER (\w+)", sections["PINS"]))
+    masters = set(re.findall(r"^\s*-\s+\S+\s+(\S+)", sections["COMPONENTS"], re.M))
+    return die_box, layers, pin_layers, masters
+
+
+def layer_map(path):
+    """{DEF layer name: (layer, datatype)} of the reader's LEF/DEF map."""
+    found = re.findall(r"'([\w.]+) : (\d+)/(\d+)'", pathlib.Path(path).read_text())
+    if not found:
+        raise ValueError(f"{path}: no LEF/DEF layer map")
+    return {name: (int(layer), int(datatype)) for name, layer, datatype in found}
+
+
+def layers_with_shapes(layout, cells):
+    """(layer, datatype) of each layer with a shape in one of the cells or
+    below it."""
+    found = set()
+    for index in layout.layer_indexes():
+        if any(not cell.bbox_per_layer(index).empty() for cell in cells):
+            info = layout.get_info(index)
+            found.add((info.layer, info.datatype))
+    return found
+
+
+def layer_text(layers):
+    return " ".join(f"{layer}/{datatype}" for layer, datatype in sorted(layers))
+
+
+def check_gds(arguments):
+    results = Results()
+    die, wire_layers, pin_layers, masters = def_use(arguments.layout)
+    mapping = layer_map(merge_gds.LAYER_TECH)
+    layout = kdb.Layout()
+    layout.read(arguments.gds)
+
+    # Top cell and outline
+    tops = [cell.name for cell in layout.top_cells()]
+    results.report(tops == [arguments.top], "top cell", f"{', '.join(tops) or 'none'}, expected {arguments.top}")
+    top = layout.cell(arguments.top) if layout.has_cell(arguments.top) else next(iter(layout.top_cells()), None)
+    box = top.dbbox() if top else kdb.DBox()
+    size = kdb.Box(*[round(value * NM) for value in (box.left, box.bottom, box.right, box.top)])
+    results.report(size == die, "bounding box equals die",
+                   f"GDS {box.width():.3f} x {box.height():.3f} um at ({box.left:g}, {box.bottom:g}), "
+                   f"DEF {die.width() / NM} x {die.height() / NM} um")
+
+    # Layers of the DEF: wires and vias drawn, pins drawn, as pins and as
+    # labels. The top's own shapes and the DEF's vias hold them, and the
+    # other cells are the components' masters.
+    unmapped = sorted(name for name in wire_layers | pin_layers if name not in mapping)
+    from_def = {mapping[name] for name in wire_layers | pin_layers if name in mapping}
+    from_def |= {mapping[f"{name}.{kind}"] for name in pin_layers for kind in ("PIN", "LABEL")
+                 if f"{name}.{kind}" in mapping}
+    from_def.add(mapping["DIEAREA"])
+    placed = [layout.cell(index) for index in top.each_child_cell()] if top else []
+    wiring = layers_with_shapes(layout, [top] + [cell for cell in placed if cell.name not in masters]) if top else set()
+    missing = from_def - wiring
+    results.report(not missing and not unmapped, "layers of the DEF",
+                   f"{len(from_def)} layers from {len(wire_layers)} wire and via layers and "
+                   f"{len(pin_layers)} pin layers" + (f", missing {layer_text(missing)}" if missing else "")
+                   + (f", no GDS layer for {' '.join(unmapped)}" if unmapped else ""))
+
+    # Cells: each master is a cell of the GDS, with the layers of the kit's
+    # layout. The memories have none in the kit and stay empty.
+    library = kdb.Layout()
+    for path in merge_gds.CELL_GDS:
+        library.read(str(path))
+    from_cells, no_cell, memories, not_empty = set(), [], [], []
+    for master in sorted(masters):
+        cell = layout.cell(master) if layout.has_cell(master) else None
+        if cell is None:
+            no_cell.append(master)
+        elif merge_gds.EMPTY_CELLS.search(master):
+            memories.append(master)
+            if not cell.is_empty():
+                not_empty.append(master)
+        elif library.has_cell(master):
+            from_cells |= layers_with_shapes(library, [library.cell(master)])
+        else:
+            no_cell.append(f"{master} (not in the kit)")
+    results.report(not no_cell and not not_empty, "cells of the DEF",
+                   f"{len(masters)} masters, {len(memories)} memories as empty cells"
+                   + (f", missing {', '.join(no_cell[:6])}" if no_cell else "")
+                   + (f", not empty {', '.join(not_empty)}" if not_empty else ""))
+    cell_layers = layers_with_shapes(layout, [cell for cell in placed if cell.name in masters])
+    missing = from_cells - cell_layers
+    results.report(not missing, "layers of the cells",
+                   f"{len(from_cells)} layers" + (f", missing {layer_text(missing)}" if missing else ""))
+
+    # Nothing else
+    present = wiring | cell_layers
+    unexpected = present - from_def - from_cells
+    results.report(not unexpected, "no other layers",
+                   f"{len(present)} layers in the GDS" + (f", unexpected {layer_text(unexpected)}" if unexpected else ""))
+    return results.finish()
+
+
+#------------------------------------------------------------------------------
+# SDC
+#------------------------------------------------------------------------------
+# readback_sdc.tcl prints these two marks around the view's reading.
+SDC_START = "readback_sdc: reading "
+SDC_END = "readback_sdc: read, clocks"
+
+
+def check_sdc(arguments):
+    """The session's log of one SDC view on the netlist view. Every object
+    that the view names must match, so that the timer warns of none."""
+    results = Results()
+    view = pathlib.Path(arguments.sdc).read_text()
+    lines = pathlib.Path(arguments.log).read_text().splitlines()
+    starts = [index for index, line in enumerate(lines) if line.startswith(SDC_START)]
+    ends = [index for index, line in enumerate(lines) if line.startswith(SDC_END)]
+    finished = bool(starts) and bool(ends) and ends[-1] > starts[0]
+    results.report(finished, f"{arguments.mode} SDC read on netlist",
+                   f"{len(view.splitlines())} lines" if finished else "the session did not finish the view")
+
+    lookups = len(re.findall(r"\[get_(?:ports|pins|cells|nets|clocks)\b", view))
+    unmatched = [line.strip() for line in lines if re.search(r"\bnot found\b", line)]
+    results.report(finished and not unmatched, f"{arguments.mode} SDC objects match",
+                   f"{lookups} lookups, {len(unmatched)} not found" + (f": {unmatched[0]}" if unmatched else ""))
+
+    # Every kind of constraint of the mode's own file, such as its driving
+    # cell or its case analysis, is in the view.
+    commands = re.compile(r"^\s*((?:set|create)_\w+)", re.M)
+    kinds = set(commands.findall(pathlib.Path(arguments.constraints).read_text()))
+    lacking = sorted(kinds - set(commands.findall(view)))
+    results.report(bool(kinds) and not lacking, f"{arguments.mode} SDC commands",
+                   f"{len(kinds)} kinds of the constraints" + (f", none of {', '.join(lacking)}" if lacking else ""))
+
+    # The clocks that the session made against those that the view creates
+    wanted = {name: float(period) for period, name in
+              re.findall(r"^create_clock\s+.*?-period\s+([\d.]+).*?-name\s+(\S+)", view, re.M)}
+    wanted |= {name: float(period) for name, period in
+               re.findall(r"^create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)", view, re.M)}
+    made = {}
+    if finished:
+        for item in lines[ends[-1]][len(SDC_END):].split(","):
+            words = item.split()
+            if len(words) == 2:
+                made[words[0]] = float(words[1])
+    results.report(bool(wanted) and made == wanted, f"{arguments.mode} SDC clocks",
+                   ", ".join(f"{name} {period:g} ps" for name, period in sorted(made.items()))
+                   + ("" if made == wanted else f", view creates {sorted(wanted.items())}"))
+    return results.finish()
+
+
+#------------------------------------------------------------------------------
 # Wrapper of the block for the model session
 #------------------------------------------------------------------------------
 def write_wrapper(arguments):
@@ -426,6 +635,9 @@ def main():
     arcs.add_argument("--netlist", required=True)
     arcs.add_argument("--clocks", nargs="+", default=["clk", "lite_clk"])
     arcs.add_argument("--allow-missing", nargs="*", default=[], help="name patterns of ports that may lack an arc")
+    arcs.add_argument("--expect", nargs=3, action="append", default=[], metavar=("PORTS", "ROLES", "CLOCKS"),
+                      help="ports (NAME or NAME[LOW:HIGH]) that need each role (setup, hold, output) "
+                           "against each clock, both lists joined by commas")
     arcs.set_defaults(run=check_arcs)
 
     probe = commands.add_parser("probe", help="model figures against routed figures")
@@ -433,6 +645,19 @@ def main():
     probe.add_argument("--model", required=True)
     probe.add_argument("--tolerance-ps", type=float, required=True)
     probe.set_defaults(run=check_probe)
+
+    gds = commands.add_parser("gds", help="the GDS against the DEF and the kit's cell layouts")
+    gds.add_argument("--gds", required=True)
+    gds.add_argument("--layout", required=True, help="routed DEF")
+    gds.add_argument("--top", required=True, help="name of the top cell")
+    gds.set_defaults(run=check_gds)
+
+    sdc = commands.add_parser("sdc", help="an SDC view as readback_sdc.tcl read it on the netlist")
+    sdc.add_argument("--sdc", required=True, help="the SDC view")
+    sdc.add_argument("--log", required=True, help="log of readback_sdc.tcl")
+    sdc.add_argument("--constraints", required=True, help="the mode's own SDC")
+    sdc.add_argument("--mode", required=True)
+    sdc.set_defaults(run=check_sdc)
 
     wrapper = commands.add_parser("wrapper", help="a top holding one instance of the block")
     wrapper.add_argument("--netlist", required=True)
