@@ -14,12 +14,12 @@ ifndef RTL_FILES
 RTL_FILES := $(shell python3 flow/rtl_files.py $(RTL_DIR))
 endif
 
-# Bench, model and the project's own checks
-include tools/checks.mk
-
 STAMPS := $(BUILD_DIR)/stamps
 SETUP  := flow/setup.tcl flow/settings.tcl
 SDC    := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+
+# Bench, model and the project's own checks
+include tools/checks.mk
 
 # KLayout's Python module streams the GDS.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -31,29 +31,49 @@ all: gds
 #------------------------------------------------------------------------------
 # Content stamps
 #------------------------------------------------------------------------------
-# A stage's stamp holds the sums of its inputs and its command line. It is
-# rewritten only when one of them changes, so a stage is redone for new
-# content and never for a new date alone.
+# A stamp holds the sums of its prerequisites and the command line of the
+# rule that it guards. It is rewritten only when one of them changes, so a
+# rule is redone for new content and never for a new date alone. A rule
+# takes its stamp as its only prerequisite, and the stamp lists the inputs:
+#
+#     $(STAMPS)/name: input files FORCE
+#     	+$(call write_stamp,command line)
+#     target: $(STAMPS)/name
+#
+# The stamp is written while make expands the line, and the '+' has make
+# expand it under -n, -q and -t as well, so that these judge by content.
+# Thread counts and CPU lists are left out of the command line, because
+# the stages wrote the same files on 3 threads as on 8.
 define write_stamp
-	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+$(shell mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^) && \
+    echo '$(subst ','\'',$(1))' | sed -E 's/(taskset -c [^ ]+|-+threads [0-9]+) //g'; } > $@.new && \
+    { cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; echo "stamp: $(notdir $@) changed" >&2; }; } || \
+    { rm -f $@.new; echo @exit 1; })
 endef
 
-$(STAMPS)/synth: FORCE
-	$(call write_stamp,$(RTL_FILES) $(SETUP) $(SDC) $(SYNTH_TOOL_FILES),$(SYNTH_RUN) $(RTL_FILES))
+$(STAMPS)/synth: $(RTL_FILES) $(SETUP) $(SDC) $(SYNTH_TOOL_FILES) FORCE
+	+$(call write_stamp,$(SYNTH_RUN) $(RTL_FILES))
 
-$(STAMPS)/floorplan: $(BUILD_DIR)/1_synth.v FORCE
-	$(call write_stamp,$< $(SETUP) $(SDC) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/image.tcl $(PNR_TOOL_FILES),$(PNR_RUN))
+$(STAMPS)/floorplan: $(BUILD_DIR)/1_synth.v $(SETUP) $(SDC) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
+                     flow/image.tcl $(PNR_TOOL_FILES) FORCE
+	+$(call write_stamp,$(PNR_RUN))
 
-$(STAMPS)/place: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call write_stamp,$(BUILD_DIR)/2_floorplan.def $(SETUP) $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/image.tcl $(PNR_TOOL_FILES),$(PNR_RUN))
+$(STAMPS)/place: $(BUILD_DIR)/2_floorplan.def $(SETUP) $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/image.tcl \
+                 $(PNR_TOOL_FILES) FORCE
+	+$(call write_stamp,$(PNR_RUN))
 
-$(STAMPS)/cts: $(BUILD_DIR)/3_place.odb FORCE
-	$(call write_stamp,$(BUILD_DIR)/3_place.def $(SETUP) $(SDC) flow/cts.tcl flow/clock_report.tcl $(PNR_TOOL_FILES),$(PNR_RUN))
+$(STAMPS)/cts: $(BUILD_DIR)/3_place.def $(SETUP) $(SDC) flow/cts.tcl flow/clock_report.tcl $(PNR_TOOL_FILES) FORCE
+	+$(call write_stamp,$(PNR_RUN))
 
-$(STAMPS)/route: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call write_stamp,$(BUILD_DIR)/4_cts.def $(SETUP) $(SDC) flow/route.tcl flow/clock_report.tcl $(PNR_TOOL_FILES),$(PNR_RUN))
+$(STAMPS)/route: $(BUILD_DIR)/4_cts.def $(SETUP) $(SDC) flow/route.tcl flow/clock_report.tcl $(PNR_TOOL_FILES) FORCE
+	+$(call write_stamp,$(PNR_RUN))
+
+# Files that a stage writes with its database
+$(BUILD_DIR)/2_floorplan.def: $(BUILD_DIR)/2_floorplan.odb ;
+$(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb ;
+$(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/4_cts.odb ;
+$(addprefix $(BUILD_DIR)/,5_route.spef reports/5_route_summary.txt): $(BUILD_DIR)/5_route.odb ;
+$(addprefix $(BUILD_DIR)/,6_final.odb reports/6_final_summary.txt): $(BUILD_DIR)/6_final.def ;
 
 # A stage's wall time goes to stage_times.txt, and its log to the build folder.
 timed = mkdir -p $(BUILD_DIR); start=$$(date +%s); \
@@ -92,12 +112,19 @@ $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(call timed,route,$(PNR_RUN) flow/route.tcl,5_route.log)
 
+# The route writes its DEF and netlist with the database, whose sum stands
+# for them.
+ROUTE_MET = python3 flow/check_route.py --summary $(BUILD_DIR)/reports/5_route_summary.txt --no-pending --margin-ps 3
+$(STAMPS)/eco: $(addprefix $(BUILD_DIR)/,5_route.odb 5_route.spef reports/5_route_summary.txt) flow/check_route.py \
+               flow/eco.tcl flow/clock_report.tcl $(SETUP) $(SDC) $(PNR_TOOL_FILES) FORCE
+	+$(call write_stamp,$(ROUTE_MET) $(PNR_RUN))
+
 # The ECO stage runs only where the routed layout still has a violation, or
 # slack within 3 ps of zero: sign-off's own extraction read about 1 ps
 # less than the flow's.
 route: $(BUILD_DIR)/6_final.def
-$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/5_route.odb flow/eco.tcl
-	if python3 flow/check_route.py --summary $(BUILD_DIR)/reports/5_route_summary.txt --no-pending --margin-ps 3; then \
+$(BUILD_DIR)/6_final.def: $(STAMPS)/eco
+	if $(ROUTE_MET); then \
 	    for suffix in odb def v spef; do cp $(BUILD_DIR)/5_route.$$suffix $(BUILD_DIR)/6_final.$$suffix; done; \
 	    cp $(BUILD_DIR)/reports/5_route_summary.txt $(BUILD_DIR)/reports/6_final_summary.txt; \
 	else \
@@ -107,17 +134,25 @@ $(BUILD_DIR)/6_final.def: $(BUILD_DIR)/5_route.odb flow/eco.tcl
 #------------------------------------------------------------------------------
 # Layout and views
 #------------------------------------------------------------------------------
+GDS_MERGE = $(KLAYOUT_PYTHON) flow/merge_gds.py --def $(BUILD_DIR)/6_final.def --gds $(BUILD_DIR)/6_final.gds --top $(DESIGN)
+$(STAMPS)/gds: $(BUILD_DIR)/6_final.def flow/merge_gds.py flow/image.tcl $(SETUP) FORCE
+	+$(call write_stamp,$(GDS_MERGE) $(IMAGE_RUN))
+
 gds: $(BUILD_DIR)/6_final.gds
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/merge_gds.py
-	$(call timed,gds,$(KLAYOUT_PYTHON) flow/merge_gds.py --def $< --gds $@ --top $(DESIGN),6_gds.log)
-	STAGE_DEF=$< STAGE_IMAGE=$(BUILD_DIR)/6_final.png \
+$(BUILD_DIR)/6_final.gds: $(STAMPS)/gds
+	$(call timed,gds,$(GDS_MERGE),6_gds.log)
+	STAGE_DEF=$(BUILD_DIR)/6_final.def STAGE_IMAGE=$(BUILD_DIR)/6_final.png \
 	    $(IMAGE_RUN) flow/image.tcl > $(BUILD_DIR)/6_final_image.log 2>&1
+
+$(STAMPS)/views: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.odb flow/views.tcl flow/finish_views.py $(SETUP) $(SDC) \
+                 $(PNR_TOOL_FILES) FORCE
+	+$(call write_stamp,$(PNR_RUN))
 
 # Each Liberty view is written in a session of its own, with one corner
 # loaded, so that neither corner's delays leak into the other.
 VIEW_DIR := $(BUILD_DIR)/views
 views: $(VIEW_DIR)/$(DESIGN).gds
-$(VIEW_DIR)/$(DESIGN).gds: $(BUILD_DIR)/6_final.gds flow/views.tcl
+$(VIEW_DIR)/$(DESIGN).gds: $(STAMPS)/views
 	@mkdir -p $(VIEW_DIR)
 	$(call timed,views-ss,VIEW_CORNER=ss $(PNR_RUN) flow/views.tcl,views_ss.log)
 	$(call timed,views-ff,VIEW_CORNER=ff $(PNR_RUN) flow/views.tcl,views_ff.log)
@@ -132,9 +167,17 @@ $(VIEW_DIR)/$(DESIGN).gds: $(BUILD_DIR)/6_final.gds flow/views.tcl
 	done
 	cp $(BUILD_DIR)/6_final.gds $@
 
-# The README's picture of the routed layout
-picture: $(BUILD_DIR)/6_final.def
-	STAGE_DEF=$< STAGE_IMAGE=doc/layout.png $(IMAGE_RUN) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+# The README's picture of the routed layout is drawn in the build folder
+# and copied to doc/, because the committed copy's date says nothing of the
+# layout that it shows.
+$(STAMPS)/picture: $(BUILD_DIR)/6_final.def flow/picture.tcl $(SETUP) FORCE
+	+$(call write_stamp,$(IMAGE_RUN))
+
+picture: $(BUILD_DIR)/layout.png
+	cp $< doc/layout.png
+
+$(BUILD_DIR)/layout.png: $(STAMPS)/picture
+	STAGE_DEF=$(BUILD_DIR)/6_final.def STAGE_IMAGE=$@ $(IMAGE_RUN) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 
 # The release's LEF and Liberty are committed in views/, and each whole
 # sign-off run checks that they rebuild.
@@ -240,8 +283,13 @@ KIT_DIR    := build/kit
 KIT_LIB    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_LIBS := $(addprefix $(KIT_DIR)/,fakeram_256x128_nopower.lib fakeram_256x64_nopower.lib \
                   fakeram7_128x64_nopower.lib)
-$(KIT_DIR)/%_nopower.lib: $(KIT_LIB)/%.lib scripts/macro_lib_nopower.py
-	python3 scripts/macro_lib_nopower.py $< $@
+KIT_STAMPS := $(KIT_DIR)/stamps
+$(patsubst $(KIT_DIR)/%.lib,$(KIT_STAMPS)/%,$(MACRO_LIBS)): $(KIT_STAMPS)/%_nopower: $(KIT_LIB)/%.lib \
+        scripts/macro_lib_nopower.py FORCE
+	+$(call write_stamp,python3 scripts/macro_lib_nopower.py)
+
+$(MACRO_LIBS): $(KIT_DIR)/%_nopower.lib: $(KIT_STAMPS)/%_nopower
+	python3 scripts/macro_lib_nopower.py $(KIT_LIB)/$*.lib $@
 
 early: $(BUILD_DIR)/3_place.odb $(MACRO_LIBS)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def --out build/signoff-early
