@@ -6,10 +6,11 @@ ifndef BENCH_TOP
 include tools/sim.mk
 endif
 
-CHECKS_DIR ?= build/checks
-LAYOUT_DEF ?= $(BUILD_DIR)/6_final.def
-CHECK_CPUS ?= 0-3
-CHECK_JOBS ?= 4
+CHECKS_DIR   ?= build/checks
+CHECK_STAMPS := $(CHECKS_DIR)/stamps
+LAYOUT_DEF   ?= $(BUILD_DIR)/6_final.def
+CHECK_CPUS   ?= 0-3
+CHECK_JOBS   ?= 4
 
 # Every run is pinned to the same four CPUs.
 CHECK_PNR  = taskset -c $(CHECK_CPUS) $(LAYPNR) -threads $(CHECK_JOBS) -no_splash -no_init -exit
@@ -44,15 +45,22 @@ CELL_MODELS    := $(FINAL_DIR)/cells.v
 # Models of kit cells in the testbench give way to the generated ones.
 NETLIST_MODELS = $(filter-out %_ASAP7_75t_L.sv %_ASAP7_75t_R.sv %_ASAP7_75t_SL.sv,$(BENCH_MODELS))
 
-$(FINAL_NETLIST) $(FINAL_SPEF) &: $(LAYOUT_DEF) scripts/final_netlist.tcl
-	@mkdir -p $(FINAL_DIR)
-	LAYOUT_DEF=$(LAYOUT_DEF) NETLIST=$(FINAL_NETLIST) PARASITICS=$(FINAL_SPEF) \
-	    $(CHECK_PNR) scripts/final_netlist.tcl > $(FINAL_DIR)/final_netlist.log 2>&1 \
-	    || { tail -20 $(FINAL_DIR)/final_netlist.log; exit 1; }
+FINAL_RUN = LAYOUT_DEF=$(LAYOUT_DEF) NETLIST=$(FINAL_NETLIST) PARASITICS=$(FINAL_SPEF) \
+            $(CHECK_PNR) scripts/final_netlist.tcl
+$(CHECK_STAMPS)/final_netlist: $(LAYOUT_DEF) scripts/final_netlist.tcl $(SETUP) FORCE
+	+$(call write_stamp,$(FINAL_RUN))
 
-$(CELL_MODELS): $(FINAL_NETLIST) scripts/cell_models.py scripts/cell_library.py scripts/flat_netlist.py
-	python3 scripts/cell_models.py --liberty $(TT_LIBERTY) --netlist $(FINAL_NETLIST) \
-	    --skip $(MACRO_MASTERS) -o $@
+$(FINAL_NETLIST) $(FINAL_SPEF) &: $(CHECK_STAMPS)/final_netlist
+	@mkdir -p $(FINAL_DIR)
+	$(FINAL_RUN) > $(FINAL_DIR)/final_netlist.log 2>&1 || { tail -20 $(FINAL_DIR)/final_netlist.log; exit 1; }
+
+MODELS_RUN = python3 scripts/cell_models.py --liberty $(TT_LIBERTY) --netlist $(FINAL_NETLIST) \
+             --skip $(MACRO_MASTERS) -o $(CELL_MODELS)
+$(CHECK_STAMPS)/cell_models: $(FINAL_NETLIST) scripts/cell_models.py scripts/cell_library.py scripts/flat_netlist.py FORCE
+	+$(call write_stamp,$(MODELS_RUN))
+
+$(CELL_MODELS): $(CHECK_STAMPS)/cell_models
+	$(MODELS_RUN)
 
 #------------------------------------------------------------------------------
 # Vt share and clock gating
@@ -99,27 +107,48 @@ GATE_SIM = $(CHECK_SIM) -f $(POWER_DIR)/files.f --top $(POWER_TOP) --cache $(POW
 
 .PRECIOUS: $(POWER_DIR)/%_run.log $(POWER_DIR)/%_power.json $(POWER_DIR)/%_instances.tsv
 
-$(POWER_DIR)/files.f: $(filter-out $(POWER_DIR)/%,$(POWER_SOURCES)) scripts/power_ratios.py
+# Bench top and file list
+TOP_RUN = python3 scripts/power_ratios.py top --bench $(BENCH_TOP) --top $(POWER_TOP) --output $(POWER_DIR)/$(POWER_TOP).sv
+$(CHECK_STAMPS)/power_files: scripts/power_ratios.py FORCE
+	+$(call write_stamp,$(TOP_RUN) $(POWER_SOURCES))
+
+$(POWER_DIR)/files.f: $(CHECK_STAMPS)/power_files
 	@mkdir -p $(POWER_DIR)
-	python3 scripts/power_ratios.py top --bench $(BENCH_TOP) --top $(POWER_TOP) \
-	    --output $(POWER_DIR)/$(POWER_TOP).sv
+	$(TOP_RUN)
 	printf '%s\n' $(POWER_SOURCES) > $@
 
-$(POWER_DIR)/%_run.log: $(POWER_DIR)/files.f
+$(POWER_DIR)/$(POWER_TOP).sv: $(POWER_DIR)/files.f ;
+
+# Runs on the netlist
+$(POWER_RUNS:%=$(CHECK_STAMPS)/%_run): $(CHECK_STAMPS)/%_run: $(POWER_DIR)/files.f $(POWER_SOURCES) FORCE
+	+$(call write_stamp,$(GATE_SIM) +test=$*)
+
+$(POWER_DIR)/%_run.log: $(CHECK_STAMPS)/%_run
 	$(GATE_SIM) +test=$* > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	mv $@.new $@
 
-$(POWER_DIR)/%.vcd: $(POWER_DIR)/%_run.log
-	window=$$(python3 scripts/power_ratios.py window $<) && set -- $$window && \
+# Activity over the window
+WINDOW_RUN = python3 scripts/power_ratios.py window
+$(POWER_RUNS:%=$(CHECK_STAMPS)/%_dump): $(CHECK_STAMPS)/%_dump: $(POWER_DIR)/%_run.log scripts/power_ratios.py \
+        $(POWER_DIR)/files.f $(POWER_SOURCES) FORCE
+	+$(call write_stamp,$(WINDOW_RUN) $(GATE_SIM) +test=$* +dump_file=$(POWER_DIR)/$*.vcd)
+
+$(POWER_DIR)/%.vcd: $(CHECK_STAMPS)/%_dump
+	window=$$($(WINDOW_RUN) $(POWER_DIR)/$*_run.log) && set -- $$window && \
 	$(GATE_SIM) +test=$* +dump_from_ns=$$1 +dump_to_ns=$$2 +dump_file=$@ \
 	    > $(POWER_DIR)/$*_dump.log 2>&1 || { tail -20 $(POWER_DIR)/$*_dump.log; exit 1; }
 
-$(POWER_DIR)/%_power.json $(POWER_DIR)/%_instances.tsv: $(POWER_DIR)/%.vcd $(FINAL_SPEF) scripts/power.tcl
-	LAYOUT_DEF=$(LAYOUT_DEF) PARASITICS=$(FINAL_SPEF) ACTIVITY=$< \
-	    ACTIVITY_SCOPE=$(POWER_TOP)/u_bench/dut POWER_REPORT=$(POWER_DIR)/$*_power.json \
+# Power of each run
+POWER_RUN = LAYOUT_DEF=$(LAYOUT_DEF) PARASITICS=$(FINAL_SPEF) ACTIVITY_SCOPE=$(POWER_TOP)/u_bench/dut \
+            $(CHECK_PNR) scripts/power.tcl
+$(POWER_RUNS:%=$(CHECK_STAMPS)/%_power): $(CHECK_STAMPS)/%_power: $(POWER_DIR)/%.vcd $(LAYOUT_DEF) $(FINAL_SPEF) \
+        scripts/power.tcl $(SETUP) constraints/$(DESIGN)_func.sdc FORCE
+	+$(call write_stamp,$(POWER_RUN))
+
+$(POWER_DIR)/%_power.json $(POWER_DIR)/%_instances.tsv: $(CHECK_STAMPS)/%_power
+	ACTIVITY=$(POWER_DIR)/$*.vcd POWER_REPORT=$(POWER_DIR)/$*_power.json \
 	    INSTANCE_REPORT=$(POWER_DIR)/$*_instances.tsv \
-	    $(CHECK_PNR) scripts/power.tcl > $(POWER_DIR)/$*_power.log 2>&1 \
-	    || { tail -20 $(POWER_DIR)/$*_power.log; exit 1; }
+	    $(POWER_RUN) > $(POWER_DIR)/$*_power.log 2>&1 || { tail -20 $(POWER_DIR)/$*_power.log; exit 1; }
 
 power_ratios: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run)_power.json)
 	python3 scripts/power_ratios.py report --dir $(POWER_DIR) --full workload \
