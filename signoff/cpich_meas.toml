@@ -99,13 +99,13 @@ built = "build/cpich_meas/views/cpich_meas_ff.lib"
 # Faults of the project's own checks
 # ----------------------------------------------------------------------------
 # Each command is the check's own make target. The copies lack the large
-# built files that no entry names, so needs lists the stage databases and
-# netlists behind each target, or make would redo the flow to get them.
-# A build that starts with 'make -t' marks the copy's built files up to
-# date before planting, because after a checkout the sources are newer
-# than the build and make would redo the ECO and the extraction over the
-# fault. The parasitics are named as well, because 'make -t' touches only
-# the netlist of the rule that writes both.
+# built files that no entry names, so needs lists the files that the stamps
+# behind each target sum, or make would redo the flow to get them. The
+# builds plant their faults directly: make redoes a rule only when the sums
+# of its inputs change, so the dates of a checkout redo nothing, and a
+# planted file redoes only the rules that read it. The parasitics are named
+# with the netlist, because make redoes the rule that writes both when
+# either is missing, which would overwrite the planted netlist.
 [[fault]]
 name = "scan_chain_cut"
 build = "python3 tests/faults/cut_scan_chain.py --def build/cpich_meas/3_place.def --register 'u_sweeper.chunk_index_q[2]'"
@@ -117,7 +117,7 @@ needs = ["build/cpich_meas/2_floorplan.odb", "build/cpich_meas/2_floorplan.def",
 
 [[fault]]
 name = "unrouted_net"
-build = "make -t check-route && python3 tests/faults/summary_figure.py --summary build/cpich_meas/reports/6_final_summary.txt --figure unrouted_nets --value 1"
+build = "python3 tests/faults/summary_figure.py --summary build/cpich_meas/reports/6_final_summary.txt --figure unrouted_nets --value 1"
 command = "make check-route"
 says = "FAIL  unrouted_nets 1"
 release = true
@@ -128,7 +128,7 @@ needs = ["build/cpich_meas/2_floorplan.odb", "build/cpich_meas/2_floorplan.def",
 
 [[fault]]
 name = "late_clock_leaf"
-build = "make -t check-clocks && python3 tests/faults/late_clock_leaf.py --report build/cpich_meas/reports/5_route_clock.txt --clock clk --delay-ps 30"
+build = "python3 tests/faults/late_clock_leaf.py --report build/cpich_meas/reports/5_route_clock.txt --clock clk --delay-ps 30"
 command = "make check-clocks"
 says = "FAIL  skew within clk"
 release = true
@@ -149,7 +149,7 @@ release = true
 # Every clock gate whose flops all lie in the estimator becomes a buffer.
 [[fault]]
 name = "estimator_gates_bypassed"
-build = "make -t gated_flops build/checks/final/cpich_meas.spef && python3 tests/faults/bypass_clock_gates.py --netlist build/checks/final/cpich_meas.v --unit u_estimator"
+build = "python3 tests/faults/bypass_clock_gates.py --netlist build/checks/final/cpich_meas.v --unit u_estimator"
 command = "make gated_flops"
 says = "at least 90%: FAIL"
 release = true
@@ -161,7 +161,7 @@ needs = ["build/cpich_meas/2_floorplan.odb", "build/cpich_meas/2_floorplan.def",
 
 [[fault]]
 name = "scan_enable_tied_low"
-build = "make -t scan_shift build/checks/final/cpich_meas.spef && python3 tests/faults/tie_pin.py --netlist build/checks/final/cpich_meas.v --instance 'u_sweeper.chunk_index_q[2]' --pin SE --level 0"
+build = "python3 tests/faults/tie_pin.py --netlist build/checks/final/cpich_meas.v --instance 'u_sweeper.chunk_index_q[2]' --pin SE --level 0"
 command = "make scan_shift"
 says = "SCAN FAIL"
 release = true
@@ -176,7 +176,7 @@ needs = ["build/cpich_meas/2_floorplan.odb", "build/cpich_meas/2_floorplan.def",
 # runs are simulated again on the netlist.
 [[fault]]
 name = "unit_gates_held_open"
-build = "make -t power_ratios build/checks/final/cpich_meas.spef && python3 tests/faults/tie_pin.py --netlist build/checks/final/cpich_meas.v --instance u_sweeper.u_datapath_gate.u_icg --pin ENA --level 1 && python3 tests/faults/tie_pin.py --netlist build/checks/final/cpich_meas.v --instance u_estimator.u_clock_gate.u_icg --pin ENA --level 1"
+build = "python3 tests/faults/tie_pin.py --netlist build/checks/final/cpich_meas.v --instance u_sweeper.u_datapath_gate.u_icg --pin ENA --level 1 && python3 tests/faults/tie_pin.py --netlist build/checks/final/cpich_meas.v --instance u_estimator.u_clock_gate.u_icg --pin ENA --level 1"
 command = "make power_ratios"
 says = "power_ratios: FAIL, idle at"
 release = true
