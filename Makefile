@@ -69,11 +69,11 @@ $(STAMPS)/route: $(BUILD_DIR)/4_cts.def $(SETUP) $(SDC) flow/route.tcl flow/cloc
 	+$(call write_stamp,$(PNR_RUN))
 
 # Files that a stage writes with its database
-$(BUILD_DIR)/2_floorplan.def: $(BUILD_DIR)/2_floorplan.odb ;
-$(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb ;
-$(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/4_cts.odb ;
-$(addprefix $(BUILD_DIR)/,5_route.spef reports/5_route_summary.txt): $(BUILD_DIR)/5_route.odb ;
-$(addprefix $(BUILD_DIR)/,6_final.odb reports/6_final_summary.txt): $(BUILD_DIR)/6_final.def ;
+$(BUILD_DIR)/2_floorplan.def: $(BUILD_DIR)/2_floorplan.odb
+$(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
+$(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/4_cts.odb
+$(addprefix $(BUILD_DIR)/,5_route.spef reports/5_route_summary.txt): $(BUILD_DIR)/5_route.odb
+$(addprefix $(BUILD_DIR)/,6_final.odb reports/6_final_summary.txt): $(BUILD_DIR)/6_final.def
 
 # A stage's wall time goes to stage_times.txt, and its log to the build folder.
 timed = mkdir -p $(BUILD_DIR); start=$$(date +%s); \
