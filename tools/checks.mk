@@ -117,7 +117,7 @@ $(POWER_DIR)/files.f: $(CHECK_STAMPS)/power_files
 	$(TOP_RUN)
 	printf '%s\n' $(POWER_SOURCES) > $@
 
-$(POWER_DIR)/$(POWER_TOP).sv: $(POWER_DIR)/files.f ;
+$(POWER_DIR)/$(POWER_TOP).sv: $(POWER_DIR)/files.f
 
 # Runs on the netlist
 $(POWER_RUNS:%=$(CHECK_STAMPS)/%_run): $(CHECK_STAMPS)/%_run: $(POWER_DIR)/files.f $(POWER_SOURCES) FORCE
