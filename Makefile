@@ -7,6 +7,24 @@ include tools/eco.mk
 
 DESIGN    := cpich_meas
 BUILD_DIR ?= build/$(DESIGN)
+BASE_DIR  := build/$(DESIGN)
+ECO_DIR   := build/$(DESIGN)_eco1
+ECO_SRC   := $(ECO_DIR)/src
+
+# Release 1.1's ECO build takes the checks and view rules below on its own
+# folder (make BUILD_DIR=build/cpich_meas_eco1 ...), with the patched copy
+# of the RTL and bench. Its layout comes from the ECO stage at the end.
+ifeq ($(BUILD_DIR),$(ECO_DIR))
+ECO_BUILD    := 1
+RTL_DIR      := $(ECO_SRC)/rtl
+BENCH_ROOT   := $(ECO_SRC)
+CHECKS_DIR   := $(ECO_DIR)/checks
+SIGNOFF_NAME := $(DESIGN)_eco1
+CLOCK_STAGE  := 6_final
+else
+SIGNOFF_NAME := $(DESIGN)
+CLOCK_STAGE  := 5_route
+endif
 RTL_DIR   ?= rtl
 export BUILD_DIR
 
@@ -15,12 +33,12 @@ ifndef RTL_FILES
 RTL_FILES := $(shell python3 flow/rtl_files.py $(RTL_DIR))
 endif
 
-# Bench, model and the project's own checks
-include tools/checks.mk
-
 STAMPS := $(BUILD_DIR)/stamps
 SETUP  := flow/setup.tcl flow/settings.tcl
 SDC    := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+
+# Bench, model and the project's own checks
+include tools/checks.mk
 
 # KLayout's Python module streams the GDS.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -32,29 +50,51 @@ all: gds
 #------------------------------------------------------------------------------
 # Content stamps
 #------------------------------------------------------------------------------
-# A stage's stamp holds the sums of its inputs and its command line. It is
-# rewritten only when one of them changes, so a stage is redone for new
-# content and never for a new date alone.
+# A stamp holds the sums of its prerequisites and the command line of the
+# rule that it guards. It is rewritten only when one of them changes, so a
+# rule is redone for new content and never for a new date alone. A rule
+# takes its stamp as its only prerequisite, and the stamp lists the inputs:
+#
+#     $(STAMPS)/name: input files FORCE
+#     	+$(call write_stamp,command line)
+#     target: $(STAMPS)/name
+#
+# The stamp is written while make expands the line, and the '+' has make
+# expand it under -n, -q and -t as well, so that these judge by content.
+# Thread counts and CPU lists are left out of the command line, because
+# the stages wrote the same files on 3 threads as on 8.
 define write_stamp
-	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+$(shell mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^) && \
+    echo '$(subst ','\'',$(1))' | sed -E 's/(taskset -c [^ ]+|-+threads [0-9]+) //g'; } > $@.new && \
+    { cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; echo "stamp: $(notdir $@) changed" >&2; }; } || \
+    { rm -f $@.new; echo @exit 1; })
 endef
 
-$(STAMPS)/synth: FORCE
-	$(call write_stamp,$(RTL_FILES) $(SETUP) $(SDC) $(SYNTH_TOOL_FILES),$(SYNTH_RUN) $(RTL_FILES))
+ifndef ECO_BUILD
+$(STAMPS)/synth: $(RTL_FILES) $(SETUP) $(SDC) $(SYNTH_TOOL_FILES) FORCE
+	+$(call write_stamp,$(SYNTH_RUN) $(RTL_FILES))
 
-$(STAMPS)/floorplan: $(BUILD_DIR)/1_synth.v FORCE
-	$(call write_stamp,$< $(SETUP) $(SDC) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/image.tcl $(PNR_TOOL_FILES),$(PNR_RUN))
+$(STAMPS)/floorplan: $(BUILD_DIR)/1_synth.v $(SETUP) $(SDC) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
+                     flow/image.tcl $(PNR_TOOL_FILES) FORCE
+	+$(call write_stamp,$(PNR_RUN))
 
-$(STAMPS)/place: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call write_stamp,$(BUILD_DIR)/2_floorplan.def $(SETUP) $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/image.tcl $(PNR_TOOL_FILES),$(PNR_RUN))
+$(STAMPS)/place: $(BUILD_DIR)/2_floorplan.def $(SETUP) $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/image.tcl \
+                 $(PNR_TOOL_FILES) FORCE
+	+$(call write_stamp,$(PNR_RUN))
 
-$(STAMPS)/cts: $(BUILD_DIR)/3_place.odb FORCE
-	$(call write_stamp,$(BUILD_DIR)/3_place.def $(SETUP) $(SDC) flow/cts.tcl flow/clock_report.tcl $(PNR_TOOL_FILES),$(PNR_RUN))
+$(STAMPS)/cts: $(BUILD_DIR)/3_place.def $(SETUP) $(SDC) flow/cts.tcl flow/clock_report.tcl $(PNR_TOOL_FILES) FORCE
+	+$(call write_stamp,$(PNR_RUN))
 
-$(STAMPS)/route: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call write_stamp,$(BUILD_DIR)/4_cts.def $(SETUP) $(SDC) flow/route.tcl flow/clock_report.tcl $(PNR_TOOL_FILES),$(PNR_RUN))
+$(STAMPS)/route: $(BUILD_DIR)/4_cts.def $(SETUP) $(SDC) flow/route.tcl flow/clock_report.tcl $(PNR_TOOL_FILES) FORCE
+	+$(call write_stamp,$(PNR_RUN))
+
+# Files that a stage writes with its database
+$(BUILD_DIR)/2_floorplan.def: $(BUILD_DIR)/2_floorplan.odb
+$(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
+$(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/4_cts.odb
+$(addprefix $(BUILD_DIR)/,5_route.spef reports/5_route_summary.txt): $(BUILD_DIR)/5_route.odb
+endif
+$(addprefix $(BUILD_DIR)/,6_final.odb 6_final.v 6_final.spef reports/6_final_summary.txt): $(BUILD_DIR)/6_final.def
 
 # A stage's wall time goes to stage_times.txt, and its log to the build folder.
 timed = mkdir -p $(BUILD_DIR); start=$$(date +%s); \
@@ -62,6 +102,7 @@ timed = mkdir -p $(BUILD_DIR); start=$$(date +%s); \
 	printf '%-12s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$status >> $(BUILD_DIR)/stage_times.txt; \
 	test $$status -eq 0
 
+ifndef ECO_BUILD
 #------------------------------------------------------------------------------
 # Stages
 #------------------------------------------------------------------------------
@@ -93,26 +134,42 @@ $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 	$(call timed,route,$(PNR_RUN) flow/route.tcl,5_route.log)
 
+# The route writes its DEF and netlist with the database, whose sum stands
+# for them.
+ROUTE_MET = python3 flow/check_route.py --summary $(BUILD_DIR)/reports/5_route_summary.txt --no-pending --margin-ps 3
+$(STAMPS)/eco: $(addprefix $(BUILD_DIR)/,5_route.odb 5_route.spef reports/5_route_summary.txt) flow/check_route.py \
+               flow/eco.tcl flow/clock_report.tcl $(SETUP) $(SDC) $(PNR_TOOL_FILES) FORCE
+	+$(call write_stamp,$(ROUTE_MET) $(PNR_RUN))
+
 # The ECO stage runs only where the routed layout still has a violation, or
 # slack within 3 ps of zero: sign-off's own extraction read about 1 ps
 # less than the flow's.
 route: $(BUILD_DIR)/6_final.def
-$(BUILD_DIR)/6_final.def: $(BUILD_DIR)/5_route.odb flow/eco.tcl
-	if python3 flow/check_route.py --summary $(BUILD_DIR)/reports/5_route_summary.txt --no-pending --margin-ps 3; then \
+$(BUILD_DIR)/6_final.def: $(STAMPS)/eco
+	if $(ROUTE_MET); then \
 	    for suffix in odb def v spef; do cp $(BUILD_DIR)/5_route.$$suffix $(BUILD_DIR)/6_final.$$suffix; done; \
 	    cp $(BUILD_DIR)/reports/5_route_summary.txt $(BUILD_DIR)/reports/6_final_summary.txt; \
 	else \
 	    $(call timed,eco,$(PNR_RUN) flow/eco.tcl,6_eco.log); \
 	fi
+endif
 
 #------------------------------------------------------------------------------
 # Layout and views
 #------------------------------------------------------------------------------
+GDS_MERGE = $(KLAYOUT_PYTHON) flow/merge_gds.py --def $(BUILD_DIR)/6_final.def --gds $(BUILD_DIR)/6_final.gds --top $(DESIGN)
+$(STAMPS)/gds: $(BUILD_DIR)/6_final.def flow/merge_gds.py flow/image.tcl $(SETUP) FORCE
+	+$(call write_stamp,$(GDS_MERGE) $(IMAGE_RUN))
+
 gds: $(BUILD_DIR)/6_final.gds
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/merge_gds.py
-	$(call timed,gds,$(KLAYOUT_PYTHON) flow/merge_gds.py --def $< --gds $@ --top $(DESIGN),6_gds.log)
-	STAGE_DEF=$< STAGE_IMAGE=$(BUILD_DIR)/6_final.png \
+$(BUILD_DIR)/6_final.gds: $(STAMPS)/gds
+	$(call timed,gds,$(GDS_MERGE),6_gds.log)
+	STAGE_DEF=$(BUILD_DIR)/6_final.def STAGE_IMAGE=$(BUILD_DIR)/6_final.png \
 	    $(IMAGE_RUN) flow/image.tcl > $(BUILD_DIR)/6_final_image.log 2>&1
+
+$(STAMPS)/views: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.odb flow/views.tcl flow/finish_views.py $(SETUP) $(SDC) \
+                 $(PNR_TOOL_FILES) FORCE
+	+$(call write_stamp,$(PNR_RUN))
 
 # Each Liberty view is written in a session of its own, with one corner
 # and one mode loaded, so that neither corner's delays leak into the other.
@@ -130,7 +187,7 @@ SDC_VIEWS   := $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc
 KIT_LAYERS  := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 
 views: $(VIEW_DIR)/$(DESIGN).gds $(SDC_VIEWS)
-$(VIEW_DIR)/$(DESIGN).gds: $(BUILD_DIR)/6_final.gds flow/views.tcl
+$(VIEW_DIR)/$(DESIGN).gds: $(STAMPS)/views
 	@mkdir -p $(VIEW_DIR)
 	$(call timed,views-ss,VIEW_CORNER=ss VIEW_MODE=func $(PNR_RUN) flow/views.tcl,views_ss.log)
 	$(call timed,views-ff,VIEW_CORNER=ff VIEW_MODE=func $(PNR_RUN) flow/views.tcl,views_ff.log)
@@ -149,13 +206,25 @@ $(VIEW_DIR)/$(DESIGN).gds: $(BUILD_DIR)/6_final.gds flow/views.tcl
 
 # Each mode's SDC view comes from a session of its own, so that no
 # constraint of one mode stays behind in the other's.
-$(VIEW_DIR)/$(DESIGN)_%.sdc: $(BUILD_DIR)/6_final.def flow/sdc_view.tcl constraints/$(DESIGN)_%.sdc
+$(STAMPS)/sdc-%: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.odb flow/sdc_view.tcl constraints/$(DESIGN)_%.sdc \
+                 $(SETUP) $(PNR_TOOL_FILES) FORCE
+	+$(call write_stamp,VIEW_MODE=$* $(PNR_RUN))
+
+$(VIEW_DIR)/$(DESIGN)_%.sdc: $(STAMPS)/sdc-%
 	@mkdir -p $(VIEW_DIR)
 	$(call timed,sdc-$*,VIEW_MODE=$* $(PNR_RUN) flow/sdc_view.tcl,views_sdc_$*.log)
 
-# The README's picture of the routed layout
-picture: $(BUILD_DIR)/6_final.def
-	STAGE_DEF=$< STAGE_IMAGE=doc/layout.png $(IMAGE_RUN) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+# The README's picture of the routed layout is drawn in the build folder
+# and copied to doc/, because the committed copy's date says nothing of the
+# layout that it shows.
+$(STAMPS)/picture: $(BUILD_DIR)/6_final.def flow/picture.tcl $(SETUP) FORCE
+	+$(call write_stamp,$(IMAGE_RUN))
+
+picture: $(BUILD_DIR)/layout.png
+	cp $< doc/layout.png
+
+$(BUILD_DIR)/layout.png: $(STAMPS)/picture
+	STAGE_DEF=$(BUILD_DIR)/6_final.def STAGE_IMAGE=$@ $(IMAGE_RUN) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 
 # The release's LEF and Liberty are committed in views/, and each whole
 # sign-off run checks that they rebuild. VIEW_NAME names the committed
@@ -271,9 +340,16 @@ memory-paths:
 #------------------------------------------------------------------------------
 # Checks
 #------------------------------------------------------------------------------
+# The ECO's layout is held to the same targets as the released placement.
+ifdef ECO_BUILD
+check: $(BUILD_DIR)/6_final.def
+	python3 flow/check_floorplan.py --floorplan $(BASE_DIR)/2_floorplan.def \
+	    --placed $(BUILD_DIR)/6_final.def --settings flow/settings.tcl flow/setup.tcl
+else
 check: $(BUILD_DIR)/3_place.odb
 	python3 flow/check_floorplan.py --floorplan $(BUILD_DIR)/2_floorplan.def \
 	    --placed $(BUILD_DIR)/3_place.def --settings flow/settings.tcl flow/setup.tcl
+endif
 
 # Router violations, unrouted nets and slack at ss and ff, unless listed in
 # signoff/pending
@@ -282,7 +358,7 @@ check-route: $(BUILD_DIR)/6_final.def
 
 # Clock-tree skew, insertion and balance at SS against the plan's targets
 check-clocks: $(BUILD_DIR)/6_final.def
-	python3 flow/check_clocks.py $(BUILD_DIR)/reports/5_route_clock.txt
+	python3 flow/check_clocks.py $(BUILD_DIR)/reports/$(CLOCK_STAGE)_clock.txt
 
 # The last netlist against the RTL, with scan held off
 equivalence: $(BUILD_DIR)/6_final.def
@@ -297,8 +373,13 @@ KIT_DIR    := build/kit
 KIT_LIB    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_LIBS := $(addprefix $(KIT_DIR)/,fakeram_256x128_nopower.lib fakeram_256x64_nopower.lib \
                   fakeram7_128x64_nopower.lib)
-$(KIT_DIR)/%_nopower.lib: $(KIT_LIB)/%.lib scripts/macro_lib_nopower.py
-	python3 scripts/macro_lib_nopower.py $< $@
+KIT_STAMPS := $(KIT_DIR)/stamps
+$(patsubst $(KIT_DIR)/%.lib,$(KIT_STAMPS)/%,$(MACRO_LIBS)): $(KIT_STAMPS)/%_nopower: $(KIT_LIB)/%.lib \
+        scripts/macro_lib_nopower.py FORCE
+	+$(call write_stamp,python3 scripts/macro_lib_nopower.py)
+
+$(MACRO_LIBS): $(KIT_DIR)/%_nopower.lib: $(KIT_STAMPS)/%_nopower
+	python3 scripts/macro_lib_nopower.py $(KIT_LIB)/$*.lib $@
 
 early: $(BUILD_DIR)/3_place.odb $(MACRO_LIBS)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def --out build/signoff-early
@@ -379,30 +460,25 @@ SHELL := /bin/bash
 # The base stays as released. The patches in eco/ go to a copy of the RTL,
 # bench, model and cases, whose synthesis gives the changed registers'
 # cones, and the ECO stage brings them into the released database.
-ECO_NAME       := $(DESIGN)_eco1
-ECO_DIR        := build/$(ECO_NAME)
-ECO_SRC        := $(ECO_DIR)/src
-ECO_STAMPS     := $(ECO_DIR)/stamps
-ECO_PATCHES    := eco/rtl.patch eco/tests.patch
-ECO_COPIED     := rtl tb model sim tests/cases
-ECO_RTL_FILES   = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-ECO_LIBERTY     = $(call flow_value,[join [concat [corner_libraries ss] $$macro_libraries] " "])
-BASE_DIR       := $(BUILD_DIR)
+ECO_STAMPS    := $(ECO_DIR)/stamps
+ECO_PATCHES   := eco/rtl.patch eco/tests.patch
+ECO_COPIED    := rtl tb model sim tests/cases
+ECO_RTL_FILES  = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(shell python3 flow/rtl_files.py rtl))
+ECO_LIBERTY    = $(call flow_value,[join [concat [corner_libraries ss] $$macro_libraries] " "])
 
 # Registers of the patch that stay on the free clock with a hold
 # multiplexer, as the released IRQ_ENABLE flops do
-ECO_UNGATED    := u_lite_regs.irq_enable* u_lite_regs.capture_irq_enable
+ECO_UNGATED   := u_lite_regs.irq_enable* u_lite_regs.capture_irq_enable
 
-.PHONY: eco1 eco1-src eco1-synth eco1-points eco1-scope
+.PHONY: eco1 eco1-src eco1-synth eco1-points eco1-layout eco1-views eco1-scope eco1-checks eco1-signoff
 eco_timed = mkdir -p $(ECO_DIR); start=$$(date +%s); \
 	$(2) 2>&1 | tee $(ECO_DIR)/$(3); status=$${PIPESTATUS[0]}; \
 	printf '%-12s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$status >> $(ECO_DIR)/stage_times.txt; \
 	test $$status -eq 0
-$(ECO_STAMPS):
-	mkdir -p $@
 
-$(ECO_STAMPS)/src: FORCE | $(ECO_STAMPS)
-	$(call write_stamp,$(shell find $(ECO_COPIED) -type f | sort) $(ECO_PATCHES),$(ECO_COPIED))
+# Patched copy
+$(ECO_STAMPS)/src: $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' | sort) $(ECO_PATCHES) FORCE
+	+$(call write_stamp,cp -r $(ECO_COPIED); patch -p1 $(ECO_PATCHES))
 
 eco1-src: $(ECO_SRC)/applied
 $(ECO_SRC)/applied: $(ECO_STAMPS)/src
@@ -410,20 +486,21 @@ $(ECO_SRC)/applied: $(ECO_STAMPS)/src
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb model sim $(ECO_SRC)/
 	cp -r tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do test -s $$patch || continue; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	cp $< $@
 
-$(ECO_STAMPS)/synth: $(ECO_SRC)/applied FORCE | $(ECO_STAMPS)
-	$(call write_stamp,$(ECO_RTL_FILES) $(SETUP) $(SDC) $(SYNTH_TOOL_FILES) $(SYNTH_ECO_TOOL_FILES),$(SYNTH_ECO_RUN) $(ECO_UNGATED))
+# Synthesis of the copy
+$(ECO_STAMPS)/synth: $(ECO_SRC)/applied $(SETUP) $(SDC) $(SYNTH_TOOL_FILES) $(SYNTH_ECO_TOOL_FILES) FORCE
+	+$(call write_stamp,ECO_UNGATED='$(ECO_UNGATED)' $(SYNTH_ECO_RUN) $(ECO_RTL_FILES))
 
 eco1-synth: $(ECO_DIR)/1_synth.v
 $(ECO_DIR)/1_synth.v: $(ECO_STAMPS)/synth
 	$(call eco_timed,eco1-synth,ECO_UNGATED='$(ECO_UNGATED)' $(SYNTH_ECO_RUN) $(ECO_DIR) $(ECO_RTL_FILES),1_synth.log)
 
 # The registers whose next state the patch changes, by comparing the two
-# syntheses register by register
-$(ECO_STAMPS)/points: $(ECO_DIR)/1_synth.v $(BASE_DIR)/1_synth.v FORCE | $(ECO_STAMPS)
-	$(call write_stamp,$(ECO_DIR)/1_synth.v $(BASE_DIR)/1_synth.v flow/eco_cones.py $(POINTS_TOOL_FILES),points)
+# syntheses register by register, and their cones as an edit list
+$(ECO_STAMPS)/points: $(ECO_DIR)/1_synth.v $(BASE_DIR)/1_synth.v flow/eco_cones.py $(POINTS_TOOL_FILES) FORCE
+	+$(call write_stamp,$(POINTS_RUN))
 
 eco1-points: $(ECO_DIR)/changed_points.txt
 $(ECO_DIR)/changed_points.txt: $(ECO_STAMPS)/points
@@ -432,13 +509,52 @@ $(ECO_DIR)/changed_points.txt: $(ECO_STAMPS)/points
 	$(POINTS_RUN) $(ECO_DIR)/points $(ECO_DIR)/base_padded.v $(ECO_DIR)/1_synth.v $@
 	python3 flow/eco_cones.py cones --base $(BASE_DIR)/1_synth.v --patched $(ECO_DIR)/1_synth.v \
 	    --liberty $(ECO_LIBERTY) --points $@ --edits $(ECO_DIR)/eco_edits.tcl --report $(ECO_DIR)/eco_cones.txt
+$(addprefix $(ECO_DIR)/,base_padded.v eco_edits.tcl eco_cones.txt): $(ECO_DIR)/changed_points.txt
 
 # The ECO stage on the released routed database
-$(ECO_STAMPS)/eco: $(ECO_DIR)/changed_points.txt $(BASE_DIR)/6_final.def FORCE | $(ECO_STAMPS)
-	$(call write_stamp,$(ECO_DIR)/eco_edits.tcl $(BASE_DIR)/6_final.def $(BASE_DIR)/6_final.spef $(SETUP) $(SDC) \
-	    flow/functional_eco.tcl flow/eco_settings.tcl $(PNR_TOOL_FILES),$(PNR_RUN))
+$(ECO_STAMPS)/functional_eco: $(ECO_DIR)/eco_edits.tcl $(addprefix $(BASE_DIR)/,6_final.def 6_final.odb 6_final.spef) \
+        $(SETUP) $(SDC) flow/functional_eco.tcl flow/eco_settings.tcl flow/clock_report.tcl $(PNR_TOOL_FILES) FORCE
+	+$(call write_stamp,$(PNR_RUN))
 
 eco1: $(ECO_DIR)/6_final.def
-$(ECO_DIR)/6_final.def: $(ECO_STAMPS)/eco
+$(ECO_DIR)/6_final.def: $(ECO_STAMPS)/functional_eco
 	$(call eco_timed,eco1,BUILD_DIR=$(ECO_DIR) ECO_BASE_DIR=$(BASE_DIR) ECO_EDITS=$(ECO_DIR)/eco_edits.tcl \
 	    $(PNR_RUN) flow/functional_eco.tcl,6_eco1.log)
+
+ifndef ECO_BUILD
+# The ECO's GDS and views, by the rules above on its own folder
+eco1-layout: $(ECO_DIR)/6_final.def
+	$(MAKE) BUILD_DIR=$(ECO_DIR) gds views
+
+# The ECO's LEF and Liberty are committed next to release 1.0's.
+eco1-views: eco1-layout
+	$(MAKE) BUILD_DIR=$(ECO_DIR) VIEW_NAME=$(DESIGN)_eco1 release-views
+
+# The scope of the change: the ECO's final netlist against release 1.0's
+# synthesis, which sign-off proved equal to release 1.0's routed netlist
+# and the equivalence check to its RTL, padded with the patch's new
+# register. It must differ at the compare points that eco/scope_points.txt
+# lists, and at no other.
+$(ECO_STAMPS)/scope: $(ECO_DIR)/6_final.v $(ECO_DIR)/base_padded.v $(POINTS_TOOL_FILES) FORCE
+	+$(call write_stamp,$(POINTS_RUN))
+
+$(ECO_DIR)/scope_points.txt: $(ECO_STAMPS)/scope
+	$(POINTS_RUN) $(ECO_DIR)/scope $(ECO_DIR)/base_padded.v $(ECO_DIR)/6_final.v $@
+
+eco1-scope: $(ECO_DIR)/scope_points.txt
+	@if diff eco/scope_points.txt $<; then \
+	    echo "eco1-scope: PASS, the ECO differs from release 1.0 at the $$(wc -l < $<) listed compare points alone"; \
+	else \
+	    echo "eco1-scope: FAIL, the compare points that differ are not those of eco/scope_points.txt"; exit 1; \
+	fi
+
+# Every own check on the ECO's layout. A failing one does not hide the
+# ones after it.
+ECO_CHECKS := check check-route check-clocks equivalence checks views-check memory-paths bench-random-start xcheck
+eco1-checks: eco1-layout
+	status=0; \
+	$(MAKE) eco1-scope || status=1; \
+	for check in $(ECO_CHECKS); do $(MAKE) BUILD_DIR=$(ECO_DIR) $$check || status=1; done; \
+	exit $$status
+endif
+
