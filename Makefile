@@ -43,12 +43,16 @@ all: gds
 # The stamp is written while make expands the line, and the '+' has make
 # expand it under -n, -q and -t as well, so that these judge by content.
 # Thread counts and CPU lists are left out of the command line, because
-# the stages wrote the same files on 3 threads as on 8.
+# the stages wrote the same files on 3 threads as on 8. An input that
+# cannot be read stops make, except under -n, -q and -t, where a rule
+# before it has not run yet.
+make_letters = $(firstword -$(MAKEFLAGS))
+dry_run      = $(findstring n,$(make_letters))$(findstring q,$(make_letters))$(findstring t,$(make_letters))
 define write_stamp
-$(shell mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^) && \
+$(shell mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^) $(if $(dry_run),2>/dev/null) && \
     echo '$(subst ','\'',$(1))' | sed -E 's/(taskset -c [^ ]+|-+threads [0-9]+) //g'; } > $@.new && \
     { cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; echo "stamp: $(notdir $@) changed" >&2; }; } || \
-    { rm -f $@.new; echo @exit 1; })
+    { rm -f $@.new; $(if $(dry_run),true,echo @exit 1); })
 endef
 
 $(STAMPS)/synth: $(RTL_FILES) $(SETUP) $(SDC) $(SYNTH_TOOL_FILES) FORCE
