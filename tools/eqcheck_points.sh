@@ -53,9 +53,11 @@ report = json.load(open("report.json"))
 comparison = report["comparison"]
 if comparison["compare_points_compared"] != comparison["compare_points_comparable"]:
     sys.exit("eqcheck_points: not every compare point was compared")
-if comparison.get("differences_truncated"):
-    sys.exit("eqcheck_points: the list of differences is cut off")
 names = sorted({difference["candidate"] for difference in comparison["differences"]})
+# The flag of a cut list is also set where every difference found is
+# listed, so the count decides.
+if len(comparison["differences"]) != comparison["differences_found"]:
+    sys.exit("eqcheck_points: the list of differences is cut off")
 if status == 1 and not names:
     sys.exit("eqcheck_points: not equal, but no point is listed")
 with open(points, "w") as stream:

@@ -6,21 +6,24 @@ VERILATOR ?= verilator
 POPPY     ?= poppy
 SIM_JOBS  ?= 4
 
-BENCH_DIR    ?= build/tb
+# BENCH_ROOT names a patched copy of rtl/, tb/ and sim/ to run instead.
+BENCH_PREFIX := $(if $(BENCH_ROOT),$(BENCH_ROOT)/)
+BENCH_DIR    ?= $(if $(BENCH_ROOT),$(BENCH_ROOT)/../tb,build/tb)
 BENCH_TOP    := cpich_meas_tb
-BENCH_FILES  := tb/cpich_tb_pkg.sv tb/lite_master.sv tb/sample_source.sv \
-                tb/record_monitor.sv tb/cpich_meas_tb.sv
-BENCH_RUNS   := tb/runs.txt
+BENCH_FILES  := $(addprefix $(BENCH_PREFIX),tb/cpich_tb_pkg.sv tb/lite_master.sv tb/sample_source.sv \
+                tb/record_monitor.sv tb/cpich_meas_tb.sv)
+BENCH_RUNS   := $(BENCH_PREFIX)tb/runs.txt
 BENCH_PERIOD ?= 0.7407
 
 # RTL as synthesis reads it, then the models of the kit's cells and macros;
 # a model in sim/ takes the place of the one of the same name in tb/models/
 ifndef BENCH_RTL
-BENCH_RTL    := $(shell python3 flow/rtl_files.py rtl)
+BENCH_RTL    := $(shell python3 flow/rtl_files.py $(BENCH_PREFIX)rtl)
 endif
-SIM_MODELS   := $(wildcard sim/*.sv)
+SIM_MODELS   := $(wildcard $(BENCH_PREFIX)sim/*.sv)
 BENCH_MODELS := $(SIM_MODELS) \
-                $(filter-out $(addprefix tb/models/,$(notdir $(SIM_MODELS))),$(wildcard tb/models/*.sv))
+                $(filter-out $(addprefix $(BENCH_PREFIX)tb/models/,$(notdir $(SIM_MODELS))), \
+                    $(wildcard $(BENCH_PREFIX)tb/models/*.sv))
 BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 
 VERILATOR_BIN = $(BENCH_DIR)/verilator/$(BENCH_TOP)
