@@ -371,7 +371,8 @@ def check_scan(report, design, masters):
     drivers = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
-            if inst == "PIN":
+            # Ports, and the supply connections of every cell in a routed DEF
+            if inst in ("PIN", "*"):
                 continue
             pin_nets[(inst, pin)] = net
             master = masters[design["components"][inst]["master"]]
@@ -396,6 +397,8 @@ def check_scan(report, design, masters):
                 continue
             seen.add(current)
             for inst, pin in design["nets"].get(current, []):
+                if inst == "*":
+                    continue
                 if inst == "PIN":
                     reached.append(("PIN", pin))
                 elif pin == "SI" and inst in flops:
