@@ -20,9 +20,12 @@ RTL_DIR      := $(ECO_SRC)/rtl
 BENCH_ROOT   := $(ECO_SRC)
 CHECKS_DIR   := $(ECO_DIR)/checks
 SIGNOFF_NAME := $(DESIGN)_eco1
+SIGNOFF_OUT  := build/signoff-eco1
 CLOCK_STAGE  := 6_final
+VIEW_TARGET  := make eco1-views
 else
 SIGNOFF_NAME := $(DESIGN)
+SIGNOFF_OUT  := build/signoff
 CLOCK_STAGE  := 5_route
 endif
 RTL_DIR   ?= rtl
@@ -44,7 +47,7 @@ include tools/checks.mk
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: all synth floorplan place cts route gds views release-views picture views-check memory-paths power-signoff check check-route equivalence \
-        early signoff ci-flow ci check-clocks model-test cases-check signoff-function clean FORCE
+        early signoff ci-flow ci ci-eco check-clocks model-test cases-check signoff-function clean FORCE
 all: gds
 
 #------------------------------------------------------------------------------
@@ -173,14 +176,14 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds
 
 $(STAMPS)/views: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.odb flow/views.tcl flow/finish_views.py $(SETUP) $(SDC) \
                  $(PNR_TOOL_FILES) FORCE
-	+$(call write_stamp,$(PNR_RUN))
+	+$(call write_stamp,$(PNR_RUN) $(VIEW_TARGET) $(LIB_NOTES) $(SHIFT_NOTES) $(KIT_LAYERS))
 
 # Each Liberty view is written in a session of its own, with one corner
 # and one mode loaded, so that neither corner's delays leak into the other.
 # The functional session of each corner also writes its SPEF, which the
 # shift session reads.
 VIEW_DIR    := $(BUILD_DIR)/views
-VIEW_TARGET := make views$(if $(filter-out build/$(DESIGN),$(BUILD_DIR)), BUILD_DIR=$(BUILD_DIR))
+VIEW_TARGET ?= make views$(if $(filter-out build/$(DESIGN),$(BUILD_DIR)), BUILD_DIR=$(BUILD_DIR))
 LIB_NOTES   := --note "No arc passes a memory, whose timing model is typical only." \
                --note "Input checks hold the block's 5% OCV derate. Output arcs do not:" \
                --note "the top derates them as it derates any cell."
@@ -388,12 +391,14 @@ $(MACRO_LIBS): $(KIT_DIR)/%_nopower.lib: $(KIT_STAMPS)/%_nopower
 early: $(BUILD_DIR)/3_place.odb $(MACRO_LIBS)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def --out build/signoff-early
 
-# From an empty build folder to GDS and views, then the sign-off command and
-# the flow's own checks. A failing step does not hide the ones after it.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# From an empty build folder to GDS and views of release 1.0 and of the
+# ECO, then each configuration's sign-off and every own check of each. A
+# failing step does not hide the ones after it. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 signoff: $(MACRO_LIBS)
-	rm -rf $(BUILD_DIR)
+	rm -rf $(BASE_DIR) $(ECO_DIR) build/checks build/tb
 	$(MAKE) gds views
+	$(MAKE) eco1-layout
 	status=0; \
 	$(MAKE) check || status=1; \
 	$(MAKE) check-route || status=1; \
@@ -405,6 +410,9 @@ signoff: $(MACRO_LIBS)
 	$(MAKE) bench-random-start || status=1; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff-full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) power-signoff || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	signoff run signoff/$(DESIGN)_eco1.toml --out build/signoff-eco1-full $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) BUILD_DIR=$(ECO_DIR) power-signoff || status=1; \
 	exit $$status
 
 # The power ratios once more, with the activity and parasitics of the
@@ -413,10 +421,10 @@ signoff: $(MACRO_LIBS)
 POWER_SIGNOFF_RUNS := workload quarter idle
 power-signoff: $(MACRO_LIBS)
 	for run in $(POWER_SIGNOFF_RUNS); do \
-	    signoff run signoff/$(DESIGN).toml --only power -j 4 -D power_run=$$run \
-	        --out build/signoff-power-$$run > build/signoff-power-$$run.log 2>&1 & \
+	    signoff run signoff/$(SIGNOFF_NAME).toml --only power -j 4 -D power_run=$$run \
+	        --out $(SIGNOFF_OUT)-power-$$run > $(SIGNOFF_OUT)-power-$$run.log 2>&1 & \
 	done; wait
-	python3 scripts/power_ratios.py signoff --pattern 'build/signoff-power-NAME' --full workload \
+	python3 scripts/power_ratios.py signoff --pattern '$(SIGNOFF_OUT)-power-NAME' --full workload \
 	    --limit quarter=40 idle=15
 
 # Continuous integration: the flow at full size through detailed routing,
@@ -445,6 +453,15 @@ cases-check:
 signoff-function: $(MACRO_LIBS)
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
+# The ECO on CI's own routed layout: its route check, its equivalence with
+# the patched RTL and the scope of the change
+ci-eco: $(MACRO_LIBS)
+	$(MAKE) eco1
+	$(MAKE) BUILD_DIR=$(ECO_DIR) check-route
+	$(MAKE) BUILD_DIR=$(ECO_DIR) equivalence
+	$(MAKE) eco1-scope
+	@cat $(ECO_DIR)/stage_times.txt
+
 ci: $(MACRO_LIBS)
 	$(MAKE) model-test
 	$(MAKE) cases-check
@@ -452,6 +469,7 @@ ci: $(MACRO_LIBS)
 	$(MAKE) signoff-function
 	$(MAKE) ci-flow
 	$(MAKE) early
+	$(MAKE) ci-eco
 
 clean:
 	rm -rf $(BUILD_DIR)
