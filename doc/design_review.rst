@@ -171,3 +171,44 @@ V7     low       The func SDC view lacked the driving cell,   Each SDC view is w
                  because it was written from the copy that    mode's whole constraints, in a session
                  the timing views use.                        of its own.
 =====  ========  ===========================================  ======================================  =====================
+
+6 Findings on release 1.1's change
+==================================
+
+A reading of the capture-waiting interrupt and of its ECO on release
+1.0's layout gave the first five cases below. The last three were seen
+in trials of the ECO stage. The runs named are in the record of release
+1.1 in runs/ and the bench run ``capture_irq``.
+
+=====  ========  ===========================================  ======================================  =====================
+ID     Severity  Failing case                                 Fix                                     Covered by
+=====  ========  ===========================================  ======================================  =====================
+E1     high      A source of CAPTURE_READY alone stays high   The source is CAPTURE_READY with        ``capture_irq``
+                 for a whole busy job while ARM is set, and   ARMED low, and an ARM write in the      (armed idle, armed
+                 lasts one clk cycle when the engine is idle  same cycle counts as armed.             busy, ARM at the rise)
+                 and armed.
+E2     medium    The IRQ_ENABLE flops are ungated. A fourth   The ECO's synthesis keeps all four      ECO stage, frozen
+                 bit reaches the four-bit gating minimum,     IRQ_ENABLE registers off clock gates,   ``clock_tree``,
+                 so the patched synthesis would add a clock   and the new flop joins the released     ``gated_flops``
+                 gate that the ECO must not copy.             clock leaf with a hold multiplexer.
+E3     medium    CAPTURE_READY marks the held last beat,      The interface gives the outcome: the    ``capture_irq``
+                 also a malformed one, so the source rises    ARM write lowers ``irq``, the beat is   (malformed last beat)
+                 before the beat is judged.                   discarded with CAPTURE_ERROR and ARM
+                                                              stays set.
+E4     medium    The router reroutes neighbouring nets and    nets_rerouted is bounded from a trial   trial and sign-off,
+                 clock trunks, which changes skew and the     (461), and the clock targets are        ``check-clocks`` on the
+                 timing of unchanged paths.                   measured on the ECO's layout.           ECO's layout
+E5     medium    One added inverting flop flips its chain's   The flop goes into a chain of 976, so   ``check``, ``scan_shift``
+                 polarity and may lengthen the longest        chain 2 becomes 977 and inverting; the  on the ECO's layout
+                 chain.                                       integration notes give both.
+E6     high      The new flop's clock pin, taken from the     The ECO stage takes the clock from the  trial, ``check-clocks``
+                 patched netlist, reached the clock root      released IRQ_ENABLE flops' leaf, never
+                 through the port buffer: the router          from the patched netlist.
+                 rerouted the root and nine other clock
+                 nets, and skew rose to 245.6 ps.
+E7     high      The cones run 280 um from the beat counter   A first repair on placement estimates   trial, ``check-route``
+                 to the register file on small gates: setup   buffers new wires over 60 um and sizes
+                 missed by 240 ps after the first route.      the new cells, released cells held.
+E8     low       Repair moved one released cell by a site     The stage puts released cells back in   frozen ``placement``
+                 beside a new one.                            their places before legalizing.
+=====  ========  ===========================================  ======================================  =====================

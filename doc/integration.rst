@@ -10,12 +10,20 @@ cpich_meas integration
 1 Views
 =======
 
-The block is delivered as one hard macro of 333.72 x 169.02 um. The
-hand-off views are built by ``make views`` from the routed database, as
-listed in the table below. The LEF and the four Liberty views of the
-release are committed in views/, and every whole sign-off run checks
-that the release rebuilds the LEF and the functional Liberty views. The
-others are built only.
+The block is delivered as one hard macro of 333.72 x 169.02 um. Two
+releases exist. Release 1.0 is commit 03ffd45. Release 1.1 is an ECO on
+release 1.0's routed layout that adds the capture-waiting interrupt and
+reads ID 4350_4D02 (interface description, sections 4.2 and 4.5). Its
+cell keeps the name ``cpich_meas``, its outline, pins and pin order, so
+a top takes it in place of release 1.0 without other change.
+
+The hand-off views are built by ``make views`` from release 1.0's
+routed database and by ``make eco1-views`` from release 1.1's, as listed
+in the table below. The LEF and the four Liberty views of each release
+are committed in views/, and every whole sign-off run checks that each
+release rebuilds them. The others are built only. Release 1.1's files
+carry the prefix ``cpich_meas_eco1`` (views/cpich_meas_eco1.lef,
+views/cpich_meas_eco1_ss.lib and so on).
 
 ==================  ===================================  ==================================
 View                Contents                             Where
@@ -157,6 +165,13 @@ figures within 1 ps. Clock uncertainty is in neither. The top must time
 the block with propagated clocks, because the arcs count from the
 clock pin and include the block's clock insertion.
 
+Release 1.1's cones read release 1.0's registers, so some released
+nets carry more load. Of the 24 probed ports, ``scan_out[0]`` leaves up
+to 6.5 ps later at SS (3.0 ps at FF) and ``s_axis_tready`` up to 3.0 ps
+later (1.6 ps at FF) in release 1.1's views. The other probed figures
+differ by less than 1 ps, and the table above holds for both releases
+within that margin.
+
 The memory macros have a typical view only, and the constraints derate
 their arcs and checks by 10% at every corner. No port's arc passes a
 memory, so no figure of the Liberty views rests on that model. Inside
@@ -184,8 +199,8 @@ functional mode. Chains 0 to 14 are clocked by ``clk`` and chain 15 by
 ``lite_clk``, so no chain crosses a clock and none needs a lockup
 latch. The block's flops have no asynchronous reset.
 
-The chains are listed in the table below. A chain of odd length
-inverts, because each scan flop stores its scan input inverted.
+The chains of release 1.0 are listed in the table below. A chain of odd
+length inverts, because each scan flop stores its scan input inverted.
 
 ==========  ============  ==========  ==========
 Chains      Clock         Flops       Polarity
@@ -195,6 +210,13 @@ Chains      Clock         Flops       Polarity
 14          ``clk``       977         inverting
 15          ``lite_clk``  93          inverting
 ==========  ============  ==========  ==========
+
+Release 1.1 adds one flop (``u_lite_regs.capture_irq_enable``) to chain
+2, between ``irq_enable[0]`` and ``irq_enable[1]``. Chain 2 then holds
+977 flops and inverts, as chains 1, 3 .. 13 and 14 do, and the longest
+chain stays at 977. The top's test patterns for chain 2 change with it:
+one more shift cycle and the opposite polarity at ``scan_out[2]``. Every
+other chain keeps its length, order and polarity.
 
 Shift is timed at 5 ns on both clocks (200 MHz), with ``scan_en`` at 1
 by case analysis, by the shift SDC of the views

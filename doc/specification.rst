@@ -476,3 +476,111 @@ eaef892     F1        the clk side of ``lite_regs`` takes no request      79,879
 
 The design review gives each finding.
 
+
+Release 1.0 is commit 03ffd45, whose RTL and scripts stay as they are so
+that the build reproduces its routed database. Release 1.1 changes the
+function as an ECO on that database (section 10).
+
+10 Release 1.1
+==============
+
+10.1 Change
+-----------
+
+Release 1.1 adds the capture-waiting interrupt and a new identifier, as
+the interface description gives in its sections 4.2 and 4.5. IRQ_ENABLE
+bit 2 is a new register, the interrupt level takes one more term, and
+the register read returns bit 2 of IRQ_ENABLE and ID 4350_4D02. Nothing
+else changes. The RTL change is the patch eco/rtl.patch and the bench
+change the patch eco/tests.patch. The build applies both to a copy of
+the RTL, bench, model and cases in build/cpich_meas_eco1/src and leaves
+rtl/, tb/ and tests/cases/ as released.
+
+10.2 ECO stage
+--------------
+
+The patched copy is synthesized with the base script and settings. The
+three released IRQ_ENABLE flops are below the four-bit minimum of the
+fine clock gates, so they hold their value through a multiplexer on the
+free clock. The new bit would make a set of four, so the ECO's synthesis
+keeps all four IRQ_ENABLE registers off clock gates, and the new flop
+takes the same kind of load enable as its neighbours.
+
+Synthesis draws the gates anew after any change of the text, so the
+registers that the patch changes are found by function. The equivalence
+check compares the two syntheses register by register, with release
+1.0's netlist padded by the patch's new register, and lists the compare
+points that differ. For this patch they are the data inputs of
+``interrupt_level``, ``answer_data[0]`` to ``answer_data[2]`` (the ID
+bits and IRQ_ENABLE bit 2 in the register read) and the new
+``capture_irq_enable``.
+
+The ECO stage starts from release 1.0's final database and its
+extracted parasitics. It takes each listed register's data cone from the
+patched netlist, back to registers, memories and ports, whose names
+match in the database, and builds it from new cells. The cones hold 153
+gates. It rewires the four changed registers to the new cones, and
+removes the gates that then drive nothing, 44 of release 1.0's
+synthesis and two of its repair buffers. The new flop is the scan flop
+of its synthesized drive and Vt class, on the clock leaf and the scan
+enable net of the IRQ_ENABLE flops. It is stitched into the nearest
+clk chain of 976 flops, between ``irq_enable[0]`` and ``irq_enable[1]``
+of chain 2, so the longest chain keeps its 977 flops. Chain 2 then
+holds an odd number of inverting scan flops, so it shifts its data out
+inverted (integration notes, section 6).
+
+Each new cell starts at the mean position of the cells that it connects
+to and is legalized with every released cell locked. The cones run
+from the ingress beat counter on the west side to the register file on
+the north-east, about 280 um, so a first repair on placement estimates
+buffers every new wire over 60 um and sizes the new cells, with the
+released cells and their untouched nets held. The route then removes
+the wires of every net whose pins changed and of every new net, routes
+them incrementally, and times the result on extracted parasitics. A
+second repair of the same kind runs only where slack is below the
+stage's margins of 3 ps for setup and 5 ps for hold. Fill and the supply
+connections follow, and the build writes the GDS and every hand-off view
+from the ECO's database as it does for release 1.0.
+
+10.3 Bounds of the change
+-------------------------
+
+Release 1.1's sign-off configuration keeps release 1.0's ports, pin
+shapes, pin order, outline, placement and clock tree, and bounds the
+figures of the change as the table below gives. A change that spreads
+beyond the cones fails them.
+
+==============  =====================================================  =======  =====
+Figure          Derivation                                             Trial    Bound
+==============  =====================================================  =======  =====
+cells_added     153 cone gates and one flop, and the buffers that the  177      200
+                crossing needs, one per 60 um of new wire on the five
+                crossing paths, with sizing and rebuilt gates: 154 x
+                1.3
+cells_removed   44 gates that only release 1.0's old cones drove, and  46       55
+                the repair buffers on their nets, with 20% margin
+nets_rerouted   new and removed nets (at most 200 + 55), the released  461      600
+                nets whose pins change (185 in the trial: cone
+                inputs, the changed registers' data nets, the clock
+                leaf, scan enable and scan nets), and as many again
+                for neighbours that the router moves (53 in the
+                trial)
+==============  =====================================================  =======  =====
+
+The trial is the ECO stage's run that the record of release 1.1 gives
+(runs, document *Release 1.1 ECO*). Of the 238 released nets that it
+rerouted, 185 had pins that changed and 53 were neighbours. Two of them
+are clock nets, the leaf of the new flop and one neighbouring leaf of a
+gated tree, and no clock trunk moved. The clock targets of section 5
+are measured again on the ECO's layout.
+
+10.4 Scope
+----------
+
+The scope check compares the ECO's final netlist with release 1.0's
+synthesis, padded with the new register, register by register. Release
+1.0's sign-off proved that synthesis equal to its routed netlist, and
+the equivalence check proved the routed netlist equal to the RTL. The
+check must list the five compare points of section 10.2 and no other,
+as eco/scope_points.txt gives. The equivalence check also proves the
+ECO's final netlist equal to the patched RTL.
