@@ -82,7 +82,8 @@ reason = "the interface ignores address bits 1:0 and the protection inputs, whic
 # ----------------------------------------------------------------------------
 # Release views
 # ----------------------------------------------------------------------------
-# The LEF and Liberty of the release are committed; make views rebuilds them.
+# The LEF and the functional and shift Liberty of the release are
+# committed; make views rebuilds them.
 [[rebuilt]]
 committed = "views/cpich_meas.lef"
 built = "build/cpich_meas/views/cpich_meas.lef"
@@ -94,6 +95,14 @@ built = "build/cpich_meas/views/cpich_meas_ss.lib"
 [[rebuilt]]
 committed = "views/cpich_meas_ff.lib"
 built = "build/cpich_meas/views/cpich_meas_ff.lib"
+
+[[rebuilt]]
+committed = "views/cpich_meas_shift_ss.lib"
+built = "build/cpich_meas/views/cpich_meas_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/cpich_meas_shift_ff.lib"
+built = "build/cpich_meas/views/cpich_meas_shift_ff.lib"
 
 # ----------------------------------------------------------------------------
 # Faults of the project's own checks
