@@ -278,7 +278,10 @@ last beat without ``s_axis_tlast``        The held beat is judged only when it i
                                           taken and discarded with CAPTURE_ERROR, no job
                                           starts, and ARM stays set for the next capture.
 ARM performed in the cycle in which the   The source stays low, so ``irq`` does not
-source would rise                         rise. The job starts.
+source would rise                         rise. The job starts. An access is performed
+                                          at a ``clk`` edge that is also a ``lite_clk``
+                                          edge, so a level that rose for that one cycle
+                                          would not reach ``irq`` either.
 ARM performed while the source is high    The level falls at the edge that performs the
                                           write, as above.
 IRQ_ENABLE bit 2 written in the cycle in  The level takes the enable's new value one
@@ -288,6 +291,10 @@ which the source rises                    cycle later. Written 1, the level rise
                                           high for one ``lite_clk`` cycle or stays low.
 IRQ_ENABLE bit 2 cleared in the cycle in  The level is high for two cycles, so ``irq``
 which the level rises                     is high for exactly one ``lite_clk`` cycle.
+IRQ_ENABLE bit 2 set while a capture      The level rises one cycle after the edge that
+waits and no job is armed                 performs the write, so ``irq`` is high by the
+                                          ``lite_clk`` cycle after the one in which the
+                                          write's response becomes valid.
 IRQ_ENABLE bit 2 cleared while ``irq``    The level falls one cycle after the edge that
 is high from the source                   performs the write, so ``irq`` is low by the
                                           ``lite_clk`` cycle after the one in which the
@@ -302,9 +309,9 @@ from the source                           level and the held capture, so ``irq``
                                           ``rst_n`` is first sampled low, and stays low
                                           until a new capture waits and bit 2 is set
                                           again.
-``lite_rst_n`` alone while ``irq`` is     ``irq`` is low from the second ``lite_clk``
-high from the source                      edge after ``lite_rst_n`` is first sampled low
-                                          to the second edge after it is sampled high,
-                                          and is then high again. IRQ_ENABLE, ARMED and
-                                          the held capture are kept.
+``lite_rst_n`` alone while ``irq`` is     ``irq`` is low from the ``lite_clk`` edge after
+high from the source                      the one that first samples ``lite_rst_n`` low,
+                                          up to the edge after the one that first samples
+                                          it high, and is then high again. IRQ_ENABLE,
+                                          ARMED and the held capture are kept.
 ========================================  ===============================================
