@@ -560,16 +560,15 @@ cells_added     153 cone gates and one flop, and the buffers that the  177      
 cells_removed   44 gates that only release 1.0's old cones drove, and  46       55
                 the repair buffers on their nets, with 20% margin
 nets_rerouted   new and removed nets (at most 200 + 55), the released  461      600
-                nets whose pins change (185 in the trial: cone
+                nets whose pins change (148 in the trial: cone
                 inputs, the changed registers' data nets, the clock
-                leaf, scan enable and scan nets), and as many again
-                for neighbours that the router moves (53 in the
-                trial)
+                leaf, scan enable and scan nets), and twice the
+                neighbours that the router moved in the trial (90)
 ==============  =====================================================  =======  =====
 
 The trial is the ECO stage's run that the record of release 1.1 gives
 (runs, document *Release 1.1 ECO*). Of the 238 released nets that it
-rerouted, 185 had pins that changed and 53 were neighbours. Two of them
+rerouted, 148 had pins that changed and 90 were neighbours. Two of them
 are clock nets, the leaf of the new flop and one neighbouring leaf of a
 gated tree, and no clock trunk moved. The clock targets of section 5
 are measured again on the ECO's layout.
