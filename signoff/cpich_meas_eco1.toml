@@ -148,7 +148,8 @@ built = "build/cpich_meas_eco1/views/cpich_meas_shift_ff.lib"
 # The scope check: a patch that also changes an unrelated register moves
 # compare points that eco/scope_points.txt does not list. The copy redoes
 # the patched synthesis and the ECO stage, so needs lists the released
-# stage files that keep the base from being redone.
+# stage files that keep the base from being redone, and the ECO's own
+# netlists and database, which the clean copy's check reads.
 [[fault]]
 name = "unrelated_register"
 patch = "tests/faults/eco_unrelated_register.patch"
@@ -161,4 +162,7 @@ needs = ["build/cpich_meas/1_synth.v",
          "build/cpich_meas/5_route.odb", "build/cpich_meas/5_route.def",
          "build/cpich_meas/5_route.v", "build/cpich_meas/5_route.spef",
          "build/cpich_meas/6_final.odb", "build/cpich_meas/6_final.def",
-         "build/cpich_meas/6_final.v", "build/cpich_meas/6_final.spef"]
+         "build/cpich_meas/6_final.v", "build/cpich_meas/6_final.spef",
+         "build/cpich_meas_eco1/1_synth.v", "build/cpich_meas_eco1/base_padded.v",
+         "build/cpich_meas_eco1/6_final.odb", "build/cpich_meas_eco1/6_final.def",
+         "build/cpich_meas_eco1/6_final.v", "build/cpich_meas_eco1/6_final.spef"]
