@@ -213,6 +213,9 @@ $(VIEW_DIR)/$(DESIGN).gds: $(STAMPS)/views
 
 # Each mode's SDC view comes from a session of its own, so that no
 # constraint of one mode stays behind in the other's.
+# A stamp made by a pattern rule would otherwise be removed as an
+# intermediate file, and the SDC views redone at the next call.
+.PRECIOUS: $(STAMPS)/sdc-%
 $(STAMPS)/sdc-%: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.odb flow/sdc_view.tcl constraints/$(DESIGN)_%.sdc \
                  $(SETUP) $(PNR_TOOL_FILES) FORCE
 	+$(call write_stamp,VIEW_MODE=$* $(PNR_RUN))
