@@ -176,9 +176,10 @@ V7     low       The func SDC view lacked the driving cell,   Each SDC view is w
 ==================================
 
 A reading of the capture-waiting interrupt and of its ECO on release
-1.0's layout gave the first five cases below. The last three were seen
-in trials of the ECO stage. The runs named are in the record of release
-1.1 in runs/ and the bench run ``capture_irq``.
+1.0's layout gave the first five cases below. The next three were seen
+in trials of the ECO stage, and the last in a mutant draw. The runs
+named are in the record of release 1.1 in runs/ and the bench run
+``capture_irq``.
 
 =====  ========  ===========================================  ======================================  =====================
 ID     Severity  Failing case                                 Fix                                     Covered by
@@ -211,4 +212,8 @@ E7     high      The cones run 280 um from the beat counter   A first repair on 
                  missed by 240 ps after the first route.      the new cells, released cells held.
 E8     low       Repair moved one released cell by a site     The stage puts released cells back in   frozen ``placement``
                  beside a new one.                            their places before legalizing.
+E9     low       Without the ``!arm_write`` term the level    None: every access is performed at a    mutant draw of
+                 rises for one clk cycle at an ARM write in   ``clk`` edge that is also a             ``--seed 4`` (survivor
+                 the rise's cycle, but ``irq`` never samples  ``lite_clk`` edge, so the pins show no  28), listed
+                 it, so no bench run catches its mutant.      difference. The term stays.
 =====  ========  ===========================================  ======================================  =====================

@@ -31,6 +31,9 @@ Run    Lanes    Flow     Stage         WNS      TNS    Hold    Overflow  DRC    
 13     10       0c7f5a3  routing       +9.7     0      +13.3   0         0      14,665    94,992  power_sources.rst
 14     10       4c0064e  sign-off      +9.8     0      +11.6   0         0      14,665    94,992  release_1_0.rst
 15     10       03ffd45  release       +9.8     0      +11.6   0         0      14,665    94,992  release_1_0.rst
+16     10       bda1c9b  ECO           +9.6     0      +13.3   0         0      14,677    95,123  release_1_1.rst
+17     10       bda1c9b  ECO sign-off  +8.3     0      +11.6   0         0      14,677    95,123  release_1_1.rst
+18     10       6870610  sign-off      +8.3     0      +11.6   0         0      14,677    95,123  release_1_1.rst
 =====  =======  =======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
 
 Run 1 is before the row-read selects were copied per slice. Runs 3 to 6
@@ -48,4 +51,10 @@ M8 straps supply pins of the abstract, and its slack figures are those of
 the sign-off command's timing groups. Run 13 gates the sample macros'
 write data, and its figures are the flow's; its power was timed by both
 sources. Run 14 is the whole sign-off of a clean checkout, and run 15
-the release run on its build.
+the release run on its build. Runs 16 to 18 are release 1.1's ECO on
+release 1.0's routed layout: the stage's trials, whose flow commit
+holds their fixes (run 16), the sign-off command's logic, timing,
+layout and deck groups on the trial layout (run 17), and the whole
+sign-off of both releases from a clean checkout (run 18), whose layouts
+equal those of runs 14 and 16 byte for byte. Their slack figures are
+the sign-off command's, except run 16's, which are the flow's.
