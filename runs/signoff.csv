@@ -16,3 +16,20 @@ cpich_meas,setup_slack_ns,0.009803
 cpich_meas,synth_cells,79179
 cpich_meas,timed_endpoints,66998
 cpich_meas,wire_length_um,1.07235e+06
+cpich_meas_eco1,bench_latency_cycles,9801
+cpich_meas_eco1,bench_sweeps,52
+cpich_meas_eco1,bench_window_from_ns,18369
+cpich_meas_eco1,bench_window_to_ns,25622
+cpich_meas_eco1,cell_area_um2,14676.8
+cpich_meas_eco1,core_area_um2,54252.2
+cpich_meas_eco1,die_area_um2,56405.4
+cpich_meas_eco1,excepted_endpoints,0
+cpich_meas_eco1,exceptions,2
+cpich_meas_eco1,hold_slack_ns,0.011641
+cpich_meas_eco1,latency_slack_cycles,375
+cpich_meas_eco1,period_ns,0.7407
+cpich_meas_eco1,power_mw,99.2531
+cpich_meas_eco1,setup_slack_ns,0.008328
+cpich_meas_eco1,synth_cells,79059
+cpich_meas_eco1,timed_endpoints,67002
+cpich_meas_eco1,wire_length_um,1.07451e+06
