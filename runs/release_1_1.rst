@@ -13,7 +13,8 @@ stage was written in trials on the build of release 1.0 (run 16), the
 trial layout was judged by the sign-off command's logic, timing, layout
 and deck groups (run 17), and ``make signoff`` then rebuilt both
 releases from a clean checkout with an empty build folder and signed
-off both configurations (run 18).
+off both configurations (runs 18 and 19), followed by a release run of
+release 1.1's configuration (run 20).
 
 Trials of the ECO stage
 =======================
@@ -141,7 +142,68 @@ changes the CARRIER register, failed it::
     eqcheck_points: 7 of 37558 compare points differ
     eco1-scope: FAIL, the compare points that differ are not those of eco/scope_points.txt
 
-@RUN19@
+Run 19 is ``make signoff SIGNOFF_ARGS=--record`` on commit bc7dde7,
+which holds both fixes, again in a clean checkout whose build folder was
+empty, in 84 minutes (5,015 s). Both databases came out byte for byte as
+in run 18, every own check of both builds passed, and both
+configurations gave SIGNOFF PASS. The lines of release 1.1's
+configuration are below::
+
+    PASS  rebuilt      5 of 5 items passed
+    PASS  lock         2 of 2 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 18 (all): egress.sv:52: u_egress.fill_slot stuck at 0
+            note: survivor 99 (control): lite_regs.sv:126: u_lite_regs.s_axil_awready stuck at 1
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 46 changes
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  slack        36 of 36 items passed
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 931 of 46501 compare points rest on 20000 random cycles
+    PASS  power        4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+            note: 71619 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  ir           2 of 2 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  faults       1 of 1 items passed
+    figures: synth_cells=79059 die_area_um2=56405 power_mw=99.253 setup_slack_ns=0.008328
+             hold_slack_ns=0.011641 latency_slack_cycles=375
+    SIGNOFF PASS cpich_meas_eco1: 31 passed; not applicable: antenna, levels, record
+    SIGNOFF PASS cpich_meas: 30 passed; not applicable: frozen, antenna, levels, record
+
+Release 1.1's own checks on the ECO's layout gave these lines::
+
+    eco1-scope: PASS, the ECO differs from release 1.0 at the 5 listed compare points alone
+    check_floorplan: 0 failed                 (chains 976 to 977 flops, 16 chains)
+    check_route: 4 passed, 0 failed           setup_wns_ss_ps 9.6, hold_wns_ff_ps 13.3
+    PASS  skew within clk 34.7 ps (under 40)
+    Verdict: EQUIVALENT (exit 0)              (the ECO's netlist against the patched RTL)
+    vt_share: SLVT 21.0% of 95,123 standard cells, at most 35%: PASS
+    gated_flops: 14,614 of 14,742 flops (99.1%) behind clock gates, at least 90%: PASS
+    chain  2:  977 flops, inverting,  985 bits checked, 0 wrong
+    SCAN PASS
+    power_ratios: quarter / workload = 33.9%, at most 40%: PASS      (own runs)
+    power_ratios: idle / workload = 11.3%, at most 15%: PASS
+    power_ratios: quarter / workload = 34.00%, at most 40%: PASS     (sign-off power check)
+    power_ratios: idle / workload = 11.75%, at most 15%: PASS
+
+Run 20 is ``signoff run signoff/cpich_meas_eco1.toml --release`` on run
+19's build, with the recorded figures of commit 599db49, in 29 minutes.
+It passed, with the fault planted and the figures within 2% of the
+record::
+
+    PASS  faults       1 of 1 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS cpich_meas_eco1: 32 passed; not applicable: antenna, levels
+
+views-check passed every line on the ECO's views (LEF, GDS, both SDC
+views, functional and shift Liberty at SS and FF, probes within
+0.78 ps), and the memory paths gave +65.0 ps setup and +21.8 ps hold.
 
 Before and after
 ================
