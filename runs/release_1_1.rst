@@ -14,7 +14,7 @@ trial layout was judged by the sign-off command's logic, timing, layout
 and deck groups (run 17), and ``make signoff`` then rebuilt both
 releases from a clean checkout with an empty build folder and signed
 off both configurations (runs 18 and 19), followed by a release run of
-release 1.1's configuration (run 20).
+each configuration (runs 20 and 21).
 
 Trials of the ECO stage
 =======================
@@ -200,6 +200,16 @@ record::
     PASS  faults       1 of 1 items passed
     PASS  record       19 of 19 items passed
     SIGNOFF PASS cpich_meas_eco1: 32 passed; not applicable: antenna, levels
+
+Run 21 is ``signoff run signoff/cpich_meas.toml --release`` on the same
+build, for release 1.0's configuration with its shift views under
+[[rebuilt]] and its faults planted without ``make -t``. It passed, with
+every fault caught::
+
+    PASS  rebuilt      5 of 5 items passed
+    PASS  faults       9 of 9 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS cpich_meas: 31 passed; not applicable: frozen, antenna, levels
 
 views-check passed every line on the ECO's views (LEF, GDS, both SDC
 views, functional and shift Liberty at SS and FF, probes within

@@ -36,6 +36,7 @@ Run    Lanes    Flow     Stage         WNS      TNS    Hold    Overflow  DRC    
 18     10       6870610  sign-off      +8.3     0      +11.6   0         0      14,677    95,123  release_1_1.rst
 19     10       bc7dde7  sign-off      +8.3     0      +11.6   0         0      14,677    95,123  release_1_1.rst
 20     10       599db49  release       +8.3     0      +11.6   0         0      14,677    95,123  release_1_1.rst
+21     10       599db49  release       +9.8     0      +11.6   0         0      14,665    94,992  release_1_1.rst
 =====  =======  =======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
 
 Run 1 is before the row-read selects were copied per slice. Runs 3 to 6
@@ -53,13 +54,14 @@ M8 straps supply pins of the abstract, and its slack figures are those of
 the sign-off command's timing groups. Run 13 gates the sample macros'
 write data, and its figures are the flow's; its power was timed by both
 sources. Run 14 is the whole sign-off of a clean checkout, and run 15
-the release run on its build. Runs 16 to 20 are release 1.1's ECO on
+the release run on its build. Runs 16 to 21 are release 1.1's ECO on
 release 1.0's routed layout: the stage's trials, whose flow commit
 holds their fixes (run 16), the sign-off command's logic, timing,
 layout and deck groups on the trial layout (run 17), and the whole
 sign-off of both releases from a clean checkout (runs 18 and 19), whose
 layouts equal those of runs 14 and 16 byte for byte. Run 18's release
 1.1 configuration failed its fault check, which run 19 passed, and run
-20 is release 1.1's release run on run 19's build. Their
+20 and 21 are the release runs of release 1.1 and of release 1.0 on
+run 19's build. Their
 slack figures are the sign-off command's, except run 16's, which are
 the flow's.
