@@ -19,11 +19,9 @@ each configuration (runs 20 and 21).
 Trials of the ECO stage
 =======================
 
-The comparison of the two syntheses found five compare points that
-differ, in 4 s::
+The comparison of the two syntheses found that 5 of 37,558 compare
+points differ, in 4 s, and the cones that they give are::
 
-    NOT-EQUIVALENT (mode strict)
-    eqcheck_points: 5 of 37558 compare points differ
     changed u_lite_regs.answer_data[0]$_DFFE_PP_ D
     changed u_lite_regs.answer_data[1]$_DFFE_PP_ D
     changed u_lite_regs.answer_data[2]$_DFFE_PP_ D
@@ -120,9 +118,9 @@ clean checkout whose build folder was empty, in 79 minutes. Release
 1.0's database came out byte for byte that of run 14, and the ECO's
 that of the last trial. Release 1.0's configuration gave SIGNOFF PASS
 (30 passed; frozen, antenna, levels, record not applicable), and every
-own check of both builds passed, with the scope check::
+own check of both builds passed, with the scope check, which found 5 of
+37,558 compare points that differ::
 
-    eqcheck_points: 5 of 37558 compare points differ
     eco1-scope: PASS, the ECO differs from release 1.0 at the 5 listed compare points alone
 
 Release 1.1's configuration passed 30 checks but failed one::
@@ -137,9 +135,9 @@ that a fault names, and the base build had no rule for that netlist. The
 fault now names the ECO's netlists and database, and the Makefile
 gives the ECO's side files a rule. Run alone, the fault then passed: its
 clean copy passed the scope check, and the planted patch, which also
-changes the CARRIER register, failed it::
+changes the CARRIER register, failed it with 7 compare points that
+differ::
 
-    eqcheck_points: 7 of 37558 compare points differ
     eco1-scope: FAIL, the compare points that differ are not those of eco/scope_points.txt
 
 Run 19 is ``make signoff SIGNOFF_ARGS=--record`` on commit bc7dde7,
@@ -176,13 +174,13 @@ configuration are below::
     SIGNOFF PASS cpich_meas_eco1: 31 passed; not applicable: antenna, levels, record
     SIGNOFF PASS cpich_meas: 30 passed; not applicable: frozen, antenna, levels, record
 
-Release 1.1's own checks on the ECO's layout gave these lines::
+The equivalence check proved the ECO's netlist equal to the patched RTL.
+Release 1.1's other own checks on the ECO's layout gave these lines::
 
     eco1-scope: PASS, the ECO differs from release 1.0 at the 5 listed compare points alone
     check_floorplan: 0 failed                 (chains 976 to 977 flops, 16 chains)
     check_route: 4 passed, 0 failed           setup_wns_ss_ps 9.6, hold_wns_ff_ps 13.3
     PASS  skew within clk 34.7 ps (under 40)
-    Verdict: EQUIVALENT (exit 0)              (the ECO's netlist against the patched RTL)
     vt_share: SLVT 21.0% of 95,123 standard cells, at most 35%: PASS
     gated_flops: 14,614 of 14,742 flops (99.1%) behind clock gates, at least 90%: PASS
     chain  2:  977 flops, inverting,  985 bits checked, 0 wrong
