@@ -537,9 +537,7 @@ $(ECO_DIR)/changed_points.txt: $(ECO_STAMPS)/points
 $(addprefix $(ECO_DIR)/,base_padded.v eco_edits.tcl eco_cones.txt): $(ECO_DIR)/changed_points.txt
 
 # Files that the ECO stage writes with its DEF
-ifndef ECO_BUILD
 $(addprefix $(ECO_DIR)/,6_final.odb 6_final.v 6_final.spef reports/6_final_summary.txt): $(ECO_DIR)/6_final.def
-endif
 
 # The ECO stage on the released routed database
 $(ECO_STAMPS)/functional_eco: $(ECO_DIR)/eco_edits.tcl $(addprefix $(BASE_DIR)/,6_final.def 6_final.odb 6_final.spef) \
