@@ -1359,6 +1359,10 @@ module cpich_meas_tb;
                                  16'h0100, 16'h0FFC, 16'h1800, 16'h1FFC, 16'h3400, 16'h3FFC,
                                  16'h4000, 16'h8000, 16'hFFFC};
     logic [3:0]  strobes [5] = '{4'b0000, 4'b0001, 4'b0111, 4'b1110, 4'b1000};
+    int          leads [7] = '{3, 2, 1, 0, -1, -2, -3};
+    logic [31:0] shifts [4];
+    int          first;
+    int          second;
     localparam int SLOT    = 3;
     localparam int CARRIER = 2;
 
@@ -1393,6 +1397,41 @@ module cpich_meas_tb;
     reg_write(ADDR_CARRIER | 16'h3, 32'h2);
     reg_expect(ADDR_CARRIER | 16'h1, 32'h2, "CARRIER at an unaligned address", 32'h3);
     reg_expect(ADDR_ID | 16'h2, BLOCK_ID, "ID at an unaligned address");
+
+    // address and data offered apart, and the next write offered while a
+    // response is held, the idle channel carrying noise
+    /*verilator unroll_disable*/
+    for (int m = 0; m < 4; m++) reg_read(ADDR_SHIFT + 16'(4 * m), shifts[m]);
+    u_lite.response_delay = 6;
+    /*verilator unroll_disable*/
+    foreach (leads[k]) begin
+      first                 = k % 4;
+      second                = (k + 1) % 4;
+      shifts[first]         = 32'hC3A5_0000 | 32'(2 * k);
+      shifts[second]        = 32'hC3A5_0000 | 32'(2 * k + 1);
+      u_lite.address_lead   = leads[k];
+      u_lite.behind_address = ADDR_SHIFT + 16'(4 * second);
+      u_lite.behind_data    = shifts[second];
+      u_lite.offer_behind   = 1;
+      reg_write(ADDR_SHIFT + 16'(4 * first), shifts[first]);
+      reg_write(ADDR_SHIFT + 16'(4 * second), shifts[second]);
+      /*verilator unroll_disable*/
+      for (int m = 0; m < 4; m++) begin
+        reg_expect(ADDR_SHIFT + 16'(4 * m), shifts[m],
+                   $sformatf("SHIFT%0d after writes with the address %0d cycles ahead", m, leads[k]));
+      end
+    end
+    u_lite.address_lead = -2;
+    write_iir_word(9, 64'h0000_0099_9999_0009);
+    u_lite.address_lead = 2;
+    reg_write(iir_address(9, 0), 32'h9999_1009);
+    u_lite.address_lead = 0;
+    u_lite.response_delay = 0;
+    read_pair(iir_address(9, 0), word);
+    if (word !== 64'h0000_0099_9999_0009) fail($sformatf("IIR word 9 after writes offered apart: %016h", word));
+    reg_write(iir_address(9, 1), 32'h0000_0088);
+    read_pair(iir_address(9, 0), word);
+    if (word !== 64'h0000_0088_9999_1009) fail($sformatf("IIR word 9 after its staged write: %016h", word));
 
     // partial strobes are refused
     reg_read(ADDR_SHIFT, original);

@@ -43,6 +43,10 @@ module lite_master
   // falling edge, so that the access is offered at once.
   bit          at_edge           = 0;
   int          response_delay    = 0;
+  int          address_lead      = 0;
+  bit          offer_behind      = 0;
+  logic [15:0] behind_address;
+  logic [31:0] behind_data;
   int          accept_limit      = 200;
   int          response_limit    = 100;
 
@@ -77,11 +81,19 @@ module lite_master
   // Address, data and strobes are noise whenever their valid is low, from the
   // falling edge after each handshake on, so that the slave must keep its own
   // copy of every access that is still in flight.
-  function automatic void scramble_write();
+  function automatic void scramble_address();
     awaddr = 16'($urandom);
     awprot = 3'($urandom);
-    wdata  = $urandom;
-    wstrb  = 4'($urandom);
+  endfunction
+
+  function automatic void scramble_data();
+    wdata = $urandom;
+    wstrb = 4'($urandom);
+  endfunction
+
+  function automatic void scramble_write();
+    scramble_address();
+    scramble_data();
   endfunction
 
   function automatic void scramble_read();
@@ -90,25 +102,49 @@ module lite_master
   endfunction
 
   always @(negedge clk) begin
-    if (!awvalid && !wvalid) scramble_write();
+    if (!awvalid) scramble_address();
+    if (!wvalid) scramble_data();
     if (!arvalid) scramble_read();
   end
 
   // --------------------------------------------------------------------------
   // Write channel
   // --------------------------------------------------------------------------
+  // A positive address_lead raises awvalid that many clk cycles before
+  // wvalid, a negative one wvalid before awvalid. The other channel carries
+  // noise until its valid rises. With offer_behind the leading channel of
+  // the next write, to behind_address, is offered as soon as this write is
+  // taken, while its response is still due, and the next call must be that
+  // write.
   task automatic write_access(input logic [15:0] address, input logic [31:0] data,
                               input logic [3:0] strobe);
     int waited;
     int delay;
+    int lead;
     write_aborted  = 0;
     write_response = 2'bxx;
-    awaddr  = address;
-    awprot  = 3'($urandom);
-    wdata   = data;
-    wstrb   = strobe;
-    awvalid = 1'b1;
-    wvalid  = 1'b1;
+    lead           = (address_lead < 0) ? -address_lead : address_lead;
+    if (address_lead >= 0 && !awvalid) begin
+      awaddr  = address;
+      awprot  = 3'($urandom);
+      awvalid = 1'b1;
+    end
+    if (address_lead <= 0 && !wvalid) begin
+      wdata  = data;
+      wstrb  = strobe;
+      wvalid = 1'b1;
+    end
+    repeat (lead) @(negedge clk);
+    if (!awvalid) begin
+      awaddr  = address;
+      awprot  = 3'($urandom);
+      awvalid = 1'b1;
+    end
+    if (!wvalid) begin
+      wdata  = data;
+      wstrb  = strobe;
+      wvalid = 1'b1;
+    end
     waited  = 0;
     forever begin
       @(posedge lite_clk);
@@ -133,6 +169,19 @@ module lite_master
     awvalid = 1'b0;
     wvalid  = 1'b0;
     scramble_write();
+    if (offer_behind) begin
+      offer_behind = 0;
+      if (address_lead >= 0) begin
+        awaddr  = behind_address;
+        awprot  = 3'($urandom);
+        awvalid = 1'b1;
+      end
+      if (address_lead <= 0) begin
+        wdata  = behind_data;
+        wstrb  = 4'hF;
+        wvalid = 1'b1;
+      end
+    end
     write_accept_wait = waited;
 
     delay  = (response_delay > 0) ? $urandom_range(response_delay) : 0;
@@ -355,6 +404,12 @@ module lite_master
       if (rvalid === 1'b1 && reads_open == 0)  fail("rvalid with no read open");
       if (bvalid === 1'b1 && bready) writes_open = 0;
       if (rvalid === 1'b1 && rready) reads_open = 0;
+
+      // nothing taken before it is offered
+      if ((awready === 1'b1 || wready === 1'b1) && !(awvalid && wvalid)) begin
+        fail($sformatf("write ready with awvalid %b and wvalid %b", awvalid, wvalid));
+      end
+      if (arready === 1'b1 && !arvalid) fail("arready with arvalid low");
 
       // one access at a time
       if (awvalid && wvalid && awready === 1'b1 && wready === 1'b1) begin
