@@ -1044,6 +1044,57 @@ module cpich_meas_tb;
     lite_rst_n = 1'b1;
   endtask
 
+  // --------------------------------------------------------------------------
+  // Accesses that wait behind a cut window read
+  // --------------------------------------------------------------------------
+  // During the sweeps the estimator holds the results memory for a stretch
+  // of every sweep, at the same point of each. A results read that a lite
+  // reset cuts inside that stretch still completes on the clk side, and an
+  // access taken at once after the reset waits there for it, so that it is
+  // performed at a clk edge of the engine's choosing.
+  localparam int SWEEP_CYCLES    = 176;
+  localparam int HOLD_SCAN_FIRST = -10;
+  localparam int HOLD_SCAN_LAST  = 8;
+
+  // cycle in which a results read was offered that then waited
+  task automatic find_results_hold(output int unsigned hold);
+    logic [31:0] data;
+    int unsigned offered [$];
+    int          lengths [$];
+    int          quickest;
+    hold = 0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 2 * SWEEP_CYCLES / 12; k++) begin
+      @(negedge clk);
+      offered.push_back(cycle);
+      u_lite.at_edge = 1;
+      reg_read(results_address(k % FINGERS, 0), data);
+      lengths.push_back(u_lite.read_cycles);
+    end
+    quickest = lengths.min()[0];
+    foreach (lengths[i]) begin
+      if (hold == 0 && lengths[i] > quickest) hold = offered[i];
+    end
+    if (hold == 0) fail("no results read waited for the engine in two sweeps");
+  endtask
+
+  // A results read offered at cycle start and cut by a lite reset. Returns
+  // in the time step that ends the reset.
+  task automatic cut_results_read(input int unsigned start);
+    logic [31:0] data;
+    logic [1:0]  response;
+    @(negedge clk);
+    while (cycle < start) @(negedge clk);
+    u_lite.at_edge = 1;
+    fork
+      u_lite.read(results_address(0, 0), data, response);
+      begin
+        repeat (3) @(negedge clk);
+        lite_reset(4, 1);
+      end
+    join
+  endtask
+
   // registers that a core reset clears, with their fields
   localparam int RESET_CHECKS = 18;
   localparam logic [15:0] RESET_ADDRESS [RESET_CHECKS] = '{
@@ -1188,6 +1239,10 @@ module cpich_meas_tb;
     int          length;
     int          performed = 0;
     int unsigned records;
+    int unsigned hold;
+    int          quickest;
+    int          delayed;
+    int          write_lengths [$];
 
     load_case("resets", 2);
     if (jobs == 0) return;
@@ -1293,6 +1348,29 @@ module cpich_meas_tb;
                        word, d, original));
       end
     end
+
+    // writes performed late behind a results read that a lite reset cut
+    find_results_hold(hold);
+    write_lengths.delete();
+    /*verilator unroll_disable*/
+    for (int offset = HOLD_SCAN_FIRST; offset <= HOLD_SCAN_LAST; offset++) begin
+      value = 32'h9E37_79B9 * 32'(offset - HOLD_SCAN_FIRST + 1);
+      cut_results_read(hold + SWEEP_CYCLES * (offset - HOLD_SCAN_FIRST + 1) + offset);
+      u_lite.at_edge = 1;
+      u_lite.write(ADDR_SHIFT, value, 4'hF, response);
+      if (u_lite.write_aborted || response !== RESP_OKAY) begin
+        fail($sformatf("write of SHIFT0 after a cut results read, offset %0d: response %b", offset, response));
+      end
+      write_lengths.push_back(u_lite.write_cycles);
+      reg_expect(ADDR_SHIFT, value, $sformatf("SHIFT0 written after a cut results read, offset %0d", offset));
+    end
+    quickest = write_lengths.min()[0];
+    delayed  = 0;
+    foreach (write_lengths[i]) delayed += (write_lengths[i] > quickest);
+    $display("write after a cut results read at %0d offsets: %0d waited for the read",
+             write_lengths.size(), delayed);
+    if (delayed == 0) fail("no write after a cut results read waited for that read");
+
     reg_expect(ADDR_CARRIER, config_words[CONFIG_WORDS], "CARRIER after the lite resets", 32'h3);
     reg_expect(ADDR_IRQ_ENABLE, TABLE_FREE | JOB_DONE, "IRQ_ENABLE after the lite resets", STICKY);
     wait_done(1);
