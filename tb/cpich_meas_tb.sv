@@ -1056,26 +1056,26 @@ module cpich_meas_tb;
   localparam int HOLD_SCAN_FIRST = -10;
   localparam int HOLD_SCAN_LAST  = 8;
 
-  // cycle in which a results read was offered that then waited
+  // Reads back to back until one waits longer than the read before it.
+  // Returns the cycle in which that read was offered, soon after it.
   task automatic find_results_hold(output int unsigned hold);
     logic [31:0] data;
-    int unsigned offered [$];
-    int          lengths [$];
-    int          quickest;
-    hold = 0;
+    int unsigned offered;
+    int          length;
+    int          previous;
+    hold     = 0;
+    previous = 0;
     /*verilator unroll_disable*/
-    for (int k = 0; k < 2 * SWEEP_CYCLES / 12; k++) begin
+    for (int k = 0; k < 3 * SWEEP_CYCLES / 12 && hold == 0; k++) begin
       @(negedge clk);
-      offered.push_back(cycle);
+      offered        = cycle;
       u_lite.at_edge = 1;
       reg_read(results_address(k % FINGERS, 0), data);
-      lengths.push_back(u_lite.read_cycles);
+      length = u_lite.read_cycles;
+      if (k > 0 && length > previous) hold = offered;
+      previous = length;
     end
-    quickest = lengths.min()[0];
-    foreach (lengths[i]) begin
-      if (hold == 0 && lengths[i] > quickest) hold = offered[i];
-    end
-    if (hold == 0) fail("no results read waited for the engine in two sweeps");
+    if (hold == 0) fail("no results read waited for the engine in three sweeps");
   endtask
 
   // A results read offered at cycle start and cut by a lite reset. Returns
