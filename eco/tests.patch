@@ -1,5 +1,5 @@
 diff --git a/tb/cpich_meas_tb.sv b/tb/cpich_meas_tb.sv
-index be64096..ebc12f0 100644
+index 1035cdf..577458a 100644
 --- a/tb/cpich_meas_tb.sv
 +++ b/tb/cpich_meas_tb.sv
 @@ -246,6 +246,26 @@ module cpich_meas_tb;
@@ -50,7 +50,7 @@ index be64096..ebc12f0 100644
      reg_read(ADDR_PARAMS, params);
      lanes  = int'(params[7:0]);
      sweeps = int'(params[15:8]);
-@@ -1052,7 +1077,7 @@ module cpich_meas_tb;
+@@ -1103,7 +1128,7 @@ module cpich_meas_tb;
      ADDR_ENABLE, ADDR_ENABLE + 16'h4, ADDR_ENABLE + 16'h8, ADDR_ENABLE + 16'hC,
      ADDR_ENABLE + 16'h10, ADDR_ENABLE + 16'h14, ADDR_ENABLE + 16'h18, ADDR_ENABLE + 16'h1C};
    localparam logic [31:0] RESET_MASK [RESET_CHECKS] = '{
@@ -59,7 +59,7 @@ index be64096..ebc12f0 100644
      '1, '1, '1, '1, '1, '1, '1, '1, '1, '1, '1, '1};
  
    task automatic check_reset_values(input string when);
-@@ -1271,7 +1296,7 @@ module cpich_meas_tb;
+@@ -1326,7 +1351,7 @@ module cpich_meas_tb;
            lite_reset(4, 1);
          end
        join
@@ -68,16 +68,16 @@ index be64096..ebc12f0 100644
          fail($sformatf("ID read across a lite reset: %08h, response %b", data, response));
        end
  
-@@ -1294,7 +1319,7 @@ module cpich_meas_tb;
-       end
-     end
+@@ -1372,7 +1397,7 @@ module cpich_meas_tb;
+     if (delayed == 0) fail("no write after a cut results read waited for that read");
+ 
      reg_expect(ADDR_CARRIER, config_words[CONFIG_WORDS], "CARRIER after the lite resets", 32'h3);
 -    reg_expect(ADDR_IRQ_ENABLE, TABLE_FREE | JOB_DONE, "IRQ_ENABLE after the lite resets", STICKY);
 +    reg_expect(ADDR_IRQ_ENABLE, TABLE_FREE | JOB_DONE, "IRQ_ENABLE after the lite resets", IRQ_BITS);
      wait_done(1);
  
      // both resets together, in the middle of a capture and a write
-@@ -1363,7 +1388,7 @@ module cpich_meas_tb;
+@@ -1445,7 +1470,7 @@ module cpich_meas_tb;
      localparam int CARRIER = 2;
  
      // reset values
@@ -86,7 +86,7 @@ index be64096..ebc12f0 100644
      reg_expect(ADDR_PARAMS, 32'(LANES) | (32'(SWEEPS) << 8), "PARAMS", 32'h0000_FFFF);
      check_reset_values("after reset");
  
-@@ -1382,17 +1407,21 @@ module cpich_meas_tb;
+@@ -1464,17 +1489,21 @@ module cpich_meas_tb;
          reg_expect(ADDR_SHIFT + 16'(4 * m), data, $sformatf("SHIFT%0d", m));
        end
      end
@@ -109,9 +109,9 @@ index be64096..ebc12f0 100644
 -    reg_expect(ADDR_ID | 16'h2, BLOCK_ID, "ID at an unaligned address");
 +    reg_expect(ADDR_ID | 16'h2, RELEASE_ID, "ID at an unaligned address");
  
-     // partial strobes are refused
-     reg_read(ADDR_SHIFT, original);
-@@ -1420,7 +1449,7 @@ module cpich_meas_tb;
+     // address and data offered apart, and the next write offered while a
+     // response is held, the idle channel carrying noise
+@@ -1537,7 +1566,7 @@ module cpich_meas_tb;
      reg_expect(ADDR_CARRIER, 32'h2, "CARRIER after unmapped writes", 32'h3);
      reg_expect(ADDR_SHIFT, original, "SHIFT0 after unmapped writes");
      reg_expect(ADDR_CONTROL, 32'd0, "CONTROL after unmapped writes", 32'h1);
@@ -120,7 +120,7 @@ index be64096..ebc12f0 100644
  
      // read-only registers ignore writes
      reg_write(ADDR_ID, 32'hFFFF_FFFF);
-@@ -1430,7 +1459,7 @@ module cpich_meas_tb;
+@@ -1547,7 +1576,7 @@ module cpich_meas_tb;
      reg_write(ADDR_STATUS, BUSY | ARMED | CAPTURE_READY);
      /*verilator unroll_disable*/
      for (int m = 0; m < 8; m++) reg_write(ADDR_ENABLE + 16'(4 * m), 32'hFFFF_FFFF);
@@ -129,7 +129,7 @@ index be64096..ebc12f0 100644
      reg_expect(ADDR_PARAMS, 32'(LANES) | (32'(SWEEPS) << 8), "PARAMS after a write", 32'h0000_FFFF);
      reg_expect(ADDR_IO0, 32'd0, "IO0 after a write", 32'h0FFF_FFFF);
      reg_expect(ADDR_IO1, 32'd0, "IO1 after a write", 32'h0FFF_FFFF);
-@@ -1597,6 +1626,406 @@ module cpich_meas_tb;
+@@ -1714,6 +1743,476 @@ module cpich_meas_tb;
      reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after a core reset", 32'h1);
    endtask
  
@@ -407,10 +407,77 @@ index be64096..ebc12f0 100644
 +  endtask
 +
 +  // --------------------------------------------------------------------------
++  // ARM performed late while the source holds irq high
++  // --------------------------------------------------------------------------
++  // An ARM write that waits behind a cut results read is performed at a clk
++  // edge that the engine sets, which need not be a lite_clk edge. irq must
++  // still be low by the write's response. The job that holds the memory
++  // starts phase cycles after a lite_clk edge, so that the two calls give
++  // that edge both parities.
++  int late_arms = 0;
++
++  task automatic arm_behind_cut_read(input int phase);
++    int unsigned hold;
++    int unsigned sweep_number;
++    int unsigned started;
++    int          quickest;
++    int          found;
++    string       what;
++    what = $sformatf("with ARM performed behind a cut results read, phase %0d", phase);
++
++    core_reset(8);
++    wait_cycles(4);
++    reg_write(ADDR_IRQ_ENABLE, CAPTURE_WAITING);
++    arm();
++    started = started_jobs;
++    @(posedge lite_clk);
++    repeat (phase + 1) @(negedge clk);
++    u_source.at_edge = 1;
++    begin_capture(0);
++    wait_started(started + 1);
++    begin_capture(1);
++    wait_landed();
++    if (irq !== 1'b1) fail({"irq low before the ARM ", what});
++
++    // the point of each sweep at which a write waits behind the cut read
++    find_results_hold(hold);
++    cut_results_read(hold + SWEEP_CYCLES + SWEEP_CYCLES / 2);
++    u_lite.at_edge = 1;
++    reg_write(ADDR_IRQ_ENABLE, CAPTURE_WAITING);
++    quickest     = u_lite.write_cycles;
++    found        = HOLD_SCAN_LAST + 1;
++    sweep_number = 2;
++    /*verilator unroll_disable*/
++    for (int offset = HOLD_SCAN_FIRST; offset <= HOLD_SCAN_LAST && found > HOLD_SCAN_LAST; offset++) begin
++      cut_results_read(hold + SWEEP_CYCLES * sweep_number + offset);
++      sweep_number++;
++      u_lite.at_edge = 1;
++      reg_write(ADDR_IRQ_ENABLE, CAPTURE_WAITING);
++      if (u_lite.write_cycles > quickest) found = offset;
++    end
++    if (found > HOLD_SCAN_LAST) fail({"no write waited behind a cut results read ", what});
++
++    // ARM at that point of the next sweep
++    cut_results_read(hold + SWEEP_CYCLES * sweep_number + found);
++    watch_irq();
++    arm_jobs       = started_jobs;
++    arm_offered    = 1;
++    arm_answered   = 0;
++    u_lite.at_edge = 1;
++    reg_write(ADDR_CONTROL, 32'h1);
++    arm_answered   = 1;
++    if (u_lite.write_cycles > quickest) late_arms++;
++    wait_cycles(8);
++    if (irq_history(2, 1'b0, what)) check_write_effect(irq_changes[1], 0, what);
++    status_expect(BUSY | ARMED | CAPTURE_READY, BUSY | ARMED | CAPTURE_READY, what);
++    core_reset(8);
++  endtask
++
++  // --------------------------------------------------------------------------
 +  // Capture-waiting interrupt run
 +  // --------------------------------------------------------------------------
 +  // Jobs 0 to 3 of the cells case, each capture landing in another state of
-+  // the engine, then the sweeps and the resets.
++  // the engine, then the sweeps, the resets and the late ARM writes.
 +  task automatic test_capture_irq();
 +    load_case("cells", 4);
 +    if (jobs == 0) return;
@@ -529,6 +596,9 @@ index be64096..ebc12f0 100644
 +    sweep(STATUS_CLEAR);
 +    sweep(ARM_WRITE);
 +    resets_with_irq();
++    arm_behind_cut_read(0);
++    arm_behind_cut_read(1);
++    if (late_arms != 2) fail($sformatf("%0d of 2 ARM writes waited behind a cut results read", late_arms));
 +    wait_cycles(8);
 +    reg_expect(ADDR_ID, RELEASE_ID, "ID at the end of the run");
 +  endtask
@@ -536,7 +606,7 @@ index be64096..ebc12f0 100644
    // --------------------------------------------------------------------------
    // Four-state check of the outputs after reset
    // --------------------------------------------------------------------------
-@@ -1628,7 +2057,7 @@ module cpich_meas_tb;
+@@ -1745,7 +2244,7 @@ module cpich_meas_tb;
      wait_cycles(16);
      lite_reset(4);
      wait_cycles(16);
@@ -545,7 +615,7 @@ index be64096..ebc12f0 100644
    endtask
  
    // ==========================================================================
-@@ -1666,6 +2095,7 @@ module cpich_meas_tb;
+@@ -1783,6 +2282,7 @@ module cpich_meas_tb;
        "backpressure": watchdog = 120_000;
        "resets":       watchdog = 200_000;
        "registers":    watchdog = 60_000;
@@ -553,7 +623,7 @@ index be64096..ebc12f0 100644
        default:        watchdog = 20_000;
      endcase
      void'($value$plusargs("watchdog=%d", watchdog));
-@@ -1687,6 +2117,7 @@ module cpich_meas_tb;
+@@ -1804,6 +2304,7 @@ module cpich_meas_tb;
        "backpressure": test_backpressure();
        "resets":       test_resets();
        "registers":    test_registers();
