@@ -557,6 +557,21 @@ module cpich_meas_tb;
     end
   endtask
 
+  // BUSY stays high and JOB_DONE clear until the last record is accepted,
+  // so the sink may hold that record back. The hold ends on a falling edge,
+  // where every input of the design changes.
+  task automatic last_record_held(input int job);
+    if (!u_records.hold_last) return;
+    while (!(m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1)) @(posedge clk);
+    wait_cycles(24);
+    status_expect(BUSY, BUSY | JOB_DONE, $sformatf("with the last record of job %0d held", job));
+    @(negedge clk);
+    u_records.hold_last = 0;
+    wait_done(u_records.jobs_done + 1);
+    @(negedge clk);
+    u_records.hold_last = 1;
+  endtask
+
   // the jobs that a run ends with, for the one call of run_jobs
   int planned_first     = -1;
   int planned_last      = -1;
@@ -603,6 +618,7 @@ module cpich_meas_tb;
           reg_write(ADDR_STATUS, TABLE_FREE);
           arm();
         end else begin
+          last_record_held(j);
           wait_done(base_done + j - first + 1);
           wait_cycles(8);
           status_expect(JOB_DONE | TABLE_FREE, BUSY | ARMED | CAPTURE_READY | JOB_DONE | TABLE_FREE,
@@ -618,6 +634,7 @@ module cpich_meas_tb;
       end
     end
 
+    last_record_held(last);
     wait_done(base_done + last - first + 1);
     wait_cycles(8);
     status_expect(JOB_DONE | TABLE_FREE, BUSY | ARMED | CAPTURE_READY | JOB_DONE | TABLE_FREE, $sformatf("after job %0d", last));
@@ -1017,6 +1034,7 @@ module cpich_meas_tb;
     if (jobs == 0) return;
     u_records.ready_percent = 45;
     u_records.ready_spells  = 1;
+    u_records.hold_last     = 1;
     u_records.figures       = 0;
     u_source.gap_percent    = 30;
     u_lite.response_delay   = 3;

@@ -35,6 +35,7 @@ module record_monitor
   // --------------------------------------------------------------------------
   int          ready_percent = 100;
   bit          ready_spells  = 0;
+  bit          hold_last     = 0;
   bit          figures       = 1;
   int          latency_bound = 0;
   int          latency_max   = -1;
@@ -52,9 +53,11 @@ module record_monitor
   int unsigned seen_jobs = 0;
   int          index     = 0;
 
+  logic ready_q;
+
   initial begin
-    tready = 1'b1;
-    idle   = 1'b1;
+    ready_q = 1'b1;
+    idle    = 1'b1;
     foreach (latency[j]) latency[j] = 0;
     foreach (done_time[j]) done_time[j] = 0.0;
   end
@@ -74,6 +77,7 @@ module record_monitor
   // With ready_spells, tready runs in spells of random ready, single-cycle
   // pulses, long stalls and full rate. Spells begin at random points of the
   // record stream, which lets a stall meet the design's output at any fill.
+  // With hold_last a job's last record is refused while it is offered.
   typedef enum int {SPELL_RANDOM, SPELL_PULSES, SPELL_STALL, SPELL_FULL} spell_t;
 
   spell_t spell      = SPELL_RANDOM;
@@ -82,7 +86,7 @@ module record_monitor
 
   always @(posedge clk) begin
     if (!ready_spells) begin
-      tready <= (ready_percent >= 100) || ($urandom_range(99) < ready_percent);
+      ready_q <= (ready_percent >= 100) || ($urandom_range(99) < ready_percent);
     end else begin
       if (spell_left == 0) begin
         spell      = spell_t'($urandom_range(3));
@@ -91,16 +95,18 @@ module record_monitor
       spell_left--;
 
       case (spell)
-        SPELL_RANDOM: tready <= ($urandom_range(99) < ready_percent);
+        SPELL_RANDOM: ready_q <= ($urandom_range(99) < ready_percent);
         SPELL_PULSES: begin
-          tready <= (pulse_gap == 0);
+          ready_q <= (pulse_gap == 0);
           pulse_gap = (pulse_gap == 0) ? $urandom_range(1, 5) : pulse_gap - 1;
         end
-        SPELL_STALL:  tready <= 1'b0;
-        default:      tready <= 1'b1;
+        SPELL_STALL:  ready_q <= 1'b0;
+        default:      ready_q <= 1'b1;
       endcase
     end
   end
+
+  assign tready = ready_q && !(hold_last && tvalid === 1'b1 && tlast === 1'b1);
 
   // --------------------------------------------------------------------------
   // Records
