@@ -751,8 +751,111 @@ module cpich_meas_tb;
   // --------------------------------------------------------------------------
   // Cell filter
   // --------------------------------------------------------------------------
+  // Wideband power of one antenna over a capture held by the source
+  function automatic logic [27:0] antenna_power(input int slot, input int antenna);
+    logic [27:0]       total;
+    logic [63:0]       beat;
+    logic signed [7:0] sample_i;
+    logic signed [7:0] sample_q;
+    total = '0;
+    for (int c = 0; c < CHIPS; c++) begin
+      beat = u_source.beats[slot * CHIPS + c];
+      for (int p = 0; p < 2; p++) begin
+        sample_i = beat[32 * antenna + 16 * p +: 8];
+        sample_q = beat[32 * antenna + 16 * p + 8 +: 8];
+        total += 28'(int'(sample_i) * int'(sample_i) + int'(sample_q) * int'(sample_q));
+      end
+    end
+    return total;
+  endfunction
+
+  // The capture is zero but for a +2 on antenna 0 and a -1 on antenna 1, so
+  // P is 5 and every symbol rounds to 0. Every RSCP is then 0, and the cell
+  // records follow from the IIR state and P alone, with states small enough
+  // to keep most quotients below saturation, where a wrong low bit of P
+  // shows. Fingers 0 to 127 are enabled and the disabled half follows them
+  // in the slots.
+  task automatic quiet_job(input int slot);
+    localparam int CARRIER = 1;
+    logic [63:0] value;
+    logic [63:0] start_word [CELLS];
+    logic [39:0] kept       [CELLS];
+    logic [31:0] shift_word [4];
+    logic [27:0] power      [2];
+    int          paths      [CELLS];
+    int          shift;
+    int          word;
+
+    // capture
+    for (int c = 0; c < CHIPS; c++) u_source.beats[slot * CHIPS + c] = '0;
+    u_source.beats[slot * CHIPS + 1000][7:0]   = 8'h02;
+    u_source.beats[slot * CHIPS + 2000][63:56] = 8'hFF;
+    power[0] = antenna_power(slot, 0);
+    power[1] = antenna_power(slot, 1);
+
+    // table, cells 0 to 23 with paths
+    foreach (paths[i]) paths[i] = 0;
+    for (int f = 0; f < FINGERS; f++) begin
+      value                            = '0;
+      value[ENTRY_X_LSB +: 18]         = 18'(f + 1);
+      value[ENTRY_Y_LSB +: 18]         = 18'h3_FFFF;
+      value[ENTRY_OFFSET_LSB +: 8]     = 8'(3 * f);
+      value[ENTRY_PHASE_BIT]           = 1'(f);
+      value[ENTRY_CELL_LSB +: 5]       = 5'(f % 24);
+      value[ENTRY_ENABLE_BIT]          = (f < 128);
+      value[ENTRY_RESTART_LSB +: 4]    = 4'(f % 11);
+      write_entry(f, value);
+      for (int a = 0; a < 2; a++) begin
+        u_records.expected[slot * RECORDS + 2 * f + a] =
+            path_record(f, a, 32'd0, f < 128, (f < 128) ? f % 24 : 0);
+      end
+      if (f < 128) paths[f % 24]++;
+    end
+
+    // IIR state and shifts; a word that is not updated keeps its upper bits
+    shift_word = '{default: '0};
+    /*verilator unroll_disable*/
+    for (int i = 0; i < CELLS; i++) begin
+      shift              = i % 10;
+      shift_word[i / 8] |= 32'(shift) << (4 * (i % 8));
+      start_word[i]      = {24'hA5_0000 | 24'(i), 40'(i % 13)};
+      kept[i]            = (paths[i] > 0) ? iir_update(start_word[i][39:0], 40'd0, shift)
+                                          : start_word[i][39:0];
+      write_iir_word(32 * CARRIER + i, start_word[i]);
+      u_records.expected[slot * RECORDS + 2 * FINGERS + i] =
+          cell_record(i, kept[i], ecio(kept[i], 29'(power[0]) + 29'(power[1])), paths[i] > 0, CARRIER);
+    end
+    reg_write(ADDR_CARRIER, 32'(CARRIER));
+    /*verilator unroll_disable*/
+    for (int m = 0; m < 4; m++) reg_write(ADDR_SHIFT + 16'(4 * m), shift_word[m]);
+
+    // job
+    reg_write(ADDR_STATUS, STICKY);
+    arm();
+    u_source.post(slot, CHIPS, CHIPS - 1);
+    wait_started(started_jobs + 1);
+    wait_cycles(32);
+    status_expect(BUSY, BUSY | ARMED | CAPTURE_READY | TABLE_FREE, "after the start of the quiet job");
+    reg_expect(ADDR_IO0, 32'(power[0]), "IO0 of the quiet job", 32'h0FFF_FFFF);
+    reg_expect(ADDR_IO1, 32'(power[1]), "IO1 of the quiet job", 32'h0FFF_FFFF);
+    wait_done(u_records.jobs_done + 1);
+    wait_cycles(8);
+    status_expect(JOB_DONE | TABLE_FREE, STATUS_BITS, "after the quiet job");
+
+    // updated words lose bits 63:40
+    /*verilator unroll_disable*/
+    for (int i = 0; i < CELLS; i++) begin
+      word = 32 * CARRIER + i;
+      read_pair(iir_address(word, 0), value);
+      if (value !== ((paths[i] > 0) ? {24'd0, kept[i]} : start_word[i])) begin
+        fail($sformatf("IIR word of cell %0d after the quiet job: %016h", i, value));
+      end
+    end
+  endtask
+
   task automatic test_cells();
     bit empty_job = 0;
+    quiet_job(MAX_JOBS - 1);
     load_case("cells", 4);
     if (jobs == 0) return;
     for (int j = 0; j < jobs; j++) empty_job |= (enabled_count(j) == 0);
