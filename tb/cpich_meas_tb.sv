@@ -812,7 +812,7 @@ module cpich_meas_tb;
       if (f < 128) paths[f % 24]++;
     end
 
-    // IIR state and shifts; a word that is not updated keeps its upper bits
+    // IIR state and shifts, with upper bits that only an update clears
     shift_word = '{default: '0};
     /*verilator unroll_disable*/
     for (int i = 0; i < CELLS; i++) begin
