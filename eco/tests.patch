@@ -1,5 +1,5 @@
 diff --git a/tb/cpich_meas_tb.sv b/tb/cpich_meas_tb.sv
-index 1035cdf..577458a 100644
+index 8535227..09ae5af 100644
 --- a/tb/cpich_meas_tb.sv
 +++ b/tb/cpich_meas_tb.sv
 @@ -246,6 +246,26 @@ module cpich_meas_tb;
@@ -41,7 +41,7 @@ index 1035cdf..577458a 100644
    task automatic reg_write(input logic [15:0] address, input logic [31:0] data,
                             input logic [1:0] want = RESP_OKAY, input logic [3:0] strobe = 4'hF);
      logic [1:0] response;
-@@ -651,7 +676,7 @@ module cpich_meas_tb;
+@@ -668,7 +693,7 @@ module cpich_meas_tb;
      watch_unknown = 1;
      wait_cycles(8);
  
@@ -50,7 +50,7 @@ index 1035cdf..577458a 100644
      reg_read(ADDR_PARAMS, params);
      lanes  = int'(params[7:0]);
      sweeps = int'(params[15:8]);
-@@ -1103,7 +1128,7 @@ module cpich_meas_tb;
+@@ -1224,7 +1249,7 @@ module cpich_meas_tb;
      ADDR_ENABLE, ADDR_ENABLE + 16'h4, ADDR_ENABLE + 16'h8, ADDR_ENABLE + 16'hC,
      ADDR_ENABLE + 16'h10, ADDR_ENABLE + 16'h14, ADDR_ENABLE + 16'h18, ADDR_ENABLE + 16'h1C};
    localparam logic [31:0] RESET_MASK [RESET_CHECKS] = '{
@@ -59,7 +59,7 @@ index 1035cdf..577458a 100644
      '1, '1, '1, '1, '1, '1, '1, '1, '1, '1, '1, '1};
  
    task automatic check_reset_values(input string when);
-@@ -1326,7 +1351,7 @@ module cpich_meas_tb;
+@@ -1447,7 +1472,7 @@ module cpich_meas_tb;
            lite_reset(4, 1);
          end
        join
@@ -68,7 +68,7 @@ index 1035cdf..577458a 100644
          fail($sformatf("ID read across a lite reset: %08h, response %b", data, response));
        end
  
-@@ -1372,7 +1397,7 @@ module cpich_meas_tb;
+@@ -1493,7 +1518,7 @@ module cpich_meas_tb;
      if (delayed == 0) fail("no write after a cut results read waited for that read");
  
      reg_expect(ADDR_CARRIER, config_words[CONFIG_WORDS], "CARRIER after the lite resets", 32'h3);
@@ -77,7 +77,7 @@ index 1035cdf..577458a 100644
      wait_done(1);
  
      // both resets together, in the middle of a capture and a write
-@@ -1445,7 +1470,7 @@ module cpich_meas_tb;
+@@ -1566,7 +1591,7 @@ module cpich_meas_tb;
      localparam int CARRIER = 2;
  
      // reset values
@@ -86,7 +86,7 @@ index 1035cdf..577458a 100644
      reg_expect(ADDR_PARAMS, 32'(LANES) | (32'(SWEEPS) << 8), "PARAMS", 32'h0000_FFFF);
      check_reset_values("after reset");
  
-@@ -1464,17 +1489,21 @@ module cpich_meas_tb;
+@@ -1585,17 +1610,21 @@ module cpich_meas_tb;
          reg_expect(ADDR_SHIFT + 16'(4 * m), data, $sformatf("SHIFT%0d", m));
        end
      end
@@ -111,7 +111,7 @@ index 1035cdf..577458a 100644
  
      // address and data offered apart, and the next write offered while a
      // response is held, the idle channel carrying noise
-@@ -1537,7 +1566,7 @@ module cpich_meas_tb;
+@@ -1658,7 +1687,7 @@ module cpich_meas_tb;
      reg_expect(ADDR_CARRIER, 32'h2, "CARRIER after unmapped writes", 32'h3);
      reg_expect(ADDR_SHIFT, original, "SHIFT0 after unmapped writes");
      reg_expect(ADDR_CONTROL, 32'd0, "CONTROL after unmapped writes", 32'h1);
@@ -120,7 +120,7 @@ index 1035cdf..577458a 100644
  
      // read-only registers ignore writes
      reg_write(ADDR_ID, 32'hFFFF_FFFF);
-@@ -1547,7 +1576,7 @@ module cpich_meas_tb;
+@@ -1668,7 +1697,7 @@ module cpich_meas_tb;
      reg_write(ADDR_STATUS, BUSY | ARMED | CAPTURE_READY);
      /*verilator unroll_disable*/
      for (int m = 0; m < 8; m++) reg_write(ADDR_ENABLE + 16'(4 * m), 32'hFFFF_FFFF);
@@ -129,7 +129,7 @@ index 1035cdf..577458a 100644
      reg_expect(ADDR_PARAMS, 32'(LANES) | (32'(SWEEPS) << 8), "PARAMS after a write", 32'h0000_FFFF);
      reg_expect(ADDR_IO0, 32'd0, "IO0 after a write", 32'h0FFF_FFFF);
      reg_expect(ADDR_IO1, 32'd0, "IO1 after a write", 32'h0FFF_FFFF);
-@@ -1714,6 +1743,476 @@ module cpich_meas_tb;
+@@ -1835,6 +1864,476 @@ module cpich_meas_tb;
      reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after a core reset", 32'h1);
    endtask
  
@@ -606,7 +606,7 @@ index 1035cdf..577458a 100644
    // --------------------------------------------------------------------------
    // Four-state check of the outputs after reset
    // --------------------------------------------------------------------------
-@@ -1745,7 +2244,7 @@ module cpich_meas_tb;
+@@ -1866,7 +2365,7 @@ module cpich_meas_tb;
      wait_cycles(16);
      lite_reset(4);
      wait_cycles(16);
@@ -615,7 +615,7 @@ index 1035cdf..577458a 100644
    endtask
  
    // ==========================================================================
-@@ -1783,6 +2282,7 @@ module cpich_meas_tb;
+@@ -1904,6 +2403,7 @@ module cpich_meas_tb;
        "backpressure": watchdog = 120_000;
        "resets":       watchdog = 200_000;
        "registers":    watchdog = 60_000;
@@ -623,7 +623,7 @@ index 1035cdf..577458a 100644
        default:        watchdog = 20_000;
      endcase
      void'($value$plusargs("watchdog=%d", watchdog));
-@@ -1804,6 +2304,7 @@ module cpich_meas_tb;
+@@ -1925,6 +2425,7 @@ module cpich_meas_tb;
        "backpressure": test_backpressure();
        "resets":       test_resets();
        "registers":    test_registers();
