@@ -278,10 +278,13 @@ last beat without ``s_axis_tlast``        The held beat is judged only when it i
                                           taken and discarded with CAPTURE_ERROR, no job
                                           starts, and ARM stays set for the next capture.
 ARM performed in the cycle in which the   The source stays low, so ``irq`` does not
-source would rise                         rise. The job starts. An access is performed
-                                          at a ``clk`` edge that is also a ``lite_clk``
-                                          edge, so a level that rose for that one cycle
-                                          would not reach ``irq`` either.
+source would rise                         rise. The job starts. Most accesses are
+                                          performed at a ``clk`` edge that is also a
+                                          ``lite_clk`` edge, but one taken right after
+                                          a lite reset that cut a window access waits
+                                          for that access and can be performed between
+                                          ``lite_clk`` edges, where a level that rose
+                                          for one cycle would reach ``irq``.
 ARM performed while the source is high    The level falls at the edge that performs the
                                           write, as above.
 IRQ_ENABLE bit 2 written in the cycle in  The level takes the enable's new value one

@@ -311,7 +311,8 @@ accepted. With ``m_axis_tready`` held high it is at most
 
     176 x ceil(512 / L) + 1,024 cycles
 
-which is 12,288 at 8 lanes. The sum is made of the start (3 cycles to
+which is 12,288 at 8 lanes and 10,176 at the 10 lanes of the built
+block. The sum is made of the start (3 cycles to
 the job start and L + 4 more for the first table reads), 176 cycles for
 each sweep, and a tail under 900 cycles: the
 lane and estimator pipelines, the write of the last sweep's results
