@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include tools/eco.mk
+include tools/proof.mk
 
 DESIGN    := cpich_meas
 BUILD_DIR ?= build/$(DESIGN)
@@ -47,6 +48,7 @@ include tools/checks.mk
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: all synth floorplan place cts route gds views release-views picture views-check memory-paths power-signoff check check-route equivalence \
+        mutant-proofs mutant-proof-check \
         early signoff ci-flow ci ci-eco check-clocks model-test cases-check signoff-function clean FORCE
 all: gds
 
@@ -373,6 +375,39 @@ check-clocks: $(BUILD_DIR)/6_final.def
 # The last netlist against the RTL, with scan held off
 equivalence: $(BUILD_DIR)/6_final.def
 	$(call timed,equivalence,$(EQUIVALENCE_RUN) $(BUILD_DIR) $(RTL_FILES),equivalence.log)
+
+#------------------------------------------------------------------------------
+# Mutant proofs
+#------------------------------------------------------------------------------
+# Each case of tests/cases/mutants is proved against the RTL unit that it
+# names, or the whole block with lite_clk at half of clk, from reset. Cases
+# of release 1.1 (eco1-*) take the patched copy. Only an equal verdict
+# passes; a difference or no answer is listed and fails the target.
+MUTANT_DIR   := build/mutants
+MUTANT_CASES ?= $(sort $(wildcard tests/cases/mutants/base-*.case tests/cases/mutants/eco1-*.case))
+
+mutant-proofs: $(if $(filter eco1-%,$(notdir $(MUTANT_CASES))),$(ECO_SRC)/applied)
+	mkdir -p $(MUTANT_DIR)
+	: > $(MUTANT_DIR)/verdicts.txt
+	status=0; \
+	for case in $(MUTANT_CASES); do \
+	    name=$$(basename $$case .case); \
+	    files="$(RTL_FILES)"; \
+	    case $$name in eco1-*) files="$(ECO_RTL_FILES)";; esac; \
+	    start=$$(date +%s); \
+	    $(MUTANT_PROOF_RUN) $$case $(MUTANT_DIR)/$$name $$files > $(MUTANT_DIR)/$$name.log 2>&1 || status=1; \
+	    printf '%-22s %-10s %5d s\n' $$name "$$(cat $(MUTANT_DIR)/$$name/result.txt 2>/dev/null || echo 'no answer')" \
+	        $$(( $$(date +%s) - start )) | tee -a $(MUTANT_DIR)/verdicts.txt; \
+	done; \
+	exit $$status
+
+# The proof step itself: an edit that keeps every output must pass, and an
+# inverted record bit must end as a difference (exit 1).
+mutant-proof-check:
+	$(MUTANT_PROOF_RUN) tests/cases/mutants/check-fill-term.case $(MUTANT_DIR)/check-fill-term $(RTL_FILES)
+	status=0; \
+	$(MUTANT_PROOF_RUN) tests/cases/mutants/check-tdata-bit.case $(MUTANT_DIR)/check-tdata-bit $(RTL_FILES) || status=$$?; \
+	test $$status -eq 1
 
 #------------------------------------------------------------------------------
 # Sign-off
