@@ -1,7 +1,6 @@
 #==============================================================================
-# proof.mk : tool command lines of the mutant proofs
+# proof.mk : tool command line of the mutant proofs
 #==============================================================================
 
 # One mutant case against its RTL unit: CASE_FILE WORK_DIR, then the RTL files
-MUTANT_PROOF_RUN        = tools/prove_mutant.sh
-MUTANT_PROOF_TOOL_FILES = tools/proof.mk tools/prove_mutant.sh
+MUTANT_PROOF_RUN = tools/prove_mutant.sh
