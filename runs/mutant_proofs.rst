@@ -124,20 +124,27 @@ points but not ``irq``. The model fails an inverted ``irq`` and a
 ``lite_clk`` on every ``clk`` edge, as it must. An earlier model through
 Yosys's ``clk2fflogic`` proved even the inverted ``irq``, because its
 clock never toggled, and was dropped.
-A bounded check of a miter from reset (both copies from an all-zero
-power-up, 8 reset cycles, the AXI4-Lite inputs and ``lite_rst_n``
-changing only at ``lite_clk`` edges) then found a difference at
-``irq`` in cycle 34. In that trace ``lite_rst_n`` is asserted at the
-``lite_clk`` edge where an ARM write's ``register_write`` rises, with
-``capture_ready`` rising in the same cycle and the interrupt enabled.
-Earlier steps of the trace also pulse ``lite_rst_n`` during writes. The
-write is performed at the next ``clk`` edge, which is not a ``lite_clk``
-edge, so the mutant's one-cycle level is sampled by the following
-``lite_clk`` edge and ``irq`` is high for one ``lite_clk`` cycle in the
-mutant. The trace was not replayed in the simulator, and these scripts
-are not part of the flow. If it holds, the review's premise that every
-access is performed at a ``lite_clk`` edge fails at an ARM write cut by a
-lite reset, and a ``capture_irq`` step with that timing could catch E9.
+
+A bounded check of a miter from reset then found a difference at
+``irq`` in cycle 34. Both copies started from an all-zero power-up with
+8 reset cycles, and the AXI4-Lite inputs and ``lite_rst_n`` changed only
+at ``lite_clk`` edges. In its trace an ARM write's ``register_write``
+rises at a ``lite_clk`` edge with ``lite_rst_n`` pulsing around it and
+``capture_ready`` rising in the same cycle. The write is performed at
+the next ``clk`` edge, which is not a ``lite_clk`` edge, so the mutant's
+one-cycle level is sampled by the following ``lite_clk`` edge and
+``irq`` is high for one ``lite_clk`` cycle in the mutant. A replay of
+the trace on the two harnesses in the simulator showed the same
+difference at ``irq`` in the same cycle, but it also tripped the RTL's
+``start_armed`` assertion: the trace starts a job while not armed,
+which the sweeper never does. With that rule and the grant rules taken
+as assumptions, the bounded check again found a difference at ``irq`` in
+cycle 34, but the replay of that trace tripped ``start_armed`` as well,
+so the two models disagree somewhere and the result is not confirmed.
+These scripts are not part of the flow. If a legal trace exists, the
+review's premise that every access is performed at a ``lite_clk`` edge
+fails at an ARM write beside a lite reset, and a ``capture_irq`` step
+with that timing could catch E9.
 
 3 Checks of the proof step
 ==========================
