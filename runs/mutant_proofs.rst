@@ -110,9 +110,9 @@ cycle at an ARM write. With ``lite_clk`` at half of ``clk`` the design
 review holds that ``irq`` never samples it, but the proofs at
 ``lite_regs_clocks`` and at the block found no relation within their
 budgets. With ``clk`` and ``lite_clk`` as two free clocks the mutant
-differs at ``irq`` (frame 34), as the review expects. That job needs
-crossings taken at best effort and the control rule off, and without
-them it is refused.
+differs at ``irq`` (frame 34), as the review expects. That job needs two
+of the equivalence tool's guards on clock crossings relaxed, as
+``tools/mutant_proofs.txt`` notes, and is refused without.
 
 Because the equivalence tool gave no answer, E9 was also tried with
 Yosys and SymbiYosys on ``lite_regs``. In that model every ``lite_clk``
