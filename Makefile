@@ -492,8 +492,10 @@ signoff-function: $(MACRO_LIBS)
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # The ECO on CI's own routed layout: its route check, its equivalence with
-# the patched RTL and the scope of the change
+# the patched RTL and the scope of the change; before it, the patched bench
 ci-eco: $(MACRO_LIBS)
+	$(MAKE) eco1-src
+	$(MAKE) bench BENCH_ROOT=$(ECO_SRC)
 	$(MAKE) eco1
 	$(MAKE) BUILD_DIR=$(ECO_DIR) check-route
 	$(MAKE) BUILD_DIR=$(ECO_DIR) equivalence
@@ -505,6 +507,7 @@ ci: $(MACRO_LIBS)
 	$(MAKE) cases-check
 	$(MAKE) bench-random-start
 	$(MAKE) signoff-function
+	$(MAKE) mutant-proof-check
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) ci-eco
