@@ -177,9 +177,9 @@ V7     low       The func SDC view lacked the driving cell,   Each SDC view is w
 
 A reading of the capture-waiting interrupt and of its ECO on release
 1.0's layout gave the first five cases below. The next three were seen
-in trials of the ECO stage, and the last in a mutant draw. The runs
-named are in the record of release 1.1 in runs/ and the bench run
-``capture_irq``.
+in trials of the ECO stage, and the last in a mutant draw, whose answer
+came with release 1.1.1. The runs named are in the records of releases
+1.1 and 1.1.1 in runs/ and the bench run ``capture_irq``.
 
 =====  ========  ===========================================  ======================================  =====================
 ID     Severity  Failing case                                 Fix                                     Covered by
@@ -212,8 +212,38 @@ E7     high      The cones run 280 um from the beat counter   A first repair on 
                  missed by 240 ps after the first route.      the new cells, released cells held.
 E8     low       Repair moved one released cell by a site     The stage puts released cells back in   frozen ``placement``
                  beside a new one.                            their places before legalizing.
-E9     low       Without the ``!arm_write`` term the level    None: every access is performed at a    mutant draw of
-                 rises for one clk cycle at an ARM write in   ``clk`` edge that is also a             ``--seed 4`` (survivor
-                 the rise's cycle, but ``irq`` never samples  ``lite_clk`` edge, so the pins show no  28), listed
-                 it, so no bench run catches its mutant.      difference. The term stays.
+E9     medium    Without the ``!arm_write`` term the level    The term stays. Release 1.1.1's bench   ``capture_irq`` (ARM
+                 stays high one ``clk`` cycle after an ARM    performs ARM behind a cut results read  behind a cut results
+                 write. Most accesses are performed at a      on both ``lite_clk`` phases and checks  read), which catches
+                 ``lite_clk`` edge, where ``irq`` misses      that ``irq`` is low from the cycle of   mutant 28 of draw
+                 that cycle, but one taken after a lite       the write's response, and the           ``--seed 4``
+                 reset that cut a window access is            interface no longer says that every
+                 performed between the edges, and ``irq``     access is performed on a ``lite_clk``
+                 then stays high one ``lite_clk`` cycle too   edge.
+                 long.
+=====  ========  ===========================================  ======================================  =====================
+
+7 Survivors of the signed-off mutant draw
+=========================================
+
+Release 1.1.1 answers each survivor of the signed-off draw, which is
+the same in both configurations, as the table below gives. The record
+of release 1.1.1 in runs/ answers the survivors of the other draws.
+
+=====  ========  ===========================================  ======================================  =====================
+ID     Severity  Failing case                                 Fix                                     Covered by
+=====  ========  ===========================================  ======================================  =====================
+M1     low       Mutant 18 (egress, ``fill_slot`` stuck at 0  None: the compare is false whenever a   mutants (listed
+                 in the read-slot compare) blocks a slot      read is pending, and the one-cycle      survivor); the
+                 fill for one cycle after a read into slot    delay of slot 1 at the start of egress  proofs of the record
+                 0. No ready pattern shows it at the result   is met before slot 0 drains. The        of release 1.1.1 did
+                 stream.                                      equivalence tool decided no proof of    not finish
+                                                              it within its budget, so it stays
+                                                              listed.
+M2     medium    Mutant 99 (``request_data`` loads on every   None in the RTL. The resets run now     resets (writes behind
+                 ``lite_clk`` edge) survived because the      performs writes behind a results read   a cut results read)
+                 clk side takes an access at the edge after   that a lite reset cut while the
+                 its acceptance, before the data changes.     estimator holds the results memory,
+                 An access that waits for a cut window        and the mutant then writes noise.
+                 access takes its data late.
 =====  ========  ===========================================  ======================================  =====================

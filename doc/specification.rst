@@ -584,3 +584,65 @@ the equivalence check proved the routed netlist equal to the RTL. The
 check must list the five compare points of section 10.2 and no other,
 as eco/scope_points.txt gives. The equivalence check also proves the
 ECO's final netlist equal to the patched RTL.
+
+11 Verification
+===============
+
+11.1 Testbench
+--------------
+
+The testbench drives the block at its ports and checks every result
+record against the cases that the bit-exact model writes, and every
+register read against the values of the interface description. It has
+one run for each subject, as the table below gives. Release 1.1's
+patched bench adds the run ``capture_irq``. Every run also checks the
+AXI4-Lite protocol at every ``lite_clk`` edge: no ready rises before its
+valids, ``s_axil_awready`` equals ``s_axil_wready``, one access is open
+at a time, and a response holds while its ready is low.
+
+=============  ============================================================  ================
+Run            Checks                                                        Sections
+=============  ============================================================  ================
+workload       three full jobs, each capture streaming in while the          3, 3.9, 7
+               previous job runs; latency and the power window
+quarter        three jobs with 64 fingers enabled; the power window          3.2, 7
+idle           a capture that waits unarmed for 4,000 cycles, then a job     3.1, 7
+offsets        offsets, sample phases, frame restarts and saturated          3.3 to 3.6
+               samples
+cells          the cell filter over four jobs, one without enabled           2.4, 3.6, 3.7
+               fingers. First a quiet job whose capture gives P = 5 and
+               zero RSCPs, whose records, IO0, IO1 and IIR words follow
+               from the IIR state and P alone (release 1.1.1)
+malformed      short, long and unterminated captures, dropped tails          2.2
+collide        firmware accesses that meet a running job                     interface 4.4
+backpressure   random and stalled ``m_axis_tready``, gaps in the samples,    3.8, interface
+               late responses; each job's last record held back, with BUSY   4.2
+               set and JOB_DONE clear until it is accepted (release 1.1.1)
+resets         core and lite resets in every cycle of every kind of          4, interface
+               access, during a capture, the sweeps and egress; writes       4.1, 4.3
+               taken right after a lite reset that cut a results read
+               while the estimator holds the results memory, at 19
+               offsets, each read back, at least one of them performed
+               late (release 1.1.1)
+registers      the register map, strobes, unmapped and read-only             interface 4.1
+               addresses, the windows, a job without fingers, ``irq`` for    to 4.3
+               each sticky bit; address and data offered up to 3 cycles
+               apart in either order, and the next write offered while a
+               response is held (release 1.1.1)
+xcheck         no unknown output after reset, in four states                 4
+capture_irq    the capture-waiting interrupt, every row of the interface's   interface 4.5
+               table; an ARM write performed late behind a cut results
+               read, on either ``lite_clk`` phase, with ``irq`` low from
+               the cycle of its response (release 1.1.1)
+=============  ============================================================  ================
+
+11.2 Mutants
+------------
+
+The sign-off command draws 30 mutants over all modules and 20 in the
+control logic, and the runs must catch 26 and 14 of them. The bench of
+release 1.1.1 reaches both bars in the signed-off draw and in five more
+draws of each configuration. A survivor of a draw is answered by a test
+that catches it, by an argument that it changes no port, or by the
+outcome that the interface leaves open, as the record of release 1.1.1
+in runs/ gives for each.
