@@ -13,7 +13,7 @@ must equal the design at every output from reset, under the clocks as the
 block receives them. ``make mutant-proofs`` runs one proof for each case
 of ``tests/cases/mutants``, and ``make mutant-proof-check`` shows that the
 step passes an edit that keeps every output and fails one that does not.
-The tools and their settings are in ``tools/README.rst``.
+The tools that run the proofs, and their settings, are given in tools/.
 
 1 Method
 ========
@@ -94,8 +94,9 @@ start of each job's path phase, and the read follows a cycle later.
 ``egress_read`` also takes part in the estimator's arbitration of the
 results memory (``results_grant``), so a window read of the results
 memory that waits in that cycle is granted one cycle earlier in the
-mutant. A test that reads the results window at the start of the path
-phase could therefore catch it through the AXI4-Lite read timing.
+mutant. The read returns the same data, and the interface bounds the
+wait of a window access but does not give it, so no test can judge that
+cycle.
 
 Mutants 101 and 108 of base-s2 and 10 of base-s3 open a clock gate more
 often. At the unit they differ at once: 108 at ``lane_clock_enable``,
@@ -111,8 +112,8 @@ review holds that ``irq`` never samples it, but the proofs at
 ``lite_regs_clocks`` and at the block found no relation within their
 budgets. With ``clk`` and ``lite_clk`` as two free clocks the mutant
 differs at ``irq`` (frame 34), as the review expects. That job needs two
-of the equivalence tool's guards on clock crossings relaxed, as
-``tools/mutant_proofs.txt`` notes, and is refused without.
+of the equivalence tool's guards on clock crossings relaxed, as the
+proofs' log excerpts in tools/ note, and is refused without.
 
 Because the equivalence tool gave no answer, E9 was also tried with
 Yosys and SymbiYosys on ``lite_regs``. In that model every ``lite_clk``
@@ -141,10 +142,15 @@ which the sweeper never does. With that rule and the grant rules taken
 as assumptions, the bounded check again found a difference at ``irq`` in
 cycle 34, but the replay of that trace tripped ``start_armed`` as well,
 so the two models disagree somewhere and the result is not confirmed.
-These scripts are not part of the flow. If a legal trace exists, the
-review's premise that every access is performed at a ``lite_clk`` edge
-fails at an ARM write beside a lite reset, and a ``capture_irq`` step
-with that timing could catch E9.
+These scripts are not part of the flow.
+
+The bench settles E9 without them. An access taken right after a lite
+reset that cut a window access waits for that access and is performed
+between ``lite_clk`` edges, and release 1.1.1's ``capture_irq`` run
+writes ARM in that way and catches the mutant at ``irq`` (runs,
+document *Release 1.1.1, a stronger bench*). The same timing shows
+mutant 18 at the pins only as a results-window read answered one cycle
+earlier, a wait that the interface leaves open (its section 4.3).
 
 3 Checks of the proof step
 ==========================
