@@ -11,7 +11,7 @@ cpich_meas,exceptions,2
 cpich_meas,hold_slack_ns,0.011643
 cpich_meas,latency_slack_cycles,375
 cpich_meas,period_ns,0.7407
-cpich_meas,power_mw,99.2415
+cpich_meas,power_mw,99.2416
 cpich_meas,setup_slack_ns,0.009803
 cpich_meas,synth_cells,79179
 cpich_meas,timed_endpoints,66998
@@ -28,7 +28,7 @@ cpich_meas_eco1,exceptions,2
 cpich_meas_eco1,hold_slack_ns,0.011641
 cpich_meas_eco1,latency_slack_cycles,375
 cpich_meas_eco1,period_ns,0.7407
-cpich_meas_eco1,power_mw,99.2531
+cpich_meas_eco1,power_mw,99.2532
 cpich_meas_eco1,setup_slack_ns,0.008328
 cpich_meas_eco1,synth_cells,79059
 cpich_meas_eco1,timed_endpoints,67002
