@@ -237,9 +237,9 @@ M1     low       Mutant 18 (egress, ``fill_slot`` stuck at 0  None: the compare 
                  in the read-slot compare) blocks a slot      read is pending, and the one-cycle      survivor); the
                  fill for one cycle after a read into slot    delay of slot 1 at the start of egress  proofs of the record
                  0. No ready pattern shows it at the result   is met before slot 0 drains. The        of release 1.1.1 did
-                 stream.                                      equivalence tool decided no proof of    not finish
-                                                              it within its budget, so it stays
-                                                              listed.
+                 stream, and a results-window read waiting    equivalence tool decided no proof of    not finish
+                 in that cycle is answered a cycle earlier,   it within its budget, so it stays
+                 a wait that the interface leaves open.       listed.
 M2     medium    Mutant 99 (``request_data`` loads on every   None in the RTL. The resets run now     resets (writes behind
                  ``lite_clk`` edge) survived because the      performs writes behind a results read   a cut results read)
                  clk side takes an access at the edge after   that a lite reset cut while the
