@@ -37,6 +37,9 @@ Run    Lanes    Flow     Stage         WNS      TNS    Hold    Overflow  DRC    
 19     10       bc7dde7  sign-off      +8.3     0      +11.6   0         0      14,677    95,123  release_1_1.rst
 20     10       599db49  release       +8.3     0      +11.6   0         0      14,677    95,123  release_1_1.rst
 21     10       599db49  release       +9.8     0      +11.6   0         0      14,665    94,992  release_1_1.rst
+22     10       f93e8f3  sign-off      +8.3     0      +11.6   0         0      14,677    95,123  release_1_1_1.rst
+23     10       a632ce6  release       +8.3     0      +11.6   0         0      14,677    95,123  release_1_1_1.rst
+24     10       a632ce6  release       +9.8     0      +11.6   0         0      14,665    94,992  release_1_1_1.rst
 =====  =======  =======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
 
 Run 1 is before the row-read selects were copied per slice. Runs 3 to 6
@@ -62,6 +65,8 @@ sign-off of both releases from a clean checkout (runs 18 and 19), whose
 layouts equal those of runs 14 and 16 byte for byte. Run 18's release
 1.1 configuration failed its fault check, which run 19 passed, and run
 20 and 21 are the release runs of release 1.1 and of release 1.0 on
-run 19's build. Their
-slack figures are the sign-off command's, except run 16's, which are
-the flow's.
+run 19's build. Runs 22 to 24 are release 1.1.1, whose bench alone
+changed: the whole sign-off of both releases from a clean checkout,
+whose layouts equal those of run 19 byte for byte, and the release runs
+of release 1.1 and of release 1.0 on its build. Their slack figures are
+the sign-off command's, except run 16's, which are the flow's.
