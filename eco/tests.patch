@@ -1,5 +1,5 @@
 diff --git a/tb/cpich_meas_tb.sv b/tb/cpich_meas_tb.sv
-index 8535227..09ae5af 100644
+index 3eb2dde..17cdd03 100644
 --- a/tb/cpich_meas_tb.sv
 +++ b/tb/cpich_meas_tb.sv
 @@ -246,6 +246,26 @@ module cpich_meas_tb;
@@ -77,7 +77,7 @@ index 8535227..09ae5af 100644
      wait_done(1);
  
      // both resets together, in the middle of a capture and a write
-@@ -1566,7 +1591,7 @@ module cpich_meas_tb;
+@@ -1564,7 +1589,7 @@ module cpich_meas_tb;
      localparam int CARRIER = 2;
  
      // reset values
@@ -86,7 +86,7 @@ index 8535227..09ae5af 100644
      reg_expect(ADDR_PARAMS, 32'(LANES) | (32'(SWEEPS) << 8), "PARAMS", 32'h0000_FFFF);
      check_reset_values("after reset");
  
-@@ -1585,17 +1610,21 @@ module cpich_meas_tb;
+@@ -1583,17 +1608,21 @@ module cpich_meas_tb;
          reg_expect(ADDR_SHIFT + 16'(4 * m), data, $sformatf("SHIFT%0d", m));
        end
      end
@@ -111,7 +111,7 @@ index 8535227..09ae5af 100644
  
      // address and data offered apart, and the next write offered while a
      // response is held, the idle channel carrying noise
-@@ -1658,7 +1687,7 @@ module cpich_meas_tb;
+@@ -1656,7 +1685,7 @@ module cpich_meas_tb;
      reg_expect(ADDR_CARRIER, 32'h2, "CARRIER after unmapped writes", 32'h3);
      reg_expect(ADDR_SHIFT, original, "SHIFT0 after unmapped writes");
      reg_expect(ADDR_CONTROL, 32'd0, "CONTROL after unmapped writes", 32'h1);
@@ -120,7 +120,7 @@ index 8535227..09ae5af 100644
  
      // read-only registers ignore writes
      reg_write(ADDR_ID, 32'hFFFF_FFFF);
-@@ -1668,7 +1697,7 @@ module cpich_meas_tb;
+@@ -1666,7 +1695,7 @@ module cpich_meas_tb;
      reg_write(ADDR_STATUS, BUSY | ARMED | CAPTURE_READY);
      /*verilator unroll_disable*/
      for (int m = 0; m < 8; m++) reg_write(ADDR_ENABLE + 16'(4 * m), 32'hFFFF_FFFF);
@@ -129,7 +129,7 @@ index 8535227..09ae5af 100644
      reg_expect(ADDR_PARAMS, 32'(LANES) | (32'(SWEEPS) << 8), "PARAMS after a write", 32'h0000_FFFF);
      reg_expect(ADDR_IO0, 32'd0, "IO0 after a write", 32'h0FFF_FFFF);
      reg_expect(ADDR_IO1, 32'd0, "IO1 after a write", 32'h0FFF_FFFF);
-@@ -1835,6 +1864,476 @@ module cpich_meas_tb;
+@@ -1824,6 +1853,476 @@ module cpich_meas_tb;
      reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after a core reset", 32'h1);
    endtask
  
@@ -606,7 +606,7 @@ index 8535227..09ae5af 100644
    // --------------------------------------------------------------------------
    // Four-state check of the outputs after reset
    // --------------------------------------------------------------------------
-@@ -1866,7 +2365,7 @@ module cpich_meas_tb;
+@@ -1855,7 +2354,7 @@ module cpich_meas_tb;
      wait_cycles(16);
      lite_reset(4);
      wait_cycles(16);
@@ -615,7 +615,7 @@ index 8535227..09ae5af 100644
    endtask
  
    // ==========================================================================
-@@ -1904,6 +2403,7 @@ module cpich_meas_tb;
+@@ -1893,6 +2392,7 @@ module cpich_meas_tb;
        "backpressure": watchdog = 120_000;
        "resets":       watchdog = 200_000;
        "registers":    watchdog = 60_000;
@@ -623,7 +623,7 @@ index 8535227..09ae5af 100644
        default:        watchdog = 20_000;
      endcase
      void'($value$plusargs("watchdog=%d", watchdog));
-@@ -1925,6 +2425,7 @@ module cpich_meas_tb;
+@@ -1914,6 +2414,7 @@ module cpich_meas_tb;
        "backpressure": test_backpressure();
        "resets":       test_resets();
        "registers":    test_registers();

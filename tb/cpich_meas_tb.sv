@@ -1551,8 +1551,6 @@ module cpich_meas_tb;
     logic [27:0] power [2];
     logic [39:0] filtered [CELLS];
     logic [63:0] beat;
-    logic signed [7:0] sample_i;
-    logic signed [7:0] sample_q;
     int          spread [5] = '{0, 31, 32, 100, 255};
     logic [15:0] unmapped [15] = '{16'h0020, 16'h003C, 16'h0050, 16'h0060, 16'h007C, 16'h00A0,
                                  16'h0100, 16'h0FFC, 16'h1800, 16'h1FFC, 16'h3400, 16'h3FFC,
@@ -1726,17 +1724,8 @@ module cpich_meas_tb;
       if (c % 97 == 0) beat = 64'h8080_8080_8080_8080;
       u_source.beats[SLOT * CHIPS + c] = beat;
     end
-    power = '{28'd0, 28'd0};
-    for (int c = 0; c < CHIPS; c++) begin
-      beat = u_source.beats[SLOT * CHIPS + c];
-      for (int a = 0; a < 2; a++) begin
-        for (int p = 0; p < 2; p++) begin
-          sample_i = beat[32 * a + 16 * p +: 8];
-          sample_q = beat[32 * a + 16 * p + 8 +: 8];
-          power[a] += 28'(int'(sample_i) * int'(sample_i) + int'(sample_q) * int'(sample_q));
-        end
-      end
-    end
+    power[0] = antenna_power(SLOT, 0);
+    power[1] = antenna_power(SLOT, 1);
     /*verilator unroll_disable*/
     for (int i = 0; i < CELLS; i++) begin
       filtered[i] = (i % 3 == 0) ? 40'd0 : 40'(i) * 40'd987_654_321;
