@@ -356,6 +356,22 @@ HOME in 926 s, beside run 22 and the draws of ``--seed 7`` and ``--seed
 function groups), the patched bench before the ECO, and the proof
 step's own check.
 
+After the release
+=================
+
+Commit 495b299, after release 1.1.1, lets the registers run take its
+wideband power from the function that the quiet job added, instead of
+its own copy of the same sum, and regenerates the ECO bench patch so
+that it still applies without offsets. Every run of both benches gave
+the same lines as before, cycle counts and records included, but for
+the source line numbers and wall times. The sign-off command's design,
+bench, coverage and mutants checks passed again on it for both
+configurations (29 of 30 and 20 of 20, coverage 100%). Its gate-level
+runs were not repeated.
+
+CI (``.ci/run``) passed on commit 495b299 in a clean clone with an empty
+HOME in 834 s.
+
 Not checked
 ===========
 
