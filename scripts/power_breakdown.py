@@ -21,6 +21,8 @@ from cell_library import VT_SUFFIX, read_liberty
 from flat_netlist import read_netlist
 
 KINDS = ("clock buffers", "clock gates", "registers", "combinational")
+ORIGIN_KINDS = ("clock buffers", "clock gates", "registers", "hold buffers", "repair buffers", "other logic")
+REPAIR_ORIGINS = ("placement repair", "setup repair")
 VT_CLASSES = ("L", "R", "SL")
 SHARED_CLOCK = "clock tree, shared"
 NO_UNIT = "top level"
@@ -154,6 +156,32 @@ def assign_units(netlist, cells, macros, clock_kinds, clock_nets):
     return units
 
 
+def read_origins(path):
+    """Origin of each instance from the table that cell_origin.py writes."""
+    origins = {}
+    with open(path, newline="") as stream:
+        reader = csv.DictReader(stream, delimiter="\t")
+        if not {"instance", "origin"} <= set(reader.fieldnames or ()):
+            raise ValueError("%s lacks the columns instance and origin" % path)
+        for row in reader:
+            origins[row["instance"]] = row["origin"]
+    return origins
+
+
+def origin_kind(cell, origin):
+    """Kind of a cell outside the clock tree, by the step that placed it.
+    Hold repair counts whole, with any delay cells. Of the other repairs
+    only buffers and inverters count, since rebuilt logic and cloned
+    registers do the design's own work."""
+    if cell.is_flop or cell.latches:
+        return "registers"
+    if origin == "hold repair":
+        return "hold buffers"
+    if origin in REPAIR_ORIGINS and cell.single_input_function():
+        return "repair buffers"
+    return "other logic"
+
+
 def threshold_class(master):
     match = VT_SUFFIX.search(master)
     return match.group(1) if match else "other"
@@ -187,6 +215,8 @@ def main():
     parser.add_argument("--clocks", nargs="+", required=True, help="clock ports")
     parser.add_argument("--title", default="run", help="run named in the tables")
     parser.add_argument("--output", help="file for the tables, in reStructuredText; default: print them")
+    parser.add_argument("--origins", help="instance origins from cell_origin.py; splits hold and repair buffers "
+                        "out of the logic")
     args = parser.parse_args()
 
     # Inputs
@@ -194,6 +224,7 @@ def main():
         power = read_instances(args.instances)
         cells = read_liberty(args.liberty)
         netlist = read_netlist(args.netlist)
+        origins = read_origins(args.origins) if args.origins else None
     except (OSError, ValueError) as error:
         print("power_breakdown: FAIL, %s" % error, file=sys.stderr)
         return 1
@@ -207,6 +238,11 @@ def main():
     unknown = sorted({master for master, _ in netlist.instances.values() if master not in cells and master not in macros})
     if unknown:
         faults.append("no Liberty cell for %s" % ", ".join(unknown[:5]))
+    if origins is not None:
+        unplaced = [name for name, (master, _) in netlist.instances.items()
+                    if master not in macros and name not in origins and not master.startswith(("TAPCELL", "FILLER", "DECAP"))]
+        if unplaced:
+            faults.append("%d netlist cells have no origin, such as %s" % (len(unplaced), unplaced[0]))
     if faults:
         for fault in faults:
             print("power_breakdown: FAIL, %s" % fault, file=sys.stderr)
@@ -218,6 +254,8 @@ def main():
         return 1
     clock_kinds, clock_nets = clock_network(netlist, cells, args.clocks)
     units = assign_units(netlist, cells, macros, clock_kinds, clock_nets)
+    kinds = ORIGIN_KINDS if origins is not None else KINDS
+    logic_kinds = [kind for kind in kinds if not kind.startswith("clock")]
 
     # Sums
     zero = lambda: [0, 0.0, 0.0, 0.0, 0.0]
@@ -234,6 +272,8 @@ def main():
         cell = cells[master]
         if name in clock_kinds:
             kind = clock_kinds[name]
+        elif origins is not None:
+            kind = origin_kind(cell, origins.get(name))
         elif cell.is_flop or cell.latches:
             kind = "registers"
         else:
@@ -259,7 +299,7 @@ def main():
     # Tables
     lines = ["Cell power of %s is %s mW. The macros' %s mW is left out." % (args.title, mw(cell_total), mw(macro_total)), ""]
     rows = [[kind, format(by_kind[kind][0], ","), mw(by_kind[kind][1]), mw(by_kind[kind][2]),
-             mw(by_kind[kind][3]), mw(by_kind[kind][4]), share(by_kind[kind][4])] for kind in KINDS]
+             mw(by_kind[kind][3]), mw(by_kind[kind][4]), share(by_kind[kind][4])] for kind in kinds]
     rows.append(["total", format(sum(entry[0] for entry in by_kind.values()), ","),
                  *(mw(sum(entry[column] for entry in by_kind.values())) for column in (1, 2, 3, 4)), "100.0"])
     lines += table("By kind of cell (%s)" % args.title,
@@ -273,11 +313,11 @@ def main():
                    ["class", "cells", "leakage mW", "share of leakage %", "total mW"], rows)
 
     order = sorted(by_unit, key=lambda unit: -by_unit[unit]["total"])
-    rows = [[unit, format(unit_cells[unit], ","), mw(by_unit[unit]["clock"]), mw(by_unit[unit]["registers"]),
-             mw(by_unit[unit]["combinational"]), mw(by_unit[unit]["leakage"]), mw(by_unit[unit]["total"]),
-             share(by_unit[unit]["total"])] for unit in order]
+    rows = [[unit, format(unit_cells[unit], ","), mw(by_unit[unit]["clock"]),
+             *(mw(by_unit[unit][kind]) for kind in logic_kinds), mw(by_unit[unit]["leakage"]),
+             mw(by_unit[unit]["total"]), share(by_unit[unit]["total"])] for unit in order]
     lines += table("By unit (%s)" % args.title,
-                   ["unit", "cells", "clock mW", "registers mW", "combinational mW", "of which leakage mW",
+                   ["unit", "cells", "clock mW", *("%s mW" % kind for kind in logic_kinds), "of which leakage mW",
                     "total mW", "share %"], rows)
 
     text = "\n".join(lines)
