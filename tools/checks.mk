@@ -66,7 +66,8 @@ $(CELL_MODELS): $(CHECK_STAMPS)/cell_models
 # Vt share and clock gating
 #------------------------------------------------------------------------------
 vt_share:
-	python3 scripts/vt_share.py --def $(LAYOUT_DEF) --lef $(KIT_LEFS) --max-pct 35
+	python3 scripts/vt_share.py --def $(LAYOUT_DEF) --lef $(KIT_LEFS) --max-pct 35 \
+	    $(if $(SLVT_MAX_COUNT),--max-count $(SLVT_MAX_COUNT))
 
 gated_flops: $(FINAL_NETLIST)
 	python3 scripts/gated_flops.py --netlist $(FINAL_NETLIST) --liberty $(TT_LIBERTY) --min-pct 90
