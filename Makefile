@@ -5,16 +5,21 @@
 include tools/tools.mk
 include tools/eco.mk
 include tools/proof.mk
+include tools/release_1_2.mk
 
 DESIGN    := cpich_meas
 BUILD_DIR ?= build/$(DESIGN)
 BASE_DIR  := build/$(DESIGN)
 ECO_DIR   := build/$(DESIGN)_eco1
 ECO_SRC   := $(ECO_DIR)/src
+R12_DIR   := build/$(DESIGN)_1_2
 
 # Release 1.1's ECO build takes the checks and view rules below on its own
 # folder (make BUILD_DIR=build/cpich_meas_eco1 ...), with the patched copy
 # of the RTL and bench. Its layout comes from the ECO stage at the end.
+# Release 1.2 builds release 1.1's function again from synthesis in its own
+# folder (make BUILD_DIR=build/cpich_meas_1_2 ...), with the same patched
+# copy, its own settings and its own copies of the stages that differ.
 ifeq ($(BUILD_DIR),$(ECO_DIR))
 ECO_BUILD    := 1
 RTL_DIR      := $(ECO_SRC)/rtl
@@ -24,6 +29,19 @@ SIGNOFF_NAME := $(DESIGN)_eco1
 SIGNOFF_OUT  := build/signoff-eco1
 CLOCK_STAGE  := 6_final
 VIEW_TARGET  := make eco1-views
+else ifeq ($(BUILD_DIR),$(R12_DIR))
+R12_BUILD    := 1
+RTL_DIR      := $(ECO_SRC)/rtl
+RTL_FILES    := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(shell python3 flow/rtl_files.py rtl))
+BENCH_ROOT   := $(ECO_SRC)
+BENCH_DIR    := $(R12_DIR)/tb
+CHECKS_DIR   := $(R12_DIR)/checks
+SIGNOFF_NAME := $(DESIGN)_1_2
+SIGNOFF_OUT  := build/signoff-1_2
+CLOCK_STAGE  := 5_route
+# Release 1.2's goals of power and SLVT cells against release 1.1's figures
+POWER_BOUNDS   := --max-mw workload=72.5 idle=8.97 quarter=25.95
+SLVT_MAX_COUNT := 19944
 else
 SIGNOFF_NAME := $(DESIGN)
 SIGNOFF_OUT  := build/signoff
@@ -39,6 +57,23 @@ endif
 
 STAMPS := $(BUILD_DIR)/stamps
 SETUP  := flow/setup.tcl flow/settings.tcl
+
+# Release 1.2 reads its own settings on top of the released ones, and runs
+# its own copy of a stage script where that stage's commands differ.
+R12_FLOW := flow/release_1_2
+ifdef R12_BUILD
+SETUP    += $(R12_FLOW)/setup.tcl $(R12_FLOW)/settings.tcl
+PNR_RUN  := $(PNR_RUN_1_2)
+PNR_TOOL_FILES := $(PNR_TOOL_FILES_1_2)
+RTL_READY := $(ECO_SRC)/applied
+endif
+stage_script = $(if $(and $(R12_BUILD),$(wildcard $(R12_FLOW)/$(1).tcl)),$(R12_FLOW)/$(1).tcl,flow/$(1).tcl)
+FLOORPLAN_TCL := $(call stage_script,floorplan)
+PLACE_TCL     := $(call stage_script,place)
+CTS_TCL       := $(call stage_script,cts)
+ROUTE_TCL     := $(call stage_script,route)
+ECO_TCL       := $(call stage_script,eco)
+FLOORPLAN_PINS := $(if $(R12_BUILD),$(R12_FLOW)/pins.tcl)
 SDC    := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 
 # Bench, model and the project's own checks
@@ -80,21 +115,21 @@ $(shell mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^) $(if $(dry_run),2>/
 endef
 
 ifndef ECO_BUILD
-$(STAMPS)/synth: $(RTL_FILES) $(SETUP) $(SDC) $(SYNTH_TOOL_FILES) FORCE
+$(STAMPS)/synth: $(RTL_READY) $(RTL_FILES) $(SETUP) $(SDC) $(SYNTH_TOOL_FILES) FORCE
 	+$(call write_stamp,$(SYNTH_RUN) $(RTL_FILES))
 
-$(STAMPS)/floorplan: $(BUILD_DIR)/1_synth.v $(SETUP) $(SDC) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
-                     flow/image.tcl $(PNR_TOOL_FILES) FORCE
+$(STAMPS)/floorplan: $(BUILD_DIR)/1_synth.v $(SETUP) $(SDC) $(FLOORPLAN_TCL) flow/scan_swap.tcl flow/pdn.tcl \
+                     flow/image.tcl $(PNR_TOOL_FILES) $(FLOORPLAN_PINS) FORCE
 	+$(call write_stamp,$(PNR_RUN))
 
-$(STAMPS)/place: $(BUILD_DIR)/2_floorplan.def $(SETUP) $(SDC) flow/place.tcl flow/scan_stitch.tcl flow/image.tcl \
+$(STAMPS)/place: $(BUILD_DIR)/2_floorplan.def $(SETUP) $(SDC) $(PLACE_TCL) flow/scan_stitch.tcl flow/image.tcl \
                  $(PNR_TOOL_FILES) FORCE
 	+$(call write_stamp,$(PNR_RUN))
 
-$(STAMPS)/cts: $(BUILD_DIR)/3_place.def $(SETUP) $(SDC) flow/cts.tcl flow/clock_report.tcl $(PNR_TOOL_FILES) FORCE
+$(STAMPS)/cts: $(BUILD_DIR)/3_place.def $(SETUP) $(SDC) $(CTS_TCL) flow/clock_report.tcl $(PNR_TOOL_FILES) FORCE
 	+$(call write_stamp,$(PNR_RUN))
 
-$(STAMPS)/route: $(BUILD_DIR)/4_cts.def $(SETUP) $(SDC) flow/route.tcl flow/clock_report.tcl $(PNR_TOOL_FILES) FORCE
+$(STAMPS)/route: $(BUILD_DIR)/4_cts.def $(SETUP) $(SDC) $(ROUTE_TCL) flow/clock_report.tcl $(PNR_TOOL_FILES) FORCE
 	+$(call write_stamp,$(PNR_RUN))
 
 # Files that a stage writes with its database
@@ -121,33 +156,33 @@ $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
-	$(call timed,floorplan,$(PNR_RUN) flow/floorplan.tcl,2_floorplan.log)
+	$(call timed,floorplan,$(PNR_RUN) $(FLOORPLAN_TCL),2_floorplan.log)
 	STAGE_DEF=$(BUILD_DIR)/2_floorplan.def STAGE_IMAGE=$(BUILD_DIR)/2_floorplan.png \
 	    $(IMAGE_RUN) flow/image.tcl > $(BUILD_DIR)/2_floorplan_image.log 2>&1
 
 place: $(BUILD_DIR)/3_place.odb
 $(BUILD_DIR)/3_place.odb: $(STAMPS)/place
-	$(call timed,place,$(PNR_RUN) flow/place.tcl,3_place.log)
+	$(call timed,place,$(PNR_RUN) $(PLACE_TCL),3_place.log)
 	STAGE_DEF=$(BUILD_DIR)/3_place.def STAGE_IMAGE=$(BUILD_DIR)/3_place.png \
 	    CONGESTION_IMAGE=$(BUILD_DIR)/3_place_congestion.png \
 	    $(IMAGE_RUN) flow/image.tcl > $(BUILD_DIR)/3_place_image.log 2>&1
 
 cts: $(BUILD_DIR)/4_cts.odb
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts
-	$(call timed,cts,$(PNR_RUN) flow/cts.tcl,4_cts.log)
+	$(call timed,cts,$(PNR_RUN) $(CTS_TCL),4_cts.log)
 	STAGE_DEF=$(BUILD_DIR)/4_cts.def STAGE_IMAGE=$(BUILD_DIR)/4_cts.png \
 	    $(IMAGE_RUN) flow/image.tcl > $(BUILD_DIR)/4_cts_image.log 2>&1
 
 # The route stops before detailed routing when the global route overflows or
 # misses timing by more than its allowance.
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
-	$(call timed,route,$(PNR_RUN) flow/route.tcl,5_route.log)
+	$(call timed,route,$(PNR_RUN) $(ROUTE_TCL),5_route.log)
 
 # The route writes its DEF and netlist with the database, whose sum stands
 # for them.
 ROUTE_MET = python3 flow/check_route.py --summary $(BUILD_DIR)/reports/5_route_summary.txt --no-pending --margin-ps 3
 $(STAMPS)/eco: $(addprefix $(BUILD_DIR)/,5_route.odb 5_route.spef reports/5_route_summary.txt) flow/check_route.py \
-               flow/eco.tcl flow/clock_report.tcl $(SETUP) $(SDC) $(PNR_TOOL_FILES) FORCE
+               $(ECO_TCL) flow/clock_report.tcl $(SETUP) $(SDC) $(PNR_TOOL_FILES) FORCE
 	+$(call write_stamp,$(ROUTE_MET) $(PNR_RUN))
 
 # The ECO stage runs only where the routed layout still has a violation, or
@@ -159,7 +194,7 @@ $(BUILD_DIR)/6_final.def: $(STAMPS)/eco
 	    for suffix in odb def v spef; do cp $(BUILD_DIR)/5_route.$$suffix $(BUILD_DIR)/6_final.$$suffix; done; \
 	    cp $(BUILD_DIR)/reports/5_route_summary.txt $(BUILD_DIR)/reports/6_final_summary.txt; \
 	else \
-	    $(call timed,eco,$(PNR_RUN) flow/eco.tcl,6_eco.log); \
+	    $(call timed,eco,$(PNR_RUN) $(ECO_TCL),6_eco.log); \
 	fi
 endif
 
@@ -357,6 +392,12 @@ ifdef ECO_BUILD
 check: $(BUILD_DIR)/6_final.def
 	python3 flow/check_floorplan.py --floorplan $(BASE_DIR)/2_floorplan.def \
 	    --placed $(BUILD_DIR)/6_final.def --settings flow/settings.tcl flow/setup.tcl
+else ifdef R12_BUILD
+# Release 1.2's chains are stitched again after the tree, so they are read
+# at that stage.
+check: $(BUILD_DIR)/4_cts.odb
+	python3 flow/check_floorplan.py --floorplan $(BUILD_DIR)/2_floorplan.def \
+	    --placed $(BUILD_DIR)/4_cts.def --settings flow/settings.tcl flow/setup.tcl
 else
 check: $(BUILD_DIR)/3_place.odb
 	python3 flow/check_floorplan.py --floorplan $(BUILD_DIR)/2_floorplan.def \
@@ -429,14 +470,16 @@ $(MACRO_LIBS): $(KIT_DIR)/%_nopower.lib: $(KIT_STAMPS)/%_nopower
 early: $(BUILD_DIR)/3_place.odb $(MACRO_LIBS)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def --out build/signoff-early
 
-# From an empty build folder to GDS and views of release 1.0 and of the
-# ECO, then each configuration's sign-off and every own check of each. A
+# From an empty build folder to GDS and views of release 1.0, of the ECO
+# and of release 1.2, then each configuration's sign-off and every own
+# check of each. A
 # failing step does not hide the ones after it. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv.
 signoff: $(MACRO_LIBS)
-	rm -rf $(BASE_DIR) $(ECO_DIR) build/checks build/tb
+	rm -rf $(BASE_DIR) $(ECO_DIR) $(R12_DIR) build/checks build/tb
 	$(MAKE) gds views
 	$(MAKE) eco1-layout
+	$(MAKE) r12-layout
 	status=0; \
 	$(MAKE) check || status=1; \
 	$(MAKE) check-route || status=1; \
@@ -451,6 +494,9 @@ signoff: $(MACRO_LIBS)
 	$(MAKE) eco1-checks || status=1; \
 	signoff run signoff/$(DESIGN)_eco1.toml --out build/signoff-eco1-full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) BUILD_DIR=$(ECO_DIR) power-signoff || status=1; \
+	$(MAKE) r12-checks || status=1; \
+	signoff run signoff/$(DESIGN)_1_2.toml --out build/signoff-1_2-full $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) BUILD_DIR=$(R12_DIR) power-signoff || status=1; \
 	exit $$status
 
 # The power ratios once more, with the activity and parasitics of the
@@ -463,7 +509,7 @@ power-signoff: $(MACRO_LIBS)
 	        --out $(SIGNOFF_OUT)-power-$$run > $(SIGNOFF_OUT)-power-$$run.log 2>&1 & \
 	done; wait
 	python3 scripts/power_ratios.py signoff --pattern '$(SIGNOFF_OUT)-power-NAME' --full workload \
-	    --limit quarter=40 idle=15
+	    --limit quarter=40 idle=15 $(POWER_BOUNDS)
 
 # Continuous integration: the flow at full size through detailed routing,
 # the routed checks and the equivalence check
@@ -624,3 +670,29 @@ eco1-checks: eco1-layout
 	exit $$status
 endif
 
+
+#------------------------------------------------------------------------------
+# Release 1.2: release 1.1's function implemented again
+#------------------------------------------------------------------------------
+# Release 1.2 runs the stage rules above on its own folder. Its pins are
+# release 1.1's, read from that layout into a committed table.
+.PHONY: pin-table r12-layout r12-views r12-checks
+pin-table: $(ECO_DIR)/6_final.def
+	python3 scripts/pin_table.py --def $< --output $(R12_FLOW)/pins.tcl \
+	    --title "pins.tcl : release 1.1's pins, generated by make pin-table"
+
+ifndef R12_BUILD
+r12-layout:
+	$(MAKE) BUILD_DIR=$(R12_DIR) gds views
+
+r12-views: r12-layout
+	$(MAKE) BUILD_DIR=$(R12_DIR) VIEW_NAME=$(DESIGN)_1_2 release-views
+
+# Every own check on release 1.2's layout. A failing one does not hide the
+# ones after it.
+R12_CHECKS := check check-route check-clocks equivalence checks views-check memory-paths bench-random-start xcheck
+r12-checks: r12-layout
+	status=0; \
+	for check in $(R12_CHECKS); do $(MAKE) BUILD_DIR=$(R12_DIR) $$check || status=1; done; \
+	exit $$status
+endif

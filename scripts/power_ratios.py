@@ -93,8 +93,18 @@ def cell_power_mw(path):
     return 1e3 * (total - other), 1e3 * other
 
 
-def verdict(figures, full, limits, faults, digits):
-    """Each partial load against its limit, then the check's verdict."""
+def verdict(figures, full, limits, faults, digits, bounds=None):
+    """Each partial load against its limit, each run against its bound in
+    mW if one is given, then the check's verdict."""
+    for name, bound in (bounds or {}).items():
+        if name not in figures:
+            faults.append("no figure of %s for its bound" % name)
+            continue
+        passed = figures[name] <= bound
+        print("power_ratios: %s at %.*f mW, at most %.2f mW: %s"
+              % (name, digits, figures[name], bound, "PASS" if passed else "FAIL"))
+        if not passed:
+            faults.append("%s at %.*f mW" % (name, digits, figures[name]))
     if full in figures and figures[full] > 0:
         for name, limit in limits.items():
             if name not in figures:
@@ -113,6 +123,10 @@ def verdict(figures, full, limits, faults, digits):
     if not faults:
         print("power_ratios: PASS")
     return 1 if faults else 0
+
+
+def bounds(args):
+    return {name: float(value) for name, value in (entry.split("=") for entry in args.max_mw or [])}
 
 
 def report(args):
@@ -146,7 +160,7 @@ def report(args):
               % (name, cells, macros, name, args.layout, *(window or ("?", "?")),
                  format(annotated or 0, ",")))
 
-    return verdict(figures, args.full, limits, faults, digits=1)
+    return verdict(figures, args.full, limits, faults, digits=1, bounds=bounds(args))
 
 
 def signoff_ratios(args):
@@ -173,7 +187,7 @@ def signoff_ratios(args):
         figures[name] = numbers["power_mw"] - numbers["macro_power_mw"]
         print("  %-10s %10.2f  of %.2f mW with macros, %s" % (name, figures[name], numbers["power_mw"], path))
 
-    return verdict(figures, args.full, limits, faults, digits=2)
+    return verdict(figures, args.full, limits, faults, digits=2, bounds=bounds(args))
 
 
 def main():
@@ -193,6 +207,7 @@ def main():
     summary.add_argument("--dir", required=True, help="folder of NAME_run.log and NAME_power.json")
     summary.add_argument("--full", required=True, help="run of full load")
     summary.add_argument("--limit", nargs="+", required=True, help="NAME=PCT, the most that run may draw")
+    summary.add_argument("--max-mw", nargs="+", help="NAME=MW, the most cell power of that run")
     summary.add_argument("--layout", default="the final layout", help="layout named in the report")
     summary.add_argument("--min-annotated-pct", type=float, default=95.0,
                          help="least share of pins whose activity comes from the dump")
@@ -201,6 +216,7 @@ def main():
     second.add_argument("--pattern", required=True, help="folder of each run, with NAME for the run")
     second.add_argument("--full", required=True)
     second.add_argument("--limit", nargs="+", required=True)
+    second.add_argument("--max-mw", nargs="+")
 
     args = parser.parse_args()
     return {"top": write_top, "window": print_window, "report": report,

@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flavour", default="SLVT")
     parser.add_argument("--max-pct", type=float, required=True)
+    parser.add_argument("--max-count", type=int, help="most cells of the flavour, as a second bound")
     args = parser.parse_args()
 
     classes = read_lef_classes(args.lef)
@@ -80,6 +81,13 @@ def main():
     verdict = "PASS" if share <= args.max_pct else "FAIL"
     print("vt_share: %s %.1f%% of %s standard cells, at most %.0f%%: %s"
           % (args.flavour, share, format(total, ","), args.max_pct, verdict))
+    if args.max_count is not None:
+        count = counts.get(args.flavour, 0)
+        count_verdict = "PASS" if count <= args.max_count else "FAIL"
+        print("vt_share: %s %s cells, at most %s: %s"
+              % (args.flavour, format(count, ","), format(args.max_count, ","), count_verdict))
+        if count_verdict == "FAIL":
+            verdict = "FAIL"
     return 0 if verdict == "PASS" else 1
 
 

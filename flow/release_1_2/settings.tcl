@@ -1,0 +1,14 @@
+#==============================================================================
+# settings.tcl : release 1.2 settings over the released ones
+#==============================================================================
+
+#------------------------------------------------------------------------------
+# Clock trees
+#------------------------------------------------------------------------------
+# Scan chains are put in order by clock arrival after the tree, in windows
+# of this width along each chain.
+set scan_order_window 10.0
+
+# The kit's delay cells pad hold, in place of chains of small buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+                      HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -1,0 +1,133 @@
+# ============================================================================
+# cpich_meas_1_2.toml
+# Sign-off configuration of release 1.2
+# ============================================================================
+
+include = "signoff/cpich_meas.limits.toml"
+name = "cpich_meas_1_2"
+design = "design_eco1.json"
+patience = 3
+
+# lite_clk is clk divided by two outside the block, rising edges aligned
+related_clocks = [["clk", "lite_clk"]]
+
+# The run whose activity gives the power figure; the idle and quarter runs
+# are timed with -D power_run=idle and -D power_run=quarter.
+[vars]
+power_run = "workload"
+
+# Release 1.1's function, from the patched copy of the RTL, synthesized
+# and laid out again
+[files]
+synth = "build/cpich_meas_1_2/1_synth.v"
+def = "build/cpich_meas_1_2/6_final.def"
+gds = "build/cpich_meas_1_2/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc = ["constraints/cpich_meas_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpich_meas_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Run-time Liberty copies without power groups, so that the specified macro
+# power alone enters the power and IR-drop analysis; timing is unchanged.
+[[macro]]
+name = "fakeram_256x128"
+lib = { slow = "build/kit/fakeram_256x128_nopower.lib", typical = "build/kit/fakeram_256x128_nopower.lib", fast = "build/kit/fakeram_256x128_nopower.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+lib = { slow = "build/kit/fakeram_256x64_nopower.lib", typical = "build/kit/fakeram_256x64_nopower.lib", fast = "build/kit/fakeram_256x64_nopower.lib" }
+
+# The kit ships only a stub of this macro, so the project's model stands in.
+[[macro]]
+name = "fakeram7_128x64"
+lib = { slow = "build/kit/fakeram7_128x64_nopower.lib", typical = "build/kit/fakeram7_128x64_nopower.lib", fast = "build/kit/fakeram7_128x64_nopower.lib" }
+model = ["sim/fakeram7_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan, the chains are stitched after the first global placement and put in order again after the clock tree"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The window is the one that the workload run prints and that the
+# project's own power figures cover: from the first capture beat of the
+# measured job to its last result record.
+[power]
+mode = "func"
+workload = "test=$power_run"
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
+reason = "the interface ignores address bits 1:0 and the protection inputs, which AXI4-Lite carries"
+
+# ----------------------------------------------------------------------------
+# What release 1.2 keeps of release 1.1
+# ----------------------------------------------------------------------------
+# A drop-in for the top: the same die, core, pins and pin order as
+# release 1.1's layout. Everything inside is new.
+[frozen]
+start = "build/cpich_meas_eco1/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.2 implements release 1.1's function again inside the same outline and pins, so that the top takes it in place of release 1.1"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# Against release 1.1's sign-off figures (run 22): 76.33 mW of cell power
+# at full load less 5%, and 95,123 placed cells less 3,023. The idle and
+# quarter loads and the SLVT count are bounded by the project's own checks.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 72.5
+
+[[goal]]
+figure = "placed_cells"
+max = 92100
+
+# ----------------------------------------------------------------------------
+# Release views
+# ----------------------------------------------------------------------------
+# Release 1.2's LEF and Liberty are committed beside those of the earlier
+# releases; make r12-views rebuilds them.
+[[rebuilt]]
+committed = "views/cpich_meas_1_2.lef"
+built = "build/cpich_meas_1_2/views/cpich_meas.lef"
+
+[[rebuilt]]
+committed = "views/cpich_meas_1_2_ss.lib"
+built = "build/cpich_meas_1_2/views/cpich_meas_ss.lib"
+
+[[rebuilt]]
+committed = "views/cpich_meas_1_2_ff.lib"
+built = "build/cpich_meas_1_2/views/cpich_meas_ff.lib"
+
+[[rebuilt]]
+committed = "views/cpich_meas_1_2_shift_ss.lib"
+built = "build/cpich_meas_1_2/views/cpich_meas_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/cpich_meas_1_2_shift_ff.lib"
+built = "build/cpich_meas_1_2/views/cpich_meas_shift_ff.lib"
