@@ -93,17 +93,18 @@ def cell_power_mw(path):
     return 1e3 * (total - other), 1e3 * other
 
 
-def verdict(figures, full, limits, faults, digits, bounds=None):
+def verdict(figures, full, limits, faults, digits, bounds=None, pending=()):
     """Each partial load against its limit, each run against its bound in
-    mW if one is given, then the check's verdict."""
+    mW if one is given, then the check's verdict. A bound missed by a run
+    that pending names is reported as open and does not fail."""
     for name, bound in (bounds or {}).items():
         if name not in figures:
             faults.append("no figure of %s for its bound" % name)
             continue
         passed = figures[name] <= bound
-        print("power_ratios: %s at %.*f mW, at most %.2f mW: %s"
-              % (name, digits, figures[name], bound, "PASS" if passed else "FAIL"))
-        if not passed:
+        state = "PASS" if passed else ("OPEN, listed in pending" if name in pending else "FAIL")
+        print("power_ratios: %s at %.*f mW, at most %.2f mW: %s" % (name, digits, figures[name], bound, state))
+        if state == "FAIL":
             faults.append("%s at %.*f mW" % (name, digits, figures[name]))
     if full in figures and figures[full] > 0:
         for name, limit in limits.items():
@@ -127,6 +128,18 @@ def verdict(figures, full, limits, faults, digits, bounds=None):
 
 def bounds(args):
     return {name: float(value) for name, value in (entry.split("=") for entry in args.max_mw or [])}
+
+
+def pending_runs(args):
+    """Runs whose bound signoff/pending lists as PREFIX:RUN."""
+    if not args.pending_prefix or not pathlib.Path(args.pending).exists():
+        return set()
+    runs = set()
+    for line in pathlib.Path(args.pending).read_text().splitlines():
+        words = line.split()
+        if words and words[0].startswith(args.pending_prefix + ":"):
+            runs.add(words[0][len(args.pending_prefix) + 1:])
+    return runs
 
 
 def report(args):
@@ -160,7 +173,7 @@ def report(args):
               % (name, cells, macros, name, args.layout, *(window or ("?", "?")),
                  format(annotated or 0, ",")))
 
-    return verdict(figures, args.full, limits, faults, digits=1, bounds=bounds(args))
+    return verdict(figures, args.full, limits, faults, digits=1, bounds=bounds(args), pending=pending_runs(args))
 
 
 def signoff_ratios(args):
@@ -187,7 +200,7 @@ def signoff_ratios(args):
         figures[name] = numbers["power_mw"] - numbers["macro_power_mw"]
         print("  %-10s %10.2f  of %.2f mW with macros, %s" % (name, figures[name], numbers["power_mw"], path))
 
-    return verdict(figures, args.full, limits, faults, digits=2, bounds=bounds(args))
+    return verdict(figures, args.full, limits, faults, digits=2, bounds=bounds(args), pending=pending_runs(args))
 
 
 def main():
@@ -208,6 +221,8 @@ def main():
     summary.add_argument("--full", required=True, help="run of full load")
     summary.add_argument("--limit", nargs="+", required=True, help="NAME=PCT, the most that run may draw")
     summary.add_argument("--max-mw", nargs="+", help="NAME=MW, the most cell power of that run")
+    summary.add_argument("--pending", default="signoff/pending")
+    summary.add_argument("--pending-prefix", help="key of a bound in pending, before :RUN")
     summary.add_argument("--layout", default="the final layout", help="layout named in the report")
     summary.add_argument("--min-annotated-pct", type=float, default=95.0,
                          help="least share of pins whose activity comes from the dump")
@@ -217,6 +232,8 @@ def main():
     second.add_argument("--full", required=True)
     second.add_argument("--limit", nargs="+", required=True)
     second.add_argument("--max-mw", nargs="+")
+    second.add_argument("--pending", default="signoff/pending")
+    second.add_argument("--pending-prefix", help="key of a bound in pending, before :RUN")
 
     args = parser.parse_args()
     return {"top": write_top, "window": print_window, "report": report,

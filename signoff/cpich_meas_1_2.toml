@@ -131,3 +131,46 @@ built = "build/cpich_meas_1_2/views/cpich_meas_shift_ss.lib"
 [[rebuilt]]
 committed = "views/cpich_meas_1_2_shift_ff.lib"
 built = "build/cpich_meas_1_2/views/cpich_meas_shift_ff.lib"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks on release 1.2
+# ----------------------------------------------------------------------------
+# Release 1.2 stitches its chains again after the tree, so the chain check
+# reads that stage's DEF, and its fault is planted there. needs lists the
+# files that the stamps behind each target sum, as for release 1.0.
+[[fault]]
+name = "scan_chain_cut_after_tree"
+build = "python3 tests/faults/cut_scan_chain.py --def build/cpich_meas_1_2/4_cts.def --register 'u_sweeper.chunk_index_q[2]'"
+command = "make BUILD_DIR=build/cpich_meas_1_2 check"
+says = "does not reach scan_out"
+release = true
+needs = ["build/cpich_meas_1_2/1_synth.v",
+         "build/cpich_meas_1_2/2_floorplan.odb", "build/cpich_meas_1_2/2_floorplan.def",
+         "build/cpich_meas_1_2/3_place.odb", "build/cpich_meas_1_2/3_place.def",
+         "build/cpich_meas_1_2/4_cts.odb", "build/cpich_meas_1_2/4_cts.def"]
+
+# Every RVT buffer and inverter becomes SLVT: the SLVT count passes
+# release 1.1's while the share stays under 35%.
+[[fault]]
+name = "slvt_count_over_release_1_1"
+build = "python3 tests/faults/slvt_swap.py --def build/cpich_meas_1_2/6_final.def --functions BUF INV --from-vt R"
+command = "make BUILD_DIR=build/cpich_meas_1_2 vt_share"
+says = "at most 19,944: FAIL"
+release = true
+needs = ["build/cpich_meas_1_2/6_final.def"]
+
+[[fault]]
+name = "late_clock_leaf"
+build = "python3 tests/faults/late_clock_leaf.py --report build/cpich_meas_1_2/reports/5_route_clock.txt --clock clk --delay-ps 30"
+command = "make BUILD_DIR=build/cpich_meas_1_2 check-clocks"
+says = "FAIL  skew within clk"
+release = true
+needs = ["build/cpich_meas_1_2/1_synth.v",
+         "build/cpich_meas_1_2/2_floorplan.odb", "build/cpich_meas_1_2/2_floorplan.def",
+         "build/cpich_meas_1_2/3_place.odb", "build/cpich_meas_1_2/3_place.def",
+         "build/cpich_meas_1_2/4_cts.odb", "build/cpich_meas_1_2/4_cts.def",
+         "build/cpich_meas_1_2/5_route.odb", "build/cpich_meas_1_2/5_route.spef",
+         "build/cpich_meas_1_2/5_route.v", "build/cpich_meas_1_2/5_route.def",
+         "build/cpich_meas_1_2/reports/5_route_summary.txt", "build/cpich_meas_1_2/reports/5_route_clock.txt",
+         "build/cpich_meas_1_2/6_final.odb", "build/cpich_meas_1_2/6_final.def",
+         "build/cpich_meas_1_2/6_final.v", "build/cpich_meas_1_2/6_final.spef"]

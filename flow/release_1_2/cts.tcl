@@ -14,6 +14,7 @@ set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 unset_dont_use $hold_delay_cells
+tool_step power_test
 set block [ord::get_db_block]
 
 # The platform's clock wire is an average of all layers (51 ohm/um). The

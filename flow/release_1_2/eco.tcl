@@ -18,6 +18,7 @@ unset_dont_use $hold_delay_cells
 # pin that the extracted arrivals pick, as in sign-off.
 read_spef [file join $build_dir 5_route.spef]
 read_constraints func
+tool_step power_test
 source [file join $flow_dir clock_report.tcl]
 
 puts [format "eco: before, setup WNS %.1f ps at ss, hold WNS %.1f ps at ff" \

@@ -16,6 +16,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set_dont_use $dont_use_cells
 unset_dont_use $hold_delay_cells
+tool_step power_test
 source [file join $flow_dir clock_report.tcl]
 
 #------------------------------------------------------------------------------
@@ -36,9 +37,16 @@ puts [format "route: global route, setup WNS %.1f ps at ss, hold WNS %.1f ps at 
 # once more after them, on the failing paths alone: a second full repair
 # took SLVT to a third of the cells.
 global_route -start_incremental
+
+# The repairs on global routes keep each cell's threshold voltage. Without
+# that they took SLVT from 16% of the cells to 23%, most of it on paths
+# that met. Only the last repair, of the paths that still fail, may swap
+# cells to a faster flavour.
+set_opt_config -keep_sizing_vt 1
 repair_design_with_scan_enable -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+set_opt_config -keep_sizing_vt 0
 repair_timing -setup -setup_margin $route_setup_margin {*}[tool_options route_setup_again]
 
 detailed_placement

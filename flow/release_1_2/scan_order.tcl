@@ -4,9 +4,11 @@
 
 # Each chain keeps its flops, its head and its tail from the stitching at
 # placement. The flops between are cut into windows along the chain's band,
-# west to east, and within a window each flop shifts into one whose clock
-# arrives no later at the fast corner, so that a shift path needs no hold
-# cells for skew. Buffers left on the old links are removed.
+# west to east. Within a window the flops of one clock net follow each
+# other, and the nets follow in falling order of their clock arrival at the
+# fast corner, so that a shift path sees no skew but the derate of one net.
+# Flops of two nets taken in turn would each pay the derate of two branches.
+# Buffers left on the old links are removed.
 set block [ord::get_db_block]
 
 proc is_repeater {inst} {
@@ -66,6 +68,19 @@ proc early_arrival {inst} {
     get_property [get_pins "[get_full_name [get_cells [$inst getName]]]/CLK"] arrival_min_rise
 }
 
+# Mean early arrival of the flops on each clock net
+proc net_arrivals {flops} {
+    set sums [dict create]
+    set counts [dict create]
+    foreach inst $flops {
+        set net [[[$inst findITerm CLK] getNet] getName]
+        dict incr counts $net
+        if {![dict exists $sums $net]} { dict set sums $net 0.0 }
+        dict set sums $net [expr {[dict get $sums $net] + [early_arrival $inst]}]
+    }
+    dict map {net sum} $sums { expr {$sum / [dict get $counts $net]} }
+}
+
 #------------------------------------------------------------------------------
 # New order
 #------------------------------------------------------------------------------
@@ -77,14 +92,19 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set flops [chain_flops $index]
     set head [lindex $flops 0]
     set tail [lindex $flops end]
+    set middle [lrange $flops 1 end-1]
+    set arrivals [net_arrivals $middle]
     set keyed {}
-    foreach inst [lrange $flops 1 end-1] {
+    foreach inst $middle {
         lassign [$inst getLocation] x y
-        lappend keyed [list [expr {$x / $window_dbu}] [early_arrival $inst] $inst]
+        set net [[[$inst findITerm CLK] getNet] getName]
+        lappend keyed [list [expr {$x / $window_dbu}] [dict get $arrivals $net] $net $x $inst]
     }
+    set keyed [lsort -integer -increasing -index 3 $keyed]
+    set keyed [lsort -dictionary -index 2 $keyed]
     set keyed [lsort -real -decreasing -index 1 $keyed]
     set keyed [lsort -integer -increasing -index 0 $keyed]
-    set order [concat [list $head] [lmap item $keyed { lindex $item 2 }] [list $tail]]
+    set order [concat [list $head] [lmap item $keyed { lindex $item 4 }] [list $tail]]
 
     for {set position 1} {$position < [llength $order]} {incr position} {
         set source [[[lindex $order [expr {$position - 1}]] findITerm QN] getNet]
