@@ -84,7 +84,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: all synth floorplan place cts route gds views release-views picture views-check memory-paths power-signoff check check-route equivalence \
         mutant-proofs mutant-proof-check \
-        early signoff ci-flow ci ci-eco check-clocks model-test cases-check signoff-function clean FORCE
+        early signoff ci-flow ci ci-eco ci-r12 check-clocks model-test cases-check signoff-function clean FORCE
 all: gds
 
 #------------------------------------------------------------------------------
@@ -548,6 +548,19 @@ ci-eco: $(MACRO_LIBS)
 	$(MAKE) eco1-scope
 	@cat $(ECO_DIR)/stage_times.txt
 
+# Release 1.2 at full size through detailed routing, with the checks of its
+# routed layout, the equivalence of its last netlist with the patched RTL
+# and its early sign-off, after ci-eco, which leaves release 1.1's layout
+# for the frozen outline and pins.
+ci-r12: $(MACRO_LIBS)
+	$(MAKE) r12-route
+	$(MAKE) BUILD_DIR=$(R12_DIR) check
+	$(MAKE) BUILD_DIR=$(R12_DIR) check-route
+	$(MAKE) BUILD_DIR=$(R12_DIR) check-clocks
+	$(MAKE) BUILD_DIR=$(R12_DIR) equivalence
+	signoff run signoff/$(DESIGN)_1_2.toml --early $(R12_DIR)/3_place.def --out build/signoff-early-1_2
+	@cat $(R12_DIR)/stage_times.txt
+
 ci: $(MACRO_LIBS)
 	$(MAKE) model-test
 	$(MAKE) cases-check
@@ -557,6 +570,7 @@ ci: $(MACRO_LIBS)
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) ci-eco
+	$(MAKE) ci-r12
 
 clean:
 	rm -rf $(BUILD_DIR)
