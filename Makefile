@@ -40,7 +40,7 @@ SIGNOFF_NAME := $(DESIGN)_1_2
 SIGNOFF_OUT  := build/signoff-1_2
 CLOCK_STAGE  := 5_route
 # Release 1.2's goals of power and SLVT cells against release 1.1's figures
-POWER_BOUNDS   := --max-mw workload=72.5 idle=8.97 quarter=25.95 --pending-prefix $(DESIGN)_1_2:power_bound
+POWER_BOUNDS   := --max-mw workload=72.5 idle=8.97 quarter=25.95 --pending-prefix checks_1_2:power_bound
 SLVT_MAX_COUNT := 19944
 else
 SIGNOFF_NAME := $(DESIGN)

@@ -137,23 +137,25 @@ built = "build/cpich_meas_1_2/views/cpich_meas_shift_ff.lib"
 # ----------------------------------------------------------------------------
 # Release 1.2 stitches its chains again after the tree, so the chain check
 # reads that stage's DEF, and its fault is planted there. needs lists the
-# files that the stamps behind each target sum, as for release 1.0.
+# files that the stamps behind each target sum, as for release 1.0, with
+# the port activity that every release 1.2 stage reads.
 [[fault]]
 name = "scan_chain_cut_after_tree"
 build = "python3 tests/faults/cut_scan_chain.py --def build/cpich_meas_1_2/4_cts.def --register 'u_sweeper.chunk_index_q[2]'"
 command = "make BUILD_DIR=build/cpich_meas_1_2 check"
 says = "does not reach scan_out"
 release = true
-needs = ["build/cpich_meas_1_2/1_synth.v",
+needs = ["build/cpich_meas_1_2/1_synth.v", "build/cpich_meas_1_2/power_test/workload_ports.vcd",
          "build/cpich_meas_1_2/2_floorplan.odb", "build/cpich_meas_1_2/2_floorplan.def",
          "build/cpich_meas_1_2/3_place.odb", "build/cpich_meas_1_2/3_place.def",
          "build/cpich_meas_1_2/4_cts.odb", "build/cpich_meas_1_2/4_cts.def"]
 
-# Every RVT buffer and inverter becomes SLVT: the SLVT count passes
-# release 1.1's while the share stays under 35%.
+# Every RVT buffer, inverter and simple gate becomes SLVT: the SLVT count
+# passes release 1.1's (20,366 on run 35's layout) while the share stays
+# under 35%.
 [[fault]]
 name = "slvt_count_over_release_1_1"
-build = "python3 tests/faults/slvt_swap.py --def build/cpich_meas_1_2/6_final.def --functions BUF INV --from-vt R"
+build = "python3 tests/faults/slvt_swap.py --def build/cpich_meas_1_2/6_final.def --functions BUF INV NAND NOR AND OR --from-vt R"
 command = "make BUILD_DIR=build/cpich_meas_1_2 vt_share"
 says = "at most 19,944: FAIL"
 release = true
@@ -165,7 +167,7 @@ build = "python3 tests/faults/late_clock_leaf.py --report build/cpich_meas_1_2/r
 command = "make BUILD_DIR=build/cpich_meas_1_2 check-clocks"
 says = "FAIL  skew within clk"
 release = true
-needs = ["build/cpich_meas_1_2/1_synth.v",
+needs = ["build/cpich_meas_1_2/1_synth.v", "build/cpich_meas_1_2/power_test/workload_ports.vcd",
          "build/cpich_meas_1_2/2_floorplan.odb", "build/cpich_meas_1_2/2_floorplan.def",
          "build/cpich_meas_1_2/3_place.odb", "build/cpich_meas_1_2/3_place.def",
          "build/cpich_meas_1_2/4_cts.odb", "build/cpich_meas_1_2/4_cts.def",
