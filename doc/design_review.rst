@@ -247,3 +247,42 @@ M2     medium    Mutant 99 (``request_data`` loads on every   None in the RTL. T
                  An access that waits for a cut window        and the mutant then writes noise.
                  access takes its data late.
 =====  ========  ===========================================  ======================================  =====================
+
+8 Findings on release 1.2's plan
+================================
+
+The plan of release 1.2 was reviewed before the first run. Each finding
+came with a failing case, and the table below names the run or check
+that covers it. The runs are in the record of release 1.2 in runs/.
+
+=====  ========  ===========================================  ======================================  =====================
+ID     Severity  Failing case                                 Fix                                     Covered by
+=====  ========  ===========================================  ======================================  =====================
+P1     high      The delay cells are barred by the dont-use   Release 1.2 has its own settings file   ``make signoff``
+                 list of the shared setup script. Freeing     and its own copies of the stages that   rebuilds releases 1.0
+                 them there, or moving the scan stitching in  differ, and the Makefile chooses        and 1.1 byte for byte;
+                 the stage scripts, changes release 1.0's     settings, RTL copy, configuration and   own checks run on
+                 database, from which release 1.1's ECO and   own checks by build folder. No          build/cpich_meas_1_2
+                 its 46 frozen exceptions start; the          released flow script, settings file or  with the patched RTL
+                 Makefile ran the base configuration for      synthesis script is edited.
+                 every build folder but the ECO's.
+P2     high      With the tree's spacing rule on the 56 root  The rule stays on every clock net       clock figures of every
+                 nets alone, routed skew was 51.8 ps; it      above the registers, and every tree or  routed run (runs 25 to
+                 took the rule on all 717 nets above the      chain change is judged on the routed,   35)
+                 registers to reach 36.1 ps. Estimates on     extracted layout.
+                 global routes cannot show it.
+P3     high      Run 6 held 88,316 cells before the tree      The cell goal is 92,100, checked        account of release
+                 and hold repair; with the tree a goal of     against an account that splits out      1.1's layout; goal
+                 90,640 leaves about 1,180 cells for all      placement repair and names the counts   ``placed_cells``
+                 repair, against about 5,000 then.            that each lever assumes.
+P4     medium    Hold cells are not SLVT, so fewer cells      The goal is on the SLVT count, and      SLVT count check
+                 raise the SLVT share with the same count;    flavour changes are held on global      (``vt_share``); routed
+                 swaps cost about 7 ps of setup a point of    routes but for the paths that still     setup in every run
+                 share against +8.3 ps of slack.              fail, with setup measured after         record
+                                                              routing.
+P5     medium    The worst setup path is ``scan_in[6]`` to    Chains keep their heads and tails, the  chain check and its
+                 the head of chain 6. Stitching after the     flops nearest their pins; the scan      fault on 4_cts.def;
+                 tree can move a head away from its pin, and  port paths are timed after the          sign-off timing of the
+                 the chain check and its fault read the       reordering; the chain check and its     scan ports
+                 placed DEF, which then holds stale chains.   fault read the tree stage's DEF.
+=====  ========  ===========================================  ======================================  =====================

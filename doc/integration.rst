@@ -10,20 +10,29 @@ cpich_meas integration
 1 Views
 =======
 
-The block is delivered as one hard macro of 333.72 x 169.02 um. Two
+The block is delivered as one hard macro of 333.72 x 169.02 um. Three
 releases exist. Release 1.0 is commit 03ffd45. Release 1.1 is an ECO on
 release 1.0's routed layout that adds the capture-waiting interrupt and
 reads ID 4350_4D02 (interface description, sections 4.2 and 4.5). Its
 cell keeps the name ``cpich_meas``, its outline, pins and pin order, so
-a top takes it in place of release 1.0 without other change.
+a top takes it in place of release 1.0 without other change. Release 1.2
+implements release 1.1's function again with less power and fewer cells
+(specification, section 12). It keeps the cell name, the outline, the
+pin shapes, edges and order and the LEF abstract of release 1.1, so the
+top's floorplan and routing stay. The top must take again every other
+view of release 1.2: its GDS, its Liberty views (the arcs' figures
+changed), its netlist, its SPEF and its SDC views, and the scan chain
+table of section 6, whose lengths and polarities changed.
 
 The hand-off views are built by ``make views`` from release 1.0's
-routed database and by ``make eco1-views`` from release 1.1's, as listed
-in the table below. The LEF and the four Liberty views of each release
-are committed in views/, and every whole sign-off run checks that each
-release rebuilds them. The others are built only. Release 1.1's files
-carry the prefix ``cpich_meas_eco1`` (views/cpich_meas_eco1.lef,
-views/cpich_meas_eco1_ss.lib and so on).
+routed database, by ``make eco1-views`` from release 1.1's and by
+``make r12-views`` from release 1.2's, as listed in the table below. The
+LEF and the four Liberty views of each release are committed in views/,
+and every whole sign-off run checks that each release rebuilds them. The
+others are built only. Release 1.1's files carry the prefix
+``cpich_meas_eco1`` (views/cpich_meas_eco1.lef,
+views/cpich_meas_eco1_ss.lib and so on), and release 1.2's the prefix
+``cpich_meas_1_2``.
 
 ==================  ===================================  ==================================
 View                Contents                             Where
@@ -217,6 +226,21 @@ Release 1.1 adds one flop (``u_lite_regs.capture_irq_enable``) to chain
 chain stays at 977. The top's test patterns for chain 2 change with it:
 one more shift cycle and the opposite polarity at ``scan_out[2]``. Every
 other chain keeps its length, order and polarity.
+
+Release 1.2 stitches its own chains. Each chain holds the flops of a
+band of the layout, as in release 1.0, and after the tree its flops are
+put in order by clock net and arrival, so the order of the flops within
+a chain is new. Its head stays the flop nearest its ``scan_in`` pin and
+its tail the flop nearest its ``scan_out`` pin. The table below gives
+release 1.2's chains, which the top's test patterns must take again.
+
+==================================  ============  ==========  ==========
+Chains                              Clock         Flops       Polarity
+==================================  ============  ==========  ==========
+0, 2, 5, 7, 10, 12                  ``clk``       976 each    true
+1, 3, 4, 6, 8, 9, 11, 13, 14        ``clk``       977 each    inverting
+15                                  ``lite_clk``  93          inverting
+==================================  ============  ==========  ==========
 
 Shift is timed at 5 ns on both clocks (200 MHz), with ``scan_en`` at 1
 by case analysis, by the shift SDC of the views

@@ -646,3 +646,101 @@ draws of each configuration. A survivor of a draw is answered by a test
 that catches it, by an argument that it changes no port, or by the
 outcome that the interface leaves open, as the record of release 1.1.1
 in runs/ gives for each.
+
+12 Release 1.2
+==============
+
+12.1 Scope
+----------
+
+Release 1.2 implements release 1.1's function again from synthesis, with
+less power and fewer cells, as a drop-in for the top. The RTL is the
+patched copy of section 10.1, and the constraints, bench and cases are
+release 1.1's. The die, core, pin shapes, pin edges and pin order are
+release 1.1's. The floorplan places every signal pin from a table of
+release 1.1's layout (flow/release_1_2/pins.tcl, written by ``make
+pin-table``), because the placer's own pin placement follows the netlist
+and moved eleven north pins. Releases 1.0 and 1.1 keep their flow inputs
+and rebuild byte for byte. Release 1.2 reads its own settings on top of
+the released ones and runs its own copy of a stage script only where
+that stage's commands differ, in its own build folder
+(build/cpich_meas_1_2). Its synthesis, tree and view stages are the
+released scripts.
+
+12.2 Implementation
+-------------------
+
+The table below gives each difference from release 1.0's
+implementation, with the line of the account of release 1.1's layout
+(runs, *Release 1.1's layout, cells and power*) or the run that it
+answers.
+
+=====================  ==============================  ==================================  ==============
+Stage                  Release 1.0                     Release 1.2                         Cause
+=====================  ==============================  ==================================  ==============
+floorplan              pins placed by the placer       pins from release 1.1's layout      drop-in
+placement              the timing-driven placement     no buffers of the placer's own;     7,628 placer
+                       keeps its own buffers           the repairs buffer what limits      buffers on the
+                                                       and timing need                     rows and wide
+                                                                                           nets (run 28)
+placement and repair   priced by area and slack        also by the power of the            run 30
+                                                       workload's activity at the ports
+scan chains            stitched by location after      put in order again after the        3,136 hold
+                       the first global placement      tree: heads and tails kept, the     cells on shift
+                                                       flops of one clock net together,    paths (runs 26,
+                                                       nets in falling order of arrival,   29)
+                                                       in 20 um windows
+hold repair            BUFx2 and BUFx4, margins of     the kit's delay cells HB1xp67 to    run 29
+                       15 ps after the tree and 10 ps  HB4xp67, margins of 6 ps after the
+                       on global routes                tree and on global routes
+repair on global       every cell may change flavour   flavours held, but for the last     SLVT 16% to
+routes                                                 repair of the paths that still      23% (runs 26,
+                                                       fail                                29, 34)
+=====================  ==============================  ==================================  ==============
+
+The chains keep release 1.0's stitching by bands, so each chain keeps
+its set of flops, its length, its head next to its ``scan_in`` pin and
+its tail next to its ``scan_out`` pin, and the scan port paths are timed
+after the reordering, at the stage that stitches them last. The check of
+chains and its planted fault read that stage's DEF. A shift path
+between two flops of one clock net meets hold at FF by about 9 ps
+(24.6 ps clock to QN, less 8 ps of uncertainty and a hold time of
+7.3 ps), so a margin of 6 ps pads none of them, and the routed repair's
+margin of 5 ps stays. Windows of 5 um left setup 37 ps short on global
+routes (run 32), and 20 um windows lengthen the nets that feed scan
+inputs by about 12% against release 1.1.
+
+12.3 Sizes and margins
+----------------------
+
+The goals of release 1.2 are set against release 1.1's sign-off figures
+(run 22) and the account, as the table below gives. Power is the
+standard-cell power of the sign-off power check at the typical corner.
+
+======================  ================================  ===============  ===============
+Figure                  Derivation                        Goal             Release 1.2
+======================  ================================  ===============  ===============
+full-load cell power    76.33 mW less 5%                  72.5 mW          75.20 mW, open
+idle, quarter load      no higher than release 1.1        8.97, 25.95 mW   7.33, 24.95 mW
+placed cells            95,123 less 3,023: placement      92,100           91,588
+                        repair 8,068 and hold repair
+                        4,800 of the account, of which
+                        the account's levers can remove
+                        some 1,800 to 4,200
+SLVT cells              release 1.1's count               19,944           7,372
+scan chains             as released                       16, longest      16, 976 or 977
+                                                          977              and 93
+======================  ================================  ===============  ===============
+
+The cell figure assumes that the account's levers remove enough of
+release 1.1's placement repair and hold repair: release 1.2 has 5,199
+cells of placement repair and 1,912 of hold repair, with 9,906 of setup
+repair, because the repairs on global routes buffer and size where
+release 1.1 swapped flavours. The full-load goal is not met. Five
+attempts reached 75.20 mW at best (runs 28 to 33 of the record of
+release 1.2), 3.7% over the goal, and signoff/pending lists it.
+Registers, clock buffers and clock gates draw about 34 mW that the
+14,742 flops and their gating fix, and the broadcast rows' buffer trees,
+which slew and setup need, about 8 mW. Every other target of the
+specification is unchanged and is measured again on release 1.2's
+layout.
