@@ -3,9 +3,9 @@
 .. The runs of release 1.2, power and area recovery
 .. ==========================================================================
 
-======================
+=======================
 Release 1.2 layout runs
-======================
+=======================
 
 Release 1.2 implements release 1.1's function again from synthesis, on
 release 1.1's outline and pins, with release 1.2's own settings and
@@ -151,28 +151,30 @@ one cell and are given in section 3.
 3 Figures
 =========
 
-The table below gives every run's figures. A run whose column is empty
-from a row on stopped or was not measured there.
+The table below gives every run's figures. Runs 27 and 32 are left
+out: run 27 was not measured, and run 32 stopped on global routes. A
+figure shown as .. was not measured. Run 34 exceeds the SLVT limit, so
+its power was not measured.
 
-=====================  ======  ======  ======  ======  ======  ======  ======  ======  ======
-Figure                 25      26      28      29      30      31      33      34      35
-=====================  ======  ======  ======  ======  ======  ======  ======  ======  ======
-synthesis              77,706  77,114  77,678  73,933  73,511  73,267  72,651  78,868  ..
-placement repair       8,593   ..      ..      5,844   ..      5,684   6,090   5,199   ..
-clock tree             1,067   ..      ..      948     ..      995     1,129   986     ..
-setup repair           2,409   ..      ..      7,355   ..      8,019   9,363   4,678   ..
-hold repair            4,116   2,682   ..      1,913   ..      2,211   2,280   1,879   ..
-routed repair (ECO)    0       142     0       0       73      0       84      0       ..
-cells                  93,891  92,007  89,682  89,993  91,587  90,176  91,597  91,610  ..
-SLVT cells             20,778  21,480  21,435  15,748  7,366   15,068  7,522   33,418  ..
-setup                  +16.6   +15.0   +16.1   +19.3   +4.4    +6.6    +2.3    +18.2   ..
-hold                   +11.4   +13.1   +11.0   +5.8    +11.0   +6.1    +9.0    +9.5    ..
-skew                   38.8    29.2    29.8    33.9    33.1    36.7    41.3    31.9    ..
-insertion              309.7   321.4   305.5   309.1   293.0   308.2   327.8   289.9   ..
-lite_clk against clk   14.5    17.4    11.9    12.0    9.0     13.6    15.2    11.2    ..
-overflow (tracks)      842     1,482   816     814     2,060   949     2,155   1,632   ..
-router markers         0       0       0       0       0       0       0       0       ..
-full load              77.30   76.96   76.14   75.80   75.20   76.18   76.63   ..      ..
-quarter load           26.19   25.92   25.49   25.38   24.95   25.74   25.74   ..      ..
-idle                   9.17    8.73    8.70    8.65    7.33    8.94    7.87    ..      ..
-=====================  ======  ======  ======  ======  ======  ======  ======  ======  ======
+=====================  =======  =======  =======  =======  =======  =======  =======  =======  =======
+Figure                 25       26       28       29       30       31       33       34       35
+=====================  =======  =======  =======  =======  =======  =======  =======  =======  =======
+synthesis              77,706   77,114   77,678   73,933   73,511   73,267   72,651   78,868   73,511
+placement repair       8,876    8,593    5,659    5,844    5,199    5,684    6,090    5,199    5,199
+clock tree             1,143    1,067    948      948      986      995      1,129    986      986
+setup repair           1,598    2,409    3,083    7,355    9,906    8,019    9,363    4,678    9,906
+hold repair            4,568    2,682    2,314    1,913    1,912    2,211    2,280    1,879    1,912
+routed repair (ECO)    0        142      0        0        73       0        84       0        74
+cells                  93,891   92,007   89,682   89,993   91,587   90,176   91,597   91,610   91,588
+SLVT cells             20,778   21,480   21,435   15,748   7,366    15,068   7,522    33,418   7,372
+setup                  +16.6    +15.0    +16.1    +19.3    +4.4     +6.6     +2.3     +18.2    +4.4
+hold                   +11.4    +13.1    +11.0    +5.8     +11.0    +6.1     +9.0     +9.5     +11.0
+skew                   38.8     29.2     29.8     33.9     33.1     36.7     41.3     31.9     33.1
+insertion              309.7    321.4    305.5    309.1    293.0    308.2    327.8    289.9    293.0
+lite_clk against clk   14.5     17.4     11.9     12.0     9.0      13.6     15.2     11.2     9.0
+overflow (tracks)      842      1,482    816      814      2,060    949      2,155    1,632    2,060
+router markers         0        0        0        0        0        0        0        0        0
+full load              77.30    76.96    76.14    75.80    75.20    76.18    76.63    ..       75.20
+quarter load           26.19    25.92    25.49    25.38    24.95    25.74    25.74    ..       24.95
+idle                   9.17     8.73     8.70     8.65     7.33     8.94     7.87     ..       7.33
+=====================  =======  =======  =======  =======  =======  =======  =======  =======  =======

@@ -40,6 +40,17 @@ Run    Lanes    Flow     Stage         WNS      TNS    Hold    Overflow  DRC    
 22     10       f93e8f3  sign-off      +8.3     0      +11.6   0         0      14,677    95,123  release_1_1_1.rst
 23     10       a632ce6  release       +8.3     0      +11.6   0         0      14,677    95,123  release_1_1_1.rst
 24     10       a632ce6  release       +9.8     0      +11.6   0         0      14,665    94,992  release_1_1_1.rst
+25     10       92a2915  routing       +16.6    0      +11.4   0         0      14,678    93,891  release_1_2.rst
+26     10       f2c6b47  routing       +15.0    0      +13.1   0         0      14,447    92,007  release_1_2.rst
+27     10       f2c6b47  routing       +18.5    0      +9.3    0         0      ..        91,968  release_1_2.rst
+28     10       f2c6b47  routing       +16.1    0      +11.0   0         0      14,325    89,682  release_1_2.rst
+29     10       f2c6b47  routing       +19.3    0      +5.8    0         0      14,446    89,993  release_1_2.rst
+30     10       f2c6b47  routing       +4.4     0      +11.0   0         0      14,548    91,587  release_1_2.rst
+31     10       f2c6b47  routing       +6.6     0      +6.1    0         0      14,488    90,176  release_1_2.rst
+32     10       f2c6b47  global route  -37.2    -375   +9.2    0         ..     14,465    91,081  release_1_2.rst
+33     10       f2c6b47  routing       +2.3     0      +9.0    0         0      14,580    91,597  release_1_2.rst
+34     10       f2c6b47  routing       +18.2    0      +9.5    0         0      14,444    91,610  release_1_2.rst
+35     10       f2c6b47  sign-off      +4.4     0      +11.0   0         0      14,548    91,588  release_1_2.rst
 =====  =======  =======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
 
 Run 1 is before the row-read selects were copied per slice. Runs 3 to 6
@@ -69,4 +80,11 @@ run 19's build. Runs 22 to 24 are release 1.1.1, whose bench alone
 changed: the whole sign-off of both releases from a clean checkout,
 whose layouts equal those of run 19 byte for byte, and the release runs
 of release 1.1 and of release 1.0 on its build. Their slack figures are
-the sign-off command's, except run 16's, which are the flow's.
+the sign-off command's, except run 16's, which are the flow's. Runs 25
+to 35 are release 1.2's layout runs, whose record gives each one's
+cause, change and figures; commit f2c6b47 holds the flow of the changes
+that were kept, and run 25 ran the released stages on release 1.2's
+netlist. Their slack figures are the flow's. None overflowed: the
+record gives the tracks over the global router's adjusted capacity, all
+with free tracks left. Run 35 is the committed flow's layout, which the
+sign-off command judged as a whole, with its faults planted by hand.
