@@ -297,6 +297,19 @@ quarter    ``+test=quarter``   26.31      25.94       21.68
 idle       ``+test=idle``      8.80       8.96        21.41
 =========  ==================  =========  ==========  ========
 
+Release 1.2's figures are given in the table below, from the same runs
+on its own routed netlist.
+
+=========  ==================  =========  ==========  ========
+Load       Run                 Cells,     Cells,      Macros
+                               own (mW)   sign-off    (mW)
+                                          (mW)
+=========  ==================  =========  ==========  ========
+full       ``+test=workload``  76.59      75.20       22.65
+quarter    ``+test=quarter``   25.32      24.95       21.60
+idle       ``+test=idle``      7.04       7.33        21.37
+=========  ==================  =========  ==========  ========
+
 Leakage is under 0.4 mW of each cell figure at the typical corner. The
 runs record on the power sources gives their difference and the idle
 breakdown.

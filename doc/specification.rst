@@ -664,7 +664,7 @@ and moved eleven north pins. Releases 1.0 and 1.1 keep their flow inputs
 and rebuild byte for byte. Release 1.2 reads its own settings on top of
 the released ones and runs its own copy of a stage script only where
 that stage's commands differ, in its own build folder
-(build/cpich_meas_1_2). Its synthesis, tree and view stages are the
+(build/cpich_meas_1_2). Its synthesis, GDS and view stages are the
 released scripts.
 
 12.2 Implementation

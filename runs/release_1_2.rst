@@ -112,8 +112,11 @@ and +4.4 ps after the routed repair.
 Run 31: larger leaf clusters
 ----------------------------
 
-Cause: clock buffers draw about 10 mW at full load. Change: on run 29,
-leaf clusters of 32 sinks and 50 um. Result: more clock buffers (974
+Cause: clock buffers draw about 10 mW at full load. The fine clock
+gates already stand a median 0.8 um from the centre of their flops (7
+of 2,004 over 20 um in run 29), so their placement offers nothing, and
+the spacing rule stays on every net above the registers. Change: on run
+29, leaf clusters of 32 sinks and 50 um. Result: more clock buffers (974
 against 948), skew 36.7 ps, full load 76.18 mW, 0.38 above run 29. Not
 kept.
 
