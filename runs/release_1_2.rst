@@ -181,3 +181,48 @@ full load              77.30    76.96    76.14    75.80    75.20    76.18    76.
 quarter load           26.19    25.92    25.49    25.38    24.95    25.74    25.74    ..       24.95
 idle                   9.17     8.73     8.70     8.65     7.33     8.94     7.87     ..       7.33
 =====================  =======  =======  =======  =======  =======  =======  =======  =======  =======
+
+4 Sign-off
+==========
+
+Run 36 is ``make signoff SIGNOFF_ARGS=--record`` on commit 5ef784b in a
+clean checkout with an empty build folder, 7,985 s in all. It rebuilt
+release 1.0's and release 1.1's synthesis, final DEF, database, netlist
+and SPEF byte for byte as in run 22, and release 1.2's byte for byte as
+in run 35. Every own check of the three releases passed, with release
+1.2's full-load power bound reported open as signoff/pending lists it.
+The sign-off command's verdicts were these::
+
+    SIGNOFF PASS cpich_meas: 30 passed; not applicable: frozen, antenna, levels, record
+    SIGNOFF PASS cpich_meas_eco1: 31 passed; not applicable: antenna, levels, record
+    SIGNOFF OPEN cpich_meas_1_2 (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+
+Release 1.2's goals read as follows in the report::
+
+    latency_slack_cycles   pass   375 (at least 0)
+    die_area_um2           pass   56405 (at most 56406)
+    cell_power_mw          fail   75.196 (at most 72.5), pending
+    placed_cells           pass   91588 (at most 92100)
+
+Its own power check under the sign-off power check gave these lines::
+
+    power_ratios: workload at 75.20 mW, at most 72.50 mW: OPEN, listed in pending
+    power_ratios: idle at 7.33 mW, at most 8.97 mW: PASS
+    power_ratios: quarter at 24.95 mW, at most 25.95 mW: PASS
+    power_ratios: quarter / workload = 33.18%, at most 40%: PASS
+    power_ratios: idle / workload = 9.75%, at most 15%: PASS
+
+Run 37 is ``signoff run signoff/cpich_meas_1_2.toml --release`` on run
+36's build, 1,416 s. It planted release 1.2's three faults, each caught
+(a chain cut in the tree stage's DEF fails the chain check, a late clock
+leaf the clock check, and an SLVT swap of simple gates the SLVT count),
+matched every recorded figure, and failed on the goals alone, because a
+release run lets nothing stay open::
+
+    FAIL  goals        3 of 4 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 20 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL cpich_meas_1_2 (not signed off): 31 passed; failed: goals; not applicable: antenna, levels
+
+Release 1.2 is therefore not signed off for release while its full-load
+power goal stays open.

@@ -51,6 +51,8 @@ Run    Lanes    Flow     Stage         WNS      TNS    Hold    Overflow  DRC    
 33     10       f2c6b47  routing       +2.3     0      +9.0    0         0      14,580    91,597  release_1_2.rst
 34     10       f2c6b47  routing       +18.2    0      +9.5    0         0      14,444    91,610  release_1_2.rst
 35     10       f2c6b47  sign-off      +4.4     0      +11.0   0         0      14,548    91,588  release_1_2.rst
+36     10       5ef784b  sign-off      +11.7    0      +10.6   0         0      14,548    91,588  release_1_2.rst
+37     10       5ef784b  release       +11.7    0      +10.6   0         0      14,548    91,588  release_1_2.rst
 =====  =======  =======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
 
 Run 1 is before the row-read selects were copied per slice. Runs 3 to 6
@@ -88,3 +90,8 @@ netlist. Their slack figures are the flow's. None overflowed: the
 record gives the tracks over the global router's adjusted capacity, all
 with free tracks left. Run 35 is the committed flow's layout, which the
 sign-off command judged as a whole, with its faults planted by hand.
+Run 36 is the whole sign-off of all three releases from a clean
+checkout, whose slack figures are the sign-off command's; its layouts
+equal those of runs 22 (releases 1.0 and 1.1) and 35 byte for byte.
+Run 37 is release 1.2's release run on run 36's build, which failed
+only on its open power goal.

@@ -16,6 +16,24 @@ cpich_meas,setup_slack_ns,0.009803
 cpich_meas,synth_cells,79179
 cpich_meas,timed_endpoints,66998
 cpich_meas,wire_length_um,1.07235e+06
+cpich_meas_1_2,bench_latency_cycles,9801
+cpich_meas_1_2,bench_sweeps,52
+cpich_meas_1_2,bench_window_from_ns,18369
+cpich_meas_1_2,bench_window_to_ns,25622
+cpich_meas_1_2,cell_area_um2,14547.6
+cpich_meas_1_2,cell_power_mw,75.1958
+cpich_meas_1_2,core_area_um2,54252.2
+cpich_meas_1_2,die_area_um2,56405.4
+cpich_meas_1_2,excepted_endpoints,0
+cpich_meas_1_2,exceptions,2
+cpich_meas_1_2,hold_slack_ns,0.010612
+cpich_meas_1_2,latency_slack_cycles,375
+cpich_meas_1_2,period_ns,0.7407
+cpich_meas_1_2,power_mw,97.8443
+cpich_meas_1_2,setup_slack_ns,0.011739
+cpich_meas_1_2,synth_cells,79683
+cpich_meas_1_2,timed_endpoints,67004
+cpich_meas_1_2,wire_length_um,1.09278e+06
 cpich_meas_eco1,bench_latency_cycles,9801
 cpich_meas_eco1,bench_sweeps,52
 cpich_meas_eco1,bench_window_from_ns,18369
