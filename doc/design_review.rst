@@ -177,8 +177,8 @@ V7     low       The func SDC view lacked the driving cell,   Each SDC view is w
 
 A reading of the capture-waiting interrupt and of its ECO on release
 1.0's layout gave the first five cases below. The next three were seen
-in trials of the ECO stage, and the last in a mutant draw, whose answer
-came with release 1.1.1. The runs named are in the records of releases
+in trials of the ECO stage, E9 in a mutant draw, whose answer came with
+release 1.1.1, and E10 in CI during release 1.2. The runs named are in the records of releases
 1.1 and 1.1.1 in runs/ and the bench run ``capture_irq``.
 
 =====  ========  ===========================================  ======================================  =====================
@@ -221,6 +221,12 @@ E9     medium    Without the ``!arm_write`` term the level    The term stays. Re
                  performed between the edges, and ``irq``     access is performed on a ``lite_clk``
                  then stays high one ``lite_clk`` cycle too   edge.
                  long.
+E10    medium    The changed-register finder lists 3 or 5 of  None yet: the fix changes release       CI on 9292d61 (failed
+                 the 5 changed compare points from run to     1.1's flow inputs, which release 1.2's  in ``ci-eco``);
+                 run on the same netlists, its list flagged   job leaves unchanged. A short list      equivalence of the
+                 as cut, and its script takes a cut list      leaves cones out, and the ECO's         ECO's netlist
+                 whose count matches. CI's ECO then lacked    equivalence with the patched RTL then
+                 two cones.                                   fails.
 =====  ========  ===========================================  ======================================  =====================
 
 7 Survivors of the signed-off mutant draw
