@@ -298,7 +298,7 @@ idle       ``+test=idle``      8.80       8.96        21.41
 =========  ==================  =========  ==========  ========
 
 Release 1.2's figures are given in the table below, from the same runs
-on its own routed netlist.
+on its own routed netlist, as its whole sign-off (run 36) gave them.
 
 =========  ==================  =========  ==========  ========
 Load       Run                 Cells,     Cells,      Macros

@@ -714,8 +714,9 @@ inputs by about 12% against release 1.1.
 ----------------------
 
 The goals of release 1.2 are set against release 1.1's sign-off figures
-(run 22) and the account, as the table below gives. Power is the
-standard-cell power of the sign-off power check at the typical corner.
+(run 22) and the account, as the table below gives, with release 1.2's
+figures from its whole sign-off (run 36). Power is the standard-cell
+power of the sign-off power check at the typical corner.
 
 ======================  ================================  ===============  ===============
 Figure                  Derivation                        Goal             Release 1.2
