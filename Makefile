@@ -667,12 +667,26 @@ $(ECO_STAMPS)/scope: $(ECO_DIR)/6_final.v $(ECO_DIR)/base_padded.v $(POINTS_TOOL
 $(ECO_DIR)/scope_points.txt: $(ECO_STAMPS)/scope
 	$(POINTS_RUN) $(ECO_DIR)/scope $(ECO_DIR)/base_padded.v $(ECO_DIR)/6_final.v $@
 
-eco1-scope: $(ECO_DIR)/scope_points.txt
-	@if diff eco/scope_points.txt $<; then \
-	    echo "eco1-scope: PASS, the ECO differs from release 1.0 at the $$(wc -l < $<) listed compare points alone"; \
+# A failure of the finder is a failure of the check, with its own line.
+eco1-scope:
+	@if ! $(MAKE) --no-print-directory $(ECO_DIR)/scope_points.txt; then \
+	    echo "eco1-scope: FAIL, no complete list of the compare points that differ"; exit 1; \
+	elif diff eco/scope_points.txt $(ECO_DIR)/scope_points.txt; then \
+	    echo "eco1-scope: PASS, the ECO differs from release 1.0 at the $$(wc -l < $(ECO_DIR)/scope_points.txt) listed compare points alone"; \
 	else \
 	    echo "eco1-scope: FAIL, the compare points that differ are not those of eco/scope_points.txt"; exit 1; \
 	fi
+
+# The finder's repeatability: ten runs at 1, 4 and 8 threads on release
+# 1.1's netlists and on release 1.2's, each also with a planted register
+.PHONY: finder-record
+finder-record: $(ECO_DIR)/base_padded.v $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final.v
+	test -f $(R12_DIR)/6_final.v
+	python3 scripts/finder_record.py --run "$(POINTS_RUN)" --planted tests/cases/finder/planted_register.txt \
+	    --input release_1.1_synthesis $(ECO_DIR)/base_padded.v $(ECO_DIR)/1_synth.v eco/scope_points.txt \
+	    --input release_1.1_final $(ECO_DIR)/base_padded.v $(ECO_DIR)/6_final.v eco/scope_points.txt \
+	    --input release_1.2_final $(R12_DIR)/1_synth.v $(R12_DIR)/6_final.v - \
+	    --runs 10 --threads 1 4 8 --jobs 3 --work $(BUILD_DIR)/finder --output $(BUILD_DIR)/finder_record.txt
 
 # Every own check on the ECO's layout. A failing one does not hide the
 # ones after it.
