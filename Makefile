@@ -273,6 +273,24 @@ picture: $(BUILD_DIR)/layout.png
 $(BUILD_DIR)/layout.png: $(STAMPS)/picture
 	STAGE_DEF=$(BUILD_DIR)/6_final.def STAGE_IMAGE=$@ $(IMAGE_RUN) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 
+# Placement picture by unit
+.PHONY: placement-picture
+PLACEMENT_DEF     ?= $(BUILD_DIR)/6_final.def
+PLACEMENT_NETLIST ?= $(BUILD_DIR)/6_final.v
+PLACEMENT_TITLE   ?= $(DESIGN), $(notdir $(BUILD_DIR))
+PLACEMENT_RUN = $(KLAYOUT_PYTHON) scripts/placement_picture.py --def $(PLACEMENT_DEF) --netlist $(PLACEMENT_NETLIST) \
+                --lef $(KIT_LEFS) --liberty $(TT_LIBERTY) --macros $(MACRO_MASTERS) --clocks clk lite_clk \
+                --title '$(PLACEMENT_TITLE)' --output $(BUILD_DIR)/placement.png
+$(STAMPS)/placement_picture: $(PLACEMENT_DEF) $(PLACEMENT_NETLIST) scripts/placement_picture.py \
+                             scripts/power_breakdown.py scripts/cell_library.py scripts/flat_netlist.py $(SETUP) FORCE
+	+$(call write_stamp,$(PLACEMENT_RUN))
+
+placement-picture: $(BUILD_DIR)/placement.png
+	cp $< doc/placement.png
+
+$(BUILD_DIR)/placement.png: $(STAMPS)/placement_picture
+	$(PLACEMENT_RUN) > $(BUILD_DIR)/placement_picture.log 2>&1
+
 # The release's LEF and Liberty are committed in views/, and each whole
 # sign-off run checks that they rebuild. VIEW_NAME names the committed
 # files of another build folder, such as those of an ECO, whose cell keeps
