@@ -226,3 +226,212 @@ release run lets nothing stay open::
 
 Release 1.2 is therefore not signed off for release while its full-load
 power goal stays open.
+
+5 Worst paths at sign-off
+=========================
+
+The paths below come from run 36's whole sign-off of release 1.2, whose
+timing reports lie in build/signoff-1_2-full/timing, one folder for each
+mode and corner. The sign-off times two modes, ``func`` at the 740.7 ps
+period of ``clk`` with ``scan_en`` held at 0 and ``shift`` at 5 ns on
+both clocks with ``scan_en`` at 1, each at SS, TT and FF. Setup is read
+at SS and hold at FF. Each report gives the five worst paths of each
+clock group in ns, and the text below gives them in ps. Register names
+are given without the suffix that synthesis adds (``$_DFF_P_``,
+``$_DFFE_PP_``).
+
+The table below lists the worst path of each mode, check and clock
+group.
+
+=====  =====  ========  =========  ====================================  ======================================
+Mode   Check  Group     Slack, ps  Startpoint, endpoint                  Cause
+=====  =====  ========  =========  ====================================  ======================================
+func   setup  clk       +11.7      u_sweeper.row_prev[402],              wire of a row broadcast to the lanes,
+                                   g_lane[2].u_lane.chip_q[4][0]         and clock skew
+func   setup  lite_clk  +211.0     u_core_reset.reset,                   reset crossing from ``clk`` through
+                                   u_lite_regs.s_axil_arready            its slew buffers
+func   hold   clk       +10.6      g_lane[3].u_lane.tree_tag_q[5],       scan link between two leaves of one
+                                   g_lane[3].u_lane.tree_tag_q[4] (SI)   gated tree
+func   hold   lite_clk  +12.3      ``s_axil_araddr[15]``,                port at its 0 ps hold budget, and
+                                   u_lite_regs.request_address[15]       clock skew to the reference register
+shift  setup  clk       +2,128.8   ``m_axis_tready``,                    port at half the shift period
+                                   u_egress.drain_slot
+shift  setup  lite_clk  +2,133.7   u_lite_regs.s_axil_awready,           port at half the shift period
+                                   ``s_axil_awready``
+shift  hold   clk       +10.6      as in ``func``                        as in ``func``
+shift  hold   lite_clk  +12.3      as in ``func``                        as in ``func``
+=====  =====  ========  =========  ====================================  ======================================
+
+5.1 Setup in functional mode
+----------------------------
+
+The two worst setup paths at SS both carry a row register of the sweeper
+to the chip registers of a lane. The worst reads as follows in
+func/SS/setup.rpt::
+
+    Startpoint: u_sweeper.row_prev[402]$_DFF_P_
+    Endpoint: g_lane[2].u_lane.chip_q[4][0]$_DFFE_PP_
+    Fanout       Cap      Slew     Delay      Time   Description
+                        0.0392    0.0016    0.2815 ^ u_sweeper.row_prev[402]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+         2    1.8684    0.0455    0.0990    0.3805 ^ u_sweeper.row_prev[402]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+    ...
+         1   16.1511    0.0767    0.0449    0.4493 ^ rebuffer74291/Y (INVx3_ASAP7_75t_L)
+         6   23.5484    0.1232    0.0764    0.5257 v rebuffer74292/Y (INVx2_ASAP7_75t_L)
+         3    1.9013    0.0288    0.0867    0.6124 v _123629_/Y (AO32x1_ASAP7_75t_L)
+    ...
+                        0.0241    0.0003    0.9183 ^ g_lane[2].u_lane.chip_q[4][0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+    ...
+                        0.0278    0.0005    0.9774 ^ g_lane[2].u_lane.chip_q[4][0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+    ...
+                                  0.0076    0.9631   clock reconvergence pessimism
+    ...
+                                            0.0117   slack (MET)
+
+Two causes add up. The row bit travels about 127 um, from the sweeper's
+register at (90.7, 116.4) um to lane 2's register at (188.1, 145.5) um,
+through two LVT inverters that the repairs placed on the broadcast. The
+first drives 16.2 fF of wire to a single load, and the second drives six
+loads at 23.5 fF with a slew of 123 ps, which also slows the AO32 after
+it to 86.7 ps. The clock costs the rest: the launching register sits
+behind the sweeper's data-path gate and reaches 281.5 ps, while lane 2's
+register is clocked at 236.7 ps, so 44.8 ps of skew works against the
+path and pessimism removal returns 7.6 ps of it. The second path
+(+14.4 ps, ``u_sweeper.row_cur[62]`` to
+``g_lane[3].u_lane.chip_q[11][8]``) has the same form: a BUFx5 beside
+the register drives about 78 um of wire to an INVx6, which drives eleven
+loads at 40.5 fF. The third (+17.5 ps) lies within the estimator, a chain of
+full adders in ``u_coherent_square_q``.
+
+The next step is to size the broadcast's last inverters up, or split
+their loads, in the routed repair with the power price lowered on these
+nets alone, since the power pricing chose the smallest cells there. A
+second step is useful skew at the lanes' clock gates, but the tree
+leaves little room: skew within ``clk`` is 33.1 ps against the limit of
+40 ps. The crossing into ``lite_clk`` (+211.0 ps) needs nothing.
+
+5.2 Hold at FF
+--------------
+
+The worst hold path of ``clk`` is a scan link inside lane 3, read from
+func/FF/hold.rpt::
+
+    Startpoint: g_lane[3].u_lane.tree_tag_q[5]$_DFF_P_
+    Endpoint: g_lane[3].u_lane.tree_tag_q[4]$_DFF_P_
+    Fanout       Cap      Slew     Delay      Time   Description
+                        0.0072    0.0000    0.1415 ^ g_lane[3].u_lane.tree_tag_q[5]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+         2    1.8670    0.0159    0.0255    0.1670 v g_lane[3].u_lane.tree_tag_q[5]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+                        0.0159    0.0001    0.1671 v g_lane[3].u_lane.tree_tag_q[4]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+    ...
+                        0.0075    0.0000    0.1631 ^ g_lane[3].u_lane.tree_tag_q[4]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    ...
+                                 -0.0189    0.1522   clock reconvergence pessimism
+                                  0.0043    0.1565   library hold time
+    ...
+                                            0.0106   slack (MET)
+
+The two registers stand 0.8 um apart and are joined by wire alone, with
+an SLVT launching register. They hang on two leaves of lane 3's gated
+tree (``clkbuf_leaf_18`` and ``clkbuf_leaf_17``), and the capturing
+leaf is 21.6 ps later, of which pessimism removal returns 18.9 ps. The
+slack is above the 6 ps margin of the hold repairs, so no buffer was
+added. If more margin were wanted, the chain order would take the two
+registers from one leaf, or a hold margin for scan inputs alone would pad
+such links, at some power in shift.
+
+The worst hold path of ``lite_clk`` (+12.3 ps) runs from
+``s_axil_araddr[15]`` through its input buffer, one AO32 and a hold
+buffer (40.1 ps in all) to ``u_lite_regs.request_address[15]``. The
+port's hold budget of 0 ps counts from the reference register's clock
+pin at 140.0 ps, and the capturing register is clocked at 159.6 ps, so
+the hold buffer covers 19.6 ps of skew within ``lite_clk``. Nothing
+needs to change in the block, and the top checks the port against the
+Liberty views.
+
+The hold reports of ``shift`` are those of ``func`` byte for byte, at SS
+and at FF. Hold does not depend on the period, and the scan cells'
+checks at D and at SI each include one without a condition on SE, which
+the timer keeps whatever ``scan_en`` is held at. For the same reason the
+functional reports time SI pins too, so every scan link is held in both
+modes.
+
+5.3 Shift mode
+--------------
+
+In ``shift`` the worst setup slack is +2,128.8 ps of the 5 ns period, on
+a port path that the shift constraints time at half the period::
+
+    Startpoint: m_axis_tready (input port clocked by clk)
+    Endpoint: u_egress.drain_slot$_DFFE_PP_
+                                  2.5000    2.7761 ^ input external delay
+         1    0.5081    0.0130    0.0012    2.7772 ^ m_axis_tready (in)
+    ...
+        14   11.7106    0.0790    0.0551    2.9194 ^ _120177_/Y (OA21x2_ASAP7_75t_L)
+    ...
+                        0.0239    0.0000    3.0498 ^ u_egress.drain_slot$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+    ...
+                                            2.1288   slack (MET)
+
+The path takes 273.7 ps from the port to the register, with an OA21
+fanning out to fourteen loads. The worst scan port path, ``scan_in[5]`` to
+``g_lane[9].u_lane.x_state_q[1]`` (+2,152.4 ps), is of the same kind,
+and so is the worst of ``lite_clk`` (+2,133.7 ps), from
+``u_lite_regs.s_axil_awready`` to its output port. Nothing in shift mode
+needs work.
+
+5.4 Memory pins and scan inputs
+-------------------------------
+
+The reports list five paths a group, and none of them starts or ends at
+a memory pin: the reports have no section for the memories. The
+sign-off's slack table of every endpoint (sta.tsv beside each report)
+gives them, as the table below shows for ``func``. Memory timing rests on
+the typical-only model, so these figures are estimates.
+
+===================  ==========================================  ==========================================
+Endpoint kind        Setup at SS                                 Hold at FF
+===================  ==========================================  ==========================================
+into a memory        +44.1 ps, u_ingress.buffer_macro1[0] to     +22.2 ps, u_cell_filter.iir_grant_q to
+                     u_sample_buffer.g_macro[3], ``wd_in[95]``   u_cell_filter.u_iir_state, ``we_in``
+out of a memory      +40.7 ps, u_sample_buffer.g_macro[1],       +175.5 ps, u_cell_filter.u_iir_state,
+                     ``rd_out[67]``, to u_sweeper.row_cur[195]   ``rd_out[10]``, to u_cell_filter.state[10]
+scan input (SI)      +22.7 ps, ``scan_in[5]`` to                 +10.6 ps, the scan link of section 5.2
+                     g_lane[9].u_lane.x_state_q[1]
+===================  ==========================================  ==========================================
+
+``make memory-paths`` gave +31.4 ps of setup and +23.9 ps of hold at the
+memory pins, as the status table of the README gives, which differ from
+the sign-off table's figures. The difference was not traced.
+
+6 Placement by unit
+===================
+
+The README's placement picture was drawn from run 36's final DEF and
+netlist of release 1.2 by ``make placement-picture``, with
+``PLACEMENT_TITLE='cpich_meas release 1.2, run 36'``. A cell takes its
+unit as the power breakdown assigns it: a flat name from synthesis takes
+the unit of the nearest named register or macro that it drives, and a
+clock buffer the one unit below it. The table below gives the placed
+standard cells of each unit and its memories.
+
+=====================  =======  ========
+Unit                   Cells    Memories
+=====================  =======  ========
+g_lane[*]              58,516   0
+u_sweeper              8,294    1
+u_estimator            8,874    1
+u_cell_filter          7,257    1
+u_ingress              2,422    0
+u_sample_buffer        2,234    12
+u_egress               1,060    0
+u_lite_regs            2,832    0
+u_core_reset           6        0
+u_lite_reset           5        0
+clock tree, shared     88       0
+total                  91,588   15
+=====================  =======  ========
+
+The lanes fill the upper half of the core over the sample buffer's
+twelve memories, on about three quarters of its width, and the estimator and the cell filter lie at the east
+side beside their own memories. The sweeper's cells run in strands
+through the lanes and along their lower edge, which are the row
+broadcasts of section 5.1.
