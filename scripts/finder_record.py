@@ -14,6 +14,7 @@ import concurrent.futures
 import hashlib
 import os
 import shlex
+import shutil
 import subprocess
 import sys
 import time
@@ -39,6 +40,7 @@ def one_run(command, threads, golden, candidate, work, points):
     result = subprocess.run(shlex.split(command) + [work, golden, candidate, points],
                             env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     seconds = time.time() - start
+    shutil.rmtree(work, ignore_errors=True)
     if result.returncode != 0 or not os.path.exists(points):
         last = result.stdout.strip().splitlines()[-1:] or ["no output"]
         return ("fail", last[0], seconds)
