@@ -64,14 +64,17 @@ bench: bench-build
 # Verilator from random register values
 #------------------------------------------------------------------------------
 # Every variable without an initializer starts from a value drawn from
-# RANDOM_SEED. A run fails on its verdict and also on any assertion or
-# error message. Seed 2 starts the reset entry registers deasserted, which
-# made the design's assertions fire at the first clk edge before the bench
-# held them off until the first resets.
-RANDOM_DIR  ?= $(BENCH_DIR)/random
-RANDOM_RUNS ?= workload resets xcheck
-RANDOM_SEED ?= 2
-RANDOM_BIN   = $(RANDOM_DIR)/verilator/$(BENCH_TOP)
+# RANDOM_SEED, and again from all ones, as sign-off's gate-level runs
+# start. Every run of the bench's run list goes from each start. A run
+# fails on its verdict and also on any assertion or error message. Seed 2
+# starts the reset entry registers deasserted, which made the design's
+# assertions fire at the first clk edge before the bench held them off
+# until the first resets.
+RANDOM_DIR    ?= $(BENCH_DIR)/random
+RANDOM_SEED   ?= 2
+RANDOM_STARTS ?= seed ones
+RANDOM_BIN     = $(RANDOM_DIR)/verilator/$(BENCH_TOP)
+random_start   = $(if $(filter ones,$(1)),+verilator+rand+reset+1,+verilator+rand+reset+2) +verilator+seed+$(RANDOM_SEED)
 
 bench-random-start:
 	@mkdir -p $(RANDOM_DIR)/verilator $(RANDOM_DIR)/logs
@@ -80,21 +83,22 @@ bench-random-start:
 	    -j $(SIM_JOBS) --top-module $(BENCH_TOP) --Mdir $(RANDOM_DIR)/verilator \
 	    -o $(BENCH_TOP) $(BENCH_SOURCES) > $(RANDOM_DIR)/logs/verilator_build.log 2>&1 \
 	    || { tail -40 $(RANDOM_DIR)/logs/verilator_build.log; exit 1; }
-	@failed=0; \
-	for run in $(RANDOM_RUNS); do \
-	    plusargs=$$(grep -E "^\+test=$$run( |$$)" $(BENCH_RUNS)); \
-	    [ -n "$$plusargs" ] || { echo "$$run: not in $(BENCH_RUNS)"; failed=1; continue; }; \
-	    log=$(RANDOM_DIR)/logs/$$run.log; \
-	    $(RANDOM_BIN) $$plusargs +period_ns=$(BENCH_PERIOD) \
-	        +verilator+rand+reset+2 +verilator+seed+$(RANDOM_SEED) > $$log 2>&1; \
+	@failed=0; count=0; \
+	$(foreach start,$(RANDOM_STARTS),while read -r plusargs; do \
+	    [ -z "$$plusargs" ] && continue; \
+	    count=$$((count + 1)); \
+	    name=$$(echo $$plusargs | sed 's/^+//; s/ +/,/g; s/^test=//'); \
+	    log=$(RANDOM_DIR)/logs/$$name.$(start).log; \
+	    $(RANDOM_BIN) $$plusargs +period_ns=$(BENCH_PERIOD) $(call random_start,$(start)) > $$log 2>&1; \
 	    status=$$?; \
 	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | grep -m1 FAIL || grep -E '^BENCH PASS' $$log | tail -1); \
 	    asserts=$$(grep -c -E 'Assertion failed|%Error|%Warning.*[Aa]ssert' $$log); \
-	    printf '%-12s seed %-4s exit %d  %-12s %d assertion messages\n' \
-	        "$$run" "$(RANDOM_SEED)" "$$status" "$${verdict:-no verdict}" "$$asserts"; \
+	    printf '%-14s %-9s exit %d  %-12s %d assertion messages\n' \
+	        "$$name" "$(if $(filter ones,$(start)),ones,seed $(RANDOM_SEED))" "$$status" "$${verdict:-no verdict}" "$$asserts"; \
 	    grep -m5 -E 'Assertion failed|%Error' $$log | sed 's/^/  /'; \
 	    [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && [ $$asserts -eq 0 ] || failed=1; \
-	done; \
+	done < $(BENCH_RUNS);) \
+	[ $$count -gt 0 ] || { echo "bench-random-start: no run in $(BENCH_RUNS)"; failed=1; }; \
 	exit $$failed
 
 #------------------------------------------------------------------------------
@@ -130,3 +134,20 @@ xcheck:
 	    > $(BENCH_DIR)/logs/poppy_xcheck.log 2>&1 \
 	    || { tail -20 $(BENCH_DIR)/logs/poppy_xcheck.log; exit 1; }
 	@grep -E '^BENCH PASS$$' $(BENCH_DIR)/logs/poppy_xcheck.log
+
+#------------------------------------------------------------------------------
+# Power-run gate
+#------------------------------------------------------------------------------
+# One power run on the RTL in the dump top, as release 1.2's port dump is
+# made: GATE_OUT holds the top, then the run's name
+POWER_GATE_SIM = $(CHECK_SIM) --top power_trace --cache $(GATE_OUT)/cache +period_ns=$(BENCH_PERIOD) \
+                 +test=$(1) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(GATE_OUT)/power_trace.sv
+
+# The same runs in Verilator, as sign-off runs the bench, with a trace.
+# Verilator draws every process's numbers from one generator, where the
+# simulator above gives each process its own, so the two catch different
+# extra draws.
+POWER_GATE_VERILATOR_BUILD = $(VERILATOR) --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style \
+                             --timescale 1ns/1ps -j $(SIM_JOBS) --top-module power_trace \
+                             --Mdir $(GATE_OUT)/verilator -o power_trace $(BENCH_SOURCES) $(GATE_OUT)/power_trace.sv
+POWER_GATE_VERILATOR       = $(GATE_OUT)/verilator/power_trace +verilator+seed+1 +test=$(1) +period_ns=$(BENCH_PERIOD)
