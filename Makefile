@@ -104,14 +104,15 @@ all: gds
 # Thread counts and CPU lists are left out of the command line, because
 # the stages wrote the same files on 3 threads as on 8. An input that
 # cannot be read stops make, except under -n, -q and -t, where a rule
-# before it has not run yet.
+# before it has not run yet. The new copy of a stamp carries the process
+# id in its name, because CI's lanes check the same stamps side by side.
 make_letters = $(firstword -$(MAKEFLAGS))
 dry_run      = $(findstring n,$(make_letters))$(findstring q,$(make_letters))$(findstring t,$(make_letters))
 define write_stamp
 $(shell mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^) $(if $(dry_run),2>/dev/null) && \
-    echo '$(subst ','\'',$(1))' | sed -E 's/(taskset -c [^ ]+|-+threads [0-9]+) //g'; } > $@.new && \
-    { cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; echo "stamp: $(notdir $@) changed" >&2; }; } || \
-    { rm -f $@.new; $(if $(dry_run),true,echo @exit 1); })
+    echo '$(subst ','\'',$(1))' | sed -E 's/(taskset -c [^ ]+|-+threads [0-9]+) //g'; } > $@.new$$$$ && \
+    { cmp -s $@.new$$$$ $@ && rm $@.new$$$$ || { mv $@.new$$$$ $@; echo "stamp: $(notdir $@) changed" >&2; }; } || \
+    { rm -f $@.new$$$$; $(if $(dry_run),true,echo @exit 1); })
 endef
 
 ifndef ECO_BUILD
