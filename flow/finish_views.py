@@ -211,7 +211,9 @@ def finish_gds(raw, out, layer_table):
         if (info.layer, info.datatype) not in keep:
             dropped.append(f"{info.layer}/{info.datatype}")
             layout.delete_layer(index)
-    layout.write(out)
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(out, options)
     print("finish_views: GDS without " + (", ".join(dropped) if dropped else "any layer dropped"))
 
 

@@ -109,7 +109,11 @@ def main():
     for cell in list(layout.each_cell()):
         if cell.cell_index() != top.cell_index() and cell.is_top():
             cell.delete()
-    layout.write(arguments.gds)
+    # Zero dates in the library and cell headers, so that a merge of the
+    # same DEF writes the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.gds, options)
     print(f"merge_gds: {replaced} cell layouts from the kit, {len(emptied)} black boxes "
           f"({', '.join(sorted(set(emptied)))}), {copied} pin shapes copied to drawn metal")
     return 0
