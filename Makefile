@@ -528,11 +528,12 @@ ci-flow: $(MACRO_LIBS)
 model-test:
 	python3 -m pytest -q model
 
-# The committed cases and code constants equal what their generators write
+# The committed cases and code constants equal what their generators write.
+# The mutants and the power-run gate have generators of their own.
 cases-check:
 	python3 scripts/gen_code_pkg.py --check
 	rm -rf build/cases && python3 model/gen_cases.py --out build/cases
-	diff -r -x mutants build/cases tests/cases
+	diff -r -x mutants -x power_gate build/cases tests/cases
 
 # Design, bench, coverage and mutants on the RTL
 signoff-function: $(MACRO_LIBS)
@@ -572,6 +573,112 @@ ci: $(MACRO_LIBS)
 	$(MAKE) early
 	$(MAKE) ci-eco
 	$(MAKE) ci-r12
+
+#------------------------------------------------------------------------------
+# Power-run gate
+#------------------------------------------------------------------------------
+# The workload, quarter and idle runs on the RTL with the base and the
+# patched bench, each dumped at the block's ports over its window exactly
+# as release 1.2's power_test rule does, and again in Verilator. Their
+# FIGURE lines must equal those of run 36's sign-off bench logs, and the
+# sums of their port dumps those of the reference. The ports come from
+# release 1.0's synthesis netlist, since every release keeps them.
+POWER_GATE_DIR     := build/power_gate
+POWER_GATE_CASE    := tests/cases/power_gate
+POWER_GATE_RUNS    := workload quarter idle
+POWER_GATE_NETLIST ?= $(BASE_DIR)/1_synth.v
+RUN36_BUILD        ?= /var/cache/cpich/rel12final
+
+.PHONY: power-gate power-gate-bench power-gate-reference power-gate-fault
+power-gate: $(ECO_SRC)/applied $(POWER_GATE_NETLIST)
+	rm -rf $(POWER_GATE_DIR)
+	status=0; \
+	$(MAKE) power-gate-bench GATE_OUT=$(POWER_GATE_DIR)/base || status=1; \
+	$(MAKE) power-gate-bench BENCH_ROOT=$(ECO_SRC) GATE_OUT=$(POWER_GATE_DIR)/patched || status=1; \
+	python3 scripts/power_gate.py check --reference $(POWER_GATE_CASE)/reference.txt --dir $(POWER_GATE_DIR) \
+	    || status=1; \
+	exit $$status
+
+# Each run goes in the simulator and in Verilator. A run that fails or
+# gives no window leaves no dump, which the check reports as missing.
+power-gate-bench:
+	@mkdir -p $(GATE_OUT)
+	python3 scripts/power_ratios.py top --bench $(BENCH_TOP) --top power_trace --output $(GATE_OUT)/power_trace.sv
+	@status=0; \
+	for run in $(POWER_GATE_RUNS); do \
+	    $(call POWER_GATE_SIM,$$run) > $(GATE_OUT)/$$run.log 2>&1 \
+	        || { echo "$$run: run failed"; tail -5 $(GATE_OUT)/$$run.log; status=1; continue; }; \
+	    window=$$(python3 scripts/power_ratios.py window $(GATE_OUT)/$$run.log) || { status=1; continue; }; \
+	    set -- $$window; \
+	    $(call POWER_GATE_SIM,$$run) +dump_from_ns=$$1 +dump_to_ns=$$2 +dump_file=$(GATE_OUT)/$$run.vcd \
+	        > $(GATE_OUT)/$${run}_dump.log 2>&1 \
+	        || { echo "$$run: dump failed"; tail -5 $(GATE_OUT)/$${run}_dump.log; status=1; continue; }; \
+	    python3 scripts/vcd_ports.py --vcd $(GATE_OUT)/$$run.vcd --netlist $(POWER_GATE_NETLIST) \
+	        --module $(DESIGN) --scope power_trace.u_bench.dut --output $(GATE_OUT)/$${run}_ports.vcd || status=1; \
+	    rm -f $(GATE_OUT)/$$run.vcd; \
+	done; \
+	$(POWER_GATE_VERILATOR_BUILD) > $(GATE_OUT)/verilator_build.log 2>&1 \
+	    || { echo "Verilator build failed"; tail -20 $(GATE_OUT)/verilator_build.log; exit 1; }; \
+	for run in $(POWER_GATE_RUNS); do \
+	    log=$(GATE_OUT)/$${run}_verilator.log; \
+	    $(call POWER_GATE_VERILATOR,$$run) > $$log 2>&1 || { echo "$$run: Verilator run failed"; status=1; continue; }; \
+	    window=$$(python3 scripts/power_ratios.py window $$log) || { status=1; continue; }; \
+	    set -- $$window; \
+	    $(call POWER_GATE_VERILATOR,$$run) +dump_from_ns=$$1 +dump_to_ns=$$2 +dump_file=$(GATE_OUT)/$$run.vcd \
+	        > $(GATE_OUT)/$${run}_verilator_dump.log 2>&1 || { echo "$$run: Verilator dump failed"; status=1; continue; }; \
+	    python3 scripts/power_gate.py verilator-ports --vcd $(GATE_OUT)/$$run.vcd --netlist $(POWER_GATE_NETLIST) \
+	        --module $(DESIGN) --scope power_trace.u_bench.dut --output $(GATE_OUT)/$${run}_verilator_ports.vcd \
+	        || status=1; \
+	    rm -f $(GATE_OUT)/$$run.vcd; \
+	done; \
+	exit $$status
+
+# The reference holds run 36's FIGURE lines and its one port dump (release
+# 1.2's workload run), and the sums of the other five dumps from a gate run
+# of a bench equal to run 36's, which must match run 36 wherever run 36 has
+# the item.
+power-gate-reference: $(ECO_SRC)/applied $(POWER_GATE_NETLIST)
+	rm -rf $(POWER_GATE_DIR)
+	$(MAKE) power-gate-bench GATE_OUT=$(POWER_GATE_DIR)/base
+	$(MAKE) power-gate-bench BENCH_ROOT=$(ECO_SRC) GATE_OUT=$(POWER_GATE_DIR)/patched
+	python3 scripts/power_gate.py reference --run36 $(RUN36_BUILD) --dir $(POWER_GATE_DIR) \
+	    --output $(POWER_GATE_CASE)/reference.txt
+
+# The gate must fail on a scratch copy of the base bench with one more
+# random draw, in the AXI4-Lite noise or in the test's process, and on a
+# copy of the last gate run's folder that lacks a dump.
+POWER_FAULT_DIR     := build/power_gate_fault
+POWER_FAULT_PATCHES := extra_draw_noise extra_draw_test
+power-gate-fault: $(POWER_GATE_NETLIST)
+	rm -rf $(POWER_FAULT_DIR)
+	status=0; \
+	for fault in $(POWER_FAULT_PATCHES); do \
+	    mkdir -p $(POWER_FAULT_DIR)/$$fault/src; \
+	    cp -r rtl tb sim $(POWER_FAULT_DIR)/$$fault/src/; \
+	    patch -p1 -s -d $(POWER_FAULT_DIR)/$$fault/src < $(POWER_GATE_CASE)/$$fault.patch || exit 1; \
+	    $(MAKE) power-gate-bench BENCH_ROOT=$(POWER_FAULT_DIR)/$$fault/src GATE_OUT=$(POWER_FAULT_DIR)/$$fault/base; \
+	    verdict=0; \
+	    python3 scripts/power_gate.py check --reference $(POWER_GATE_CASE)/reference.txt --dir $(POWER_FAULT_DIR)/$$fault \
+	        --benches base > $(POWER_FAULT_DIR)/$$fault.txt || verdict=$$?; \
+	    grep -E '^DIFF|^MISSING|power_gate:' $(POWER_FAULT_DIR)/$$fault.txt; \
+	    if [ $$verdict -eq 1 ] && grep -q '^DIFF ' $(POWER_FAULT_DIR)/$$fault.txt; then \
+	        echo "power-gate-fault: $$fault caught"; \
+	    else \
+	        echo "power-gate-fault: FAIL, the gate passed a bench with $$fault"; status=1; \
+	    fi; \
+	done; \
+	mkdir -p $(POWER_FAULT_DIR)/lacking; \
+	cp -r $(POWER_GATE_DIR)/base $(POWER_FAULT_DIR)/lacking/ || exit 1; \
+	rm $(POWER_FAULT_DIR)/lacking/base/idle_ports.vcd; \
+	verdict=0; \
+	python3 scripts/power_gate.py check --reference $(POWER_GATE_CASE)/reference.txt --dir $(POWER_FAULT_DIR)/lacking \
+	    --benches base > $(POWER_FAULT_DIR)/lacking.txt || verdict=$$?; \
+	if grep '^MISSING' $(POWER_FAULT_DIR)/lacking.txt && [ $$verdict -eq 1 ]; then \
+	    echo "power-gate-fault: missing dump caught"; \
+	else \
+	    echo "power-gate-fault: FAIL, the gate passed without the idle dump"; status=1; \
+	fi; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
