@@ -84,7 +84,8 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: all synth floorplan place cts route gds views release-views picture views-check memory-paths power-signoff check check-route equivalence \
         mutant-proofs mutant-proof-check \
-        early signoff ci-flow ci ci-eco ci-r12 check-clocks model-test cases-check signoff-function clean FORCE
+        early signoff ci-flow ci ci-eco ci-r12 check-clocks model-test cases-check signoff-function \
+        signoff-eco1-function random-start clean FORCE
 all: gds
 
 #------------------------------------------------------------------------------
@@ -537,7 +538,22 @@ cases-check:
 
 # Design, bench, coverage and mutants on the RTL
 signoff-function: $(MACRO_LIBS)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+	    --out build/signoff-function
+
+# Design and bench of release 1.1's configuration, whose design file and
+# patched bench read run lists of their own
+signoff-eco1-function: $(ECO_SRC)/applied $(MACRO_LIBS)
+	signoff run signoff/$(DESIGN)_eco1.toml --only design,bench $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+	    --out build/signoff-eco1-function
+
+# Every run of the base and the patched bench from a random and an
+# all-ones start
+random-start: $(ECO_SRC)/applied
+	status=0; \
+	$(MAKE) bench-random-start || status=1; \
+	$(MAKE) bench-random-start BENCH_ROOT=$(ECO_SRC) || status=1; \
+	exit $$status
 
 # The ECO on CI's own routed layout: its route check, its equivalence with
 # the patched RTL and the scope of the change; before it, the patched bench
@@ -563,16 +579,51 @@ ci-r12: $(MACRO_LIBS)
 	signoff run signoff/$(DESIGN)_1_2.toml --early $(R12_DIR)/3_place.def --out build/signoff-early-1_2
 	@cat $(R12_DIR)/stage_times.txt
 
+# CI runs in three lanes side by side: release 1.0's flow with its early
+# sign-off and then the ECO, release 1.2's flow, and the checks on the RTL.
+# Release 1.2 reads release 1.1's pins from a committed table, so it needs
+# no ECO layout. Each lane has its own thread count and its own CPUs for
+# the pinned checks, and a sign-off run beside CI takes about 8 of the 15
+# cores. The synthesis of release 1.0 and the patched copy come first,
+# since two lanes read them. Each part's log goes to build/ci_logs and its
+# time to build/ci_times.txt, and the logs are printed when every lane has
+# ended.
+CI_LOGS          := build/ci_logs
+CI_TIMES         := build/ci_times.txt
+CI_FLOW_THREADS  ?= 4
+CI_CHECK_THREADS ?= 3
+CI_FLOW_LANE     := THREADS=$(CI_FLOW_THREADS) CHECK_CPUS=0-3 CHECK_JOBS=4
+CI_R12_LANE      := THREADS=$(CI_FLOW_THREADS) CHECK_CPUS=4-7 CHECK_JOBS=4
+CI_CHECK_LANE    := SIM_JOBS=$(CI_CHECK_THREADS) SIGNOFF_JOBS=$(CI_CHECK_THREADS) CHECK_CPUS=8-10 CHECK_JOBS=3
+CI_FLOW_PARTS    := ci-flow early ci-eco
+CI_R12_PARTS     := ci-r12
+CI_CHECK_PARTS   := model-test cases-check power-gate power-gate-fault random-start signoff-function \
+                    signoff-eco1-function mutant-proof-check
+
+ci_part = { start=$$(date +%s); $(MAKE) $(2) $(1) > $(CI_LOGS)/$(1).log 2>&1; part_status=$$?; \
+	printf '%-22s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$part_status | tee -a $(CI_TIMES); \
+	test $$part_status -eq 0; }
+
 ci: $(MACRO_LIBS)
-	$(MAKE) model-test
-	$(MAKE) cases-check
-	$(MAKE) bench-random-start
-	$(MAKE) signoff-function
-	$(MAKE) mutant-proof-check
-	$(MAKE) ci-flow
-	$(MAKE) early
-	$(MAKE) ci-eco
-	$(MAKE) ci-r12
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	: > $(CI_TIMES)
+	ci_start=$$(date +%s); status=0; \
+	$(call ci_part,synth,$(CI_FLOW_LANE)) && $(call ci_part,eco1-src,) || { cat $(CI_LOGS)/*.log; exit 1; }; \
+	( $(foreach part,$(CI_FLOW_PARTS),$(call ci_part,$(part),$(CI_FLOW_LANE)) && ) true ) & flow=$$!; \
+	( $(foreach part,$(CI_R12_PARTS),$(call ci_part,$(part),$(CI_R12_LANE)) && ) true ) & r12=$$!; \
+	( failed=0; $(foreach part,$(CI_CHECK_PARTS),$(call ci_part,$(part),$(CI_CHECK_LANE)) || failed=1; ) \
+	  exit $$failed ) & checks=$$!; \
+	wait $$flow || status=1; wait $$r12 || status=1; wait $$checks || status=1; \
+	for part in synth eco1-src $(CI_FLOW_PARTS) $(CI_R12_PARTS) $(CI_CHECK_PARTS); do \
+	    echo "=== $$part"; cat $(CI_LOGS)/$$part.log 2>/dev/null || echo "$$part: not run"; \
+	done; \
+	printf '%-22s %6d s  exit %d\n' all $$(( $$(date +%s) - ci_start )) $$status >> $(CI_TIMES); \
+	echo "=== part times"; cat $(CI_TIMES); \
+	parts=$$(grep -c -v '^all ' $(CI_TIMES)); failures=$$(grep -v '^all ' $(CI_TIMES) | grep -c -v 'exit 0$$'); \
+	expected=$(words synth eco1-src $(CI_FLOW_PARTS) $(CI_R12_PARTS) $(CI_CHECK_PARTS)); \
+	echo "ci: $$((parts - failures)) passed, $$((failures + expected - parts)) failed"; \
+	exit $$status
 
 #------------------------------------------------------------------------------
 # Power-run gate
