@@ -147,7 +147,9 @@ def reference(args):
         print("power_gate: no reference, the gate run lacks " + " ".join(missing), file=sys.stderr)
         return 1
     made = grouped(entries)
-    lines = [REFERENCE_TITLE, "# bench    run       kind    source  value"]
+    lines = [REFERENCE_TITLE,
+             "# source run36 is run 36's build, made a gate run of a bench equal to run 36's",
+             "# bench    run       kind    source  value"]
     problems = []
 
     for bench in BENCHES:
@@ -181,7 +183,7 @@ def reference(args):
             print(f"power_gate: {problem}", file=sys.stderr)
         return 1
     pathlib.Path(args.output).write_text("\n".join(lines) + "\n")
-    print(f"power_gate: {len(lines) - 2} reference lines to {args.output}")
+    print(f"power_gate: {len(lines) - 3} reference lines to {args.output}")
     return 0
 
 
