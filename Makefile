@@ -579,26 +579,29 @@ ci-r12: $(MACRO_LIBS)
 	signoff run signoff/$(DESIGN)_1_2.toml --early $(R12_DIR)/3_place.def --out build/signoff-early-1_2
 	@cat $(R12_DIR)/stage_times.txt
 
-# CI runs in three lanes side by side: release 1.0's flow with its early
-# sign-off and then the ECO, release 1.2's flow, and the checks on the RTL.
+# CI runs in four lanes side by side: release 1.0's flow with its early
+# sign-off and then the ECO, release 1.2's flow, the function groups of
+# sign-off, and the bench runs (the power-run gate and the random starts).
 # Release 1.2 reads release 1.1's pins from a committed table, so it needs
 # no ECO layout. Each lane has its own thread count and its own CPUs for
 # the pinned checks, and a sign-off run beside CI takes about 8 of the 15
 # cores. The synthesis of release 1.0 and the patched copy come first,
-# since two lanes read them. Each part's log goes to build/ci_logs and its
-# time to build/ci_times.txt, and the logs are printed when every lane has
-# ended.
-CI_LOGS          := build/ci_logs
-CI_TIMES         := build/ci_times.txt
-CI_FLOW_THREADS  ?= 4
-CI_CHECK_THREADS ?= 3
-CI_FLOW_LANE     := THREADS=$(CI_FLOW_THREADS) CHECK_CPUS=0-3 CHECK_JOBS=4
-CI_R12_LANE      := THREADS=$(CI_FLOW_THREADS) CHECK_CPUS=4-7 CHECK_JOBS=4
-CI_CHECK_LANE    := SIM_JOBS=$(CI_CHECK_THREADS) SIGNOFF_JOBS=$(CI_CHECK_THREADS) CHECK_CPUS=8-10 CHECK_JOBS=3
-CI_FLOW_PARTS    := ci-flow early ci-eco
-CI_R12_PARTS     := ci-r12
-CI_CHECK_PARTS   := model-test cases-check power-gate power-gate-fault random-start signoff-function \
-                    signoff-eco1-function mutant-proof-check
+# since several lanes read them. Each part's log goes to build/ci_logs and
+# its time to build/ci_times.txt, and the logs are printed when every lane
+# has ended.
+CI_LOGS           := build/ci_logs
+CI_TIMES          := build/ci_times.txt
+CI_FLOW_THREADS   ?= 4
+CI_CHECK_THREADS  ?= 3
+CI_FLOW_LANE      := THREADS=$(CI_FLOW_THREADS) CHECK_CPUS=0-3 CHECK_JOBS=4
+CI_R12_LANE       := THREADS=$(CI_FLOW_THREADS) CHECK_CPUS=4-7 CHECK_JOBS=4
+CI_FUNCTION_LANE  := SIGNOFF_JOBS=$(CI_CHECK_THREADS) CHECK_CPUS=11-13 CHECK_JOBS=3
+CI_BENCH_LANE     := SIM_JOBS=$(CI_CHECK_THREADS) CHECK_CPUS=8-10 CHECK_JOBS=3
+CI_FLOW_PARTS     := ci-flow early ci-eco
+CI_R12_PARTS      := ci-r12
+CI_FUNCTION_PARTS := signoff-function model-test cases-check signoff-eco1-function mutant-proof-check
+CI_BENCH_PARTS    := power-gate power-gate-fault random-start
+CI_PARTS          := synth eco1-src $(CI_FLOW_PARTS) $(CI_R12_PARTS) $(CI_FUNCTION_PARTS) $(CI_BENCH_PARTS)
 
 ci_part = { start=$$(date +%s); $(MAKE) $(2) $(1) > $(CI_LOGS)/$(1).log 2>&1; part_status=$$?; \
 	printf '%-22s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$part_status | tee -a $(CI_TIMES); \
@@ -612,16 +615,18 @@ ci: $(MACRO_LIBS)
 	$(call ci_part,synth,$(CI_FLOW_LANE)) && $(call ci_part,eco1-src,) || { cat $(CI_LOGS)/*.log; exit 1; }; \
 	( $(foreach part,$(CI_FLOW_PARTS),$(call ci_part,$(part),$(CI_FLOW_LANE)) && ) true ) & flow=$$!; \
 	( $(foreach part,$(CI_R12_PARTS),$(call ci_part,$(part),$(CI_R12_LANE)) && ) true ) & r12=$$!; \
-	( failed=0; $(foreach part,$(CI_CHECK_PARTS),$(call ci_part,$(part),$(CI_CHECK_LANE)) || failed=1; ) \
-	  exit $$failed ) & checks=$$!; \
-	wait $$flow || status=1; wait $$r12 || status=1; wait $$checks || status=1; \
-	for part in synth eco1-src $(CI_FLOW_PARTS) $(CI_R12_PARTS) $(CI_CHECK_PARTS); do \
+	( failed=0; $(foreach part,$(CI_FUNCTION_PARTS),$(call ci_part,$(part),$(CI_FUNCTION_LANE)) || failed=1; ) \
+	  exit $$failed ) & functions=$$!; \
+	( failed=0; $(foreach part,$(CI_BENCH_PARTS),$(call ci_part,$(part),$(CI_BENCH_LANE)) || failed=1; ) \
+	  exit $$failed ) & benches=$$!; \
+	wait $$flow || status=1; wait $$r12 || status=1; wait $$functions || status=1; wait $$benches || status=1; \
+	for part in $(CI_PARTS); do \
 	    echo "=== $$part"; cat $(CI_LOGS)/$$part.log 2>/dev/null || echo "$$part: not run"; \
 	done; \
 	printf '%-22s %6d s  exit %d\n' all $$(( $$(date +%s) - ci_start )) $$status >> $(CI_TIMES); \
 	echo "=== part times"; cat $(CI_TIMES); \
 	parts=$$(grep -c -v '^all ' $(CI_TIMES)); failures=$$(grep -v '^all ' $(CI_TIMES) | grep -c -v 'exit 0$$'); \
-	expected=$(words synth eco1-src $(CI_FLOW_PARTS) $(CI_R12_PARTS) $(CI_CHECK_PARTS)); \
+	expected=$(words $(CI_PARTS)); \
 	echo "ci: $$((parts - failures)) passed, $$((failures + expected - parts)) failed"; \
 	exit $$status
 
