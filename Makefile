@@ -611,7 +611,7 @@ ci: $(MACRO_LIBS)
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
 	: > $(CI_TIMES)
-	ci_start=$$(date +%s); status=0; \
+	@ci_start=$$(date +%s); status=0; \
 	$(call ci_part,synth,$(CI_FLOW_LANE)) && $(call ci_part,eco1-src,) || { cat $(CI_LOGS)/*.log; exit 1; }; \
 	( $(foreach part,$(CI_FLOW_PARTS),$(call ci_part,$(part),$(CI_FLOW_LANE)) && ) true ) & flow=$$!; \
 	( $(foreach part,$(CI_R12_PARTS),$(call ci_part,$(part),$(CI_R12_LANE)) && ) true ) & r12=$$!; \
@@ -707,7 +707,7 @@ POWER_FAULT_DIR     := build/power_gate_fault
 POWER_FAULT_PATCHES := extra_draw_noise extra_draw_test
 power-gate-fault: $(POWER_GATE_NETLIST)
 	rm -rf $(POWER_FAULT_DIR)
-	status=0; \
+	@status=0; \
 	for fault in $(POWER_FAULT_PATCHES); do \
 	    mkdir -p $(POWER_FAULT_DIR)/$$fault/src; \
 	    cp -r rtl tb sim $(POWER_FAULT_DIR)/$$fault/src/; \
