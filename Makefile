@@ -84,7 +84,8 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: all synth floorplan place cts route gds views release-views picture views-check memory-paths power-signoff check check-route equivalence \
         mutant-proofs mutant-proof-check \
-        early signoff ci-flow ci ci-eco ci-r12 check-clocks model-test cases-check signoff-function clean FORCE
+        early signoff ci-flow ci ci-eco ci-r12 check-clocks model-test cases-check signoff-function \
+        signoff-eco1-function random-start clean FORCE
 all: gds
 
 #------------------------------------------------------------------------------
@@ -104,14 +105,15 @@ all: gds
 # Thread counts and CPU lists are left out of the command line, because
 # the stages wrote the same files on 3 threads as on 8. An input that
 # cannot be read stops make, except under -n, -q and -t, where a rule
-# before it has not run yet.
+# before it has not run yet. The new copy of a stamp carries the process
+# id in its name, because CI's lanes check the same stamps side by side.
 make_letters = $(firstword -$(MAKEFLAGS))
 dry_run      = $(findstring n,$(make_letters))$(findstring q,$(make_letters))$(findstring t,$(make_letters))
 define write_stamp
 $(shell mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^) $(if $(dry_run),2>/dev/null) && \
-    echo '$(subst ','\'',$(1))' | sed -E 's/(taskset -c [^ ]+|-+threads [0-9]+) //g'; } > $@.new && \
-    { cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; echo "stamp: $(notdir $@) changed" >&2; }; } || \
-    { rm -f $@.new; $(if $(dry_run),true,echo @exit 1); })
+    echo '$(subst ','\'',$(1))' | sed -E 's/(taskset -c [^ ]+|-+threads [0-9]+) //g'; } > $@.new$$$$ && \
+    { cmp -s $@.new$$$$ $@ && rm $@.new$$$$ || { mv $@.new$$$$ $@; echo "stamp: $(notdir $@) changed" >&2; }; } || \
+    { rm -f $@.new$$$$; $(if $(dry_run),true,echo @exit 1); })
 endef
 
 ifndef ECO_BUILD
@@ -545,15 +547,31 @@ ci-flow: $(MACRO_LIBS)
 model-test:
 	python3 -m pytest -q model
 
-# The committed cases and code constants equal what their generators write
+# The committed cases and code constants equal what their generators write.
+# The mutants and the power-run gate have generators of their own.
 cases-check:
 	python3 scripts/gen_code_pkg.py --check
 	rm -rf build/cases && python3 model/gen_cases.py --out build/cases
-	diff -r -x mutants build/cases tests/cases
+	diff -r -x mutants -x power_gate build/cases tests/cases
 
 # Design, bench, coverage and mutants on the RTL
 signoff-function: $(MACRO_LIBS)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+	    --out build/signoff-function
+
+# Design and bench of release 1.1's configuration, whose design file and
+# patched bench read run lists of their own
+signoff-eco1-function: $(ECO_SRC)/applied $(MACRO_LIBS)
+	signoff run signoff/$(DESIGN)_eco1.toml --only design,bench $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+	    --out build/signoff-eco1-function
+
+# Every run of the base and the patched bench from a random and an
+# all-ones start
+random-start: $(ECO_SRC)/applied
+	status=0; \
+	$(MAKE) bench-random-start || status=1; \
+	$(MAKE) bench-random-start BENCH_ROOT=$(ECO_SRC) || status=1; \
+	exit $$status
 
 # The ECO on CI's own routed layout: its route check, its equivalence with
 # the patched RTL and the scope of the change; before it, the patched bench
@@ -579,16 +597,162 @@ ci-r12: $(MACRO_LIBS)
 	signoff run signoff/$(DESIGN)_1_2.toml --early $(R12_DIR)/3_place.def --out build/signoff-early-1_2
 	@cat $(R12_DIR)/stage_times.txt
 
+# CI runs in four lanes side by side: release 1.0's flow with its early
+# sign-off and then the ECO, release 1.2's flow, the function groups of
+# sign-off, and the bench runs (the power-run gate and the random starts).
+# Release 1.2 reads release 1.1's pins from a committed table, so it needs
+# no ECO layout. Each lane has its own thread count and its own CPUs for
+# the pinned checks, and a sign-off run beside CI takes about 8 of the 15
+# cores. The synthesis of release 1.0 and the patched copy come first,
+# since several lanes read them. Each part's log goes to build/ci_logs and
+# its time to build/ci_times.txt, and the logs are printed when every lane
+# has ended.
+CI_LOGS           := build/ci_logs
+CI_TIMES          := build/ci_times.txt
+CI_FLOW_THREADS   ?= 4
+CI_CHECK_THREADS  ?= 3
+CI_FLOW_LANE      := THREADS=$(CI_FLOW_THREADS) CHECK_CPUS=0-3 CHECK_JOBS=4
+CI_R12_LANE       := THREADS=$(CI_FLOW_THREADS) CHECK_CPUS=4-7 CHECK_JOBS=4
+CI_FUNCTION_LANE  := SIGNOFF_JOBS=$(CI_CHECK_THREADS) CHECK_CPUS=11-13 CHECK_JOBS=3
+CI_BENCH_LANE     := SIM_JOBS=$(CI_CHECK_THREADS) CHECK_CPUS=8-10 CHECK_JOBS=3
+CI_FLOW_PARTS     := ci-flow early ci-eco
+CI_R12_PARTS      := ci-r12
+CI_FUNCTION_PARTS := signoff-function model-test cases-check signoff-eco1-function mutant-proof-check
+CI_BENCH_PARTS    := power-gate power-gate-fault random-start
+CI_PARTS          := synth eco1-src $(CI_FLOW_PARTS) $(CI_R12_PARTS) $(CI_FUNCTION_PARTS) $(CI_BENCH_PARTS)
+
+ci_part = { start=$$(date +%s); $(MAKE) $(2) $(1) > $(CI_LOGS)/$(1).log 2>&1; part_status=$$?; \
+	printf '%-22s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$part_status | tee -a $(CI_TIMES); \
+	test $$part_status -eq 0; }
+
 ci: $(MACRO_LIBS)
-	$(MAKE) model-test
-	$(MAKE) cases-check
-	$(MAKE) bench-random-start
-	$(MAKE) signoff-function
-	$(MAKE) mutant-proof-check
-	$(MAKE) ci-flow
-	$(MAKE) early
-	$(MAKE) ci-eco
-	$(MAKE) ci-r12
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	: > $(CI_TIMES)
+	@ci_start=$$(date +%s); status=0; \
+	$(call ci_part,synth,$(CI_FLOW_LANE)) && $(call ci_part,eco1-src,) || { cat $(CI_LOGS)/*.log; exit 1; }; \
+	( $(foreach part,$(CI_FLOW_PARTS),$(call ci_part,$(part),$(CI_FLOW_LANE)) && ) true ) & flow=$$!; \
+	( $(foreach part,$(CI_R12_PARTS),$(call ci_part,$(part),$(CI_R12_LANE)) && ) true ) & r12=$$!; \
+	( failed=0; $(foreach part,$(CI_FUNCTION_PARTS),$(call ci_part,$(part),$(CI_FUNCTION_LANE)) || failed=1; ) \
+	  exit $$failed ) & functions=$$!; \
+	( failed=0; $(foreach part,$(CI_BENCH_PARTS),$(call ci_part,$(part),$(CI_BENCH_LANE)) || failed=1; ) \
+	  exit $$failed ) & benches=$$!; \
+	wait $$flow || status=1; wait $$r12 || status=1; wait $$functions || status=1; wait $$benches || status=1; \
+	for part in $(CI_PARTS); do \
+	    echo "=== $$part"; cat $(CI_LOGS)/$$part.log 2>/dev/null || echo "$$part: not run"; \
+	done; \
+	printf '%-22s %6d s  exit %d\n' all $$(( $$(date +%s) - ci_start )) $$status >> $(CI_TIMES); \
+	echo "=== part times"; cat $(CI_TIMES); \
+	parts=$$(grep -c -v '^all ' $(CI_TIMES)); failures=$$(grep -v '^all ' $(CI_TIMES) | grep -c -v 'exit 0$$'); \
+	expected=$(words $(CI_PARTS)); \
+	echo "ci: $$((parts - failures)) passed, $$((failures + expected - parts)) failed"; \
+	exit $$status
+
+#------------------------------------------------------------------------------
+# Power-run gate
+#------------------------------------------------------------------------------
+# The workload, quarter and idle runs on the RTL with the base and the
+# patched bench, each dumped at the block's ports over its window exactly
+# as release 1.2's power_test rule does, and again in Verilator. Their
+# FIGURE lines must equal those of run 36's sign-off bench logs, and the
+# sums of their port dumps those of the reference. The ports come from
+# release 1.0's synthesis netlist, since every release keeps them.
+POWER_GATE_DIR     := build/power_gate
+POWER_GATE_CASE    := tests/cases/power_gate
+POWER_GATE_RUNS    := workload quarter idle
+POWER_GATE_NETLIST ?= $(BASE_DIR)/1_synth.v
+RUN36_BUILD        ?= /var/cache/cpich/rel12final
+
+.PHONY: power-gate power-gate-bench power-gate-reference power-gate-fault
+power-gate: $(ECO_SRC)/applied $(POWER_GATE_NETLIST)
+	rm -rf $(POWER_GATE_DIR)
+	status=0; \
+	$(MAKE) power-gate-bench GATE_OUT=$(POWER_GATE_DIR)/base || status=1; \
+	$(MAKE) power-gate-bench BENCH_ROOT=$(ECO_SRC) GATE_OUT=$(POWER_GATE_DIR)/patched || status=1; \
+	python3 scripts/power_gate.py check --reference $(POWER_GATE_CASE)/reference.txt --dir $(POWER_GATE_DIR) \
+	    || status=1; \
+	exit $$status
+
+# Each run goes in the simulator and in Verilator. A run that fails or
+# gives no window leaves no dump, which the check reports as missing.
+power-gate-bench:
+	@mkdir -p $(GATE_OUT)
+	python3 scripts/power_ratios.py top --bench $(BENCH_TOP) --top power_trace --output $(GATE_OUT)/power_trace.sv
+	@status=0; \
+	for run in $(POWER_GATE_RUNS); do \
+	    $(call POWER_GATE_SIM,$$run) > $(GATE_OUT)/$$run.log 2>&1 \
+	        || { echo "$$run: run failed"; tail -5 $(GATE_OUT)/$$run.log; status=1; continue; }; \
+	    window=$$(python3 scripts/power_ratios.py window $(GATE_OUT)/$$run.log) || { status=1; continue; }; \
+	    set -- $$window; \
+	    $(call POWER_GATE_SIM,$$run) +dump_from_ns=$$1 +dump_to_ns=$$2 +dump_file=$(GATE_OUT)/$$run.vcd \
+	        > $(GATE_OUT)/$${run}_dump.log 2>&1 \
+	        || { echo "$$run: dump failed"; tail -5 $(GATE_OUT)/$${run}_dump.log; status=1; continue; }; \
+	    python3 scripts/vcd_ports.py --vcd $(GATE_OUT)/$$run.vcd --netlist $(POWER_GATE_NETLIST) \
+	        --module $(DESIGN) --scope power_trace.u_bench.dut --output $(GATE_OUT)/$${run}_ports.vcd || status=1; \
+	    rm -f $(GATE_OUT)/$$run.vcd; \
+	done; \
+	$(POWER_GATE_VERILATOR_BUILD) > $(GATE_OUT)/verilator_build.log 2>&1 \
+	    || { echo "Verilator build failed"; tail -20 $(GATE_OUT)/verilator_build.log; exit 1; }; \
+	for run in $(POWER_GATE_RUNS); do \
+	    log=$(GATE_OUT)/$${run}_verilator.log; \
+	    $(call POWER_GATE_VERILATOR,$$run) > $$log 2>&1 || { echo "$$run: Verilator run failed"; status=1; continue; }; \
+	    window=$$(python3 scripts/power_ratios.py window $$log) || { status=1; continue; }; \
+	    set -- $$window; \
+	    $(call POWER_GATE_VERILATOR,$$run) +dump_from_ns=$$1 +dump_to_ns=$$2 +dump_file=$(GATE_OUT)/$$run.vcd \
+	        > $(GATE_OUT)/$${run}_verilator_dump.log 2>&1 || { echo "$$run: Verilator dump failed"; status=1; continue; }; \
+	    python3 scripts/power_gate.py verilator-ports --vcd $(GATE_OUT)/$$run.vcd --netlist $(POWER_GATE_NETLIST) \
+	        --module $(DESIGN) --scope power_trace.u_bench.dut --output $(GATE_OUT)/$${run}_verilator_ports.vcd \
+	        || status=1; \
+	    rm -f $(GATE_OUT)/$$run.vcd; \
+	done; \
+	exit $$status
+
+# The reference holds run 36's FIGURE lines and its one port dump (release
+# 1.2's workload run), and the sums of the other five dumps from a gate run
+# of a bench equal to run 36's, which must match run 36 wherever run 36 has
+# the item.
+power-gate-reference: $(ECO_SRC)/applied $(POWER_GATE_NETLIST)
+	rm -rf $(POWER_GATE_DIR)
+	$(MAKE) power-gate-bench GATE_OUT=$(POWER_GATE_DIR)/base
+	$(MAKE) power-gate-bench BENCH_ROOT=$(ECO_SRC) GATE_OUT=$(POWER_GATE_DIR)/patched
+	python3 scripts/power_gate.py reference --run36 $(RUN36_BUILD) --dir $(POWER_GATE_DIR) \
+	    --output $(POWER_GATE_CASE)/reference.txt
+
+# The gate must fail on a scratch copy of the base bench with one more
+# random draw, in the AXI4-Lite noise or in the test's process, and on a
+# copy of the last gate run's folder that lacks a dump.
+POWER_FAULT_DIR     := build/power_gate_fault
+POWER_FAULT_PATCHES := extra_draw_noise extra_draw_test
+power-gate-fault: $(POWER_GATE_NETLIST)
+	rm -rf $(POWER_FAULT_DIR)
+	@status=0; \
+	for fault in $(POWER_FAULT_PATCHES); do \
+	    mkdir -p $(POWER_FAULT_DIR)/$$fault/src; \
+	    cp -r rtl tb sim $(POWER_FAULT_DIR)/$$fault/src/; \
+	    patch -p1 -s -d $(POWER_FAULT_DIR)/$$fault/src < $(POWER_GATE_CASE)/$$fault.patch || exit 1; \
+	    $(MAKE) power-gate-bench BENCH_ROOT=$(POWER_FAULT_DIR)/$$fault/src GATE_OUT=$(POWER_FAULT_DIR)/$$fault/base; \
+	    verdict=0; \
+	    python3 scripts/power_gate.py check --reference $(POWER_GATE_CASE)/reference.txt --dir $(POWER_FAULT_DIR)/$$fault \
+	        --benches base > $(POWER_FAULT_DIR)/$$fault.txt || verdict=$$?; \
+	    grep -E '^DIFF|^MISSING|power_gate:' $(POWER_FAULT_DIR)/$$fault.txt; \
+	    if [ $$verdict -eq 1 ] && grep -q '^DIFF ' $(POWER_FAULT_DIR)/$$fault.txt; then \
+	        echo "power-gate-fault: $$fault caught"; \
+	    else \
+	        echo "power-gate-fault: FAIL, the gate passed a bench with $$fault"; status=1; \
+	    fi; \
+	done; \
+	mkdir -p $(POWER_FAULT_DIR)/lacking; \
+	cp -r $(POWER_GATE_DIR)/base $(POWER_FAULT_DIR)/lacking/ || exit 1; \
+	rm $(POWER_FAULT_DIR)/lacking/base/idle_ports.vcd; \
+	verdict=0; \
+	python3 scripts/power_gate.py check --reference $(POWER_GATE_CASE)/reference.txt --dir $(POWER_FAULT_DIR)/lacking \
+	    --benches base > $(POWER_FAULT_DIR)/lacking.txt || verdict=$$?; \
+	if grep '^MISSING' $(POWER_FAULT_DIR)/lacking.txt && [ $$verdict -eq 1 ]; then \
+	    echo "power-gate-fault: missing dump caught"; \
+	else \
+	    echo "power-gate-fault: FAIL, the gate passed without the idle dump"; status=1; \
+	fi; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
