@@ -178,7 +178,8 @@ V7     low       The func SDC view lacked the driving cell,   Each SDC view is w
 A reading of the capture-waiting interrupt and of its ECO on release
 1.0's layout gave the first five cases below. The next three were seen
 in trials of the ECO stage, E9 in a mutant draw, whose answer came with
-release 1.1.1, and E10 in CI during release 1.2. The runs named are in the records of releases
+release 1.1.1, and E10 in CI during release 1.2, whose fix came with
+release 1.2.1. The runs named are in the records of releases
 1.1 and 1.1.1 in runs/ and the bench run ``capture_irq``.
 
 =====  ========  ===========================================  ======================================  =====================
@@ -221,12 +222,13 @@ E9     medium    Without the ``!arm_write`` term the level    The term stays. Re
                  performed between the edges, and ``irq``     access is performed on a ``lite_clk``
                  then stays high one ``lite_clk`` cycle too   edge.
                  long.
-E10    medium    The changed-register finder lists 3 or 5 of  None yet: the fix changes release       CI on 9292d61 (failed
-                 the 5 changed compare points from run to     1.1's flow inputs, which release 1.2's  in ``ci-eco``);
-                 run on the same netlists, its list flagged   job leaves unchanged. A short list      equivalence of the
-                 as cut, and its script takes a cut list      leaves cones out, and the ECO's         ECO's netlist
-                 whose count matches. CI's ECO then lacked    equivalence with the patched RTL then
-                 two cones.                                   fails.
+E10    medium    The changed-register finder lists 3 or 5 of  The finder's default search stopped at  finder record of
+                 the 5 changed compare points from run to     the first difference, so the list held  release 1.2.1 (180
+                 run on the same netlists, its list flagged   what its threads had reached. It now    runs, one list a set);
+                 as cut, and its script takes a cut list      sweeps every compare point and takes a  ``eco1-scope`` and its
+                 whose count matches. CI's ECO then lacked    list only with a verdict for each, the  fault in the whole
+                 two cones.                                   exit status and no point left out       sign-off (release
+                                                              (release 1.2.1).                        1.2.1)
 =====  ========  ===========================================  ======================================  =====================
 
 7 Survivors of the signed-off mutant draw
@@ -291,4 +293,44 @@ P5     medium    The worst setup path is ``scan_in[6]`` to    Chains keep their 
                  tree can move a head away from its pin, and  port paths are timed after the          sign-off timing of the
                  the chain check and its fault read the       reordering; the chain check and its     scan ports
                  placed DEF, which then holds stale chains.   fault read the tree stage's DEF.
+=====  ========  ===========================================  ======================================  =====================
+
+9 Findings on release 1.2.1's plan
+==================================
+
+The plan of release 1.2.1 was reviewed before the first change. Each
+finding came with a failing case, and the table below names the run or
+check that covers it. The runs are in the record of release 1.2.1 in
+runs/.
+
+=====  ========  ===========================================  ======================================  =====================
+ID     Severity  Failing case                                 Fix                                     Covered by
+=====  ========  ===========================================  ======================================  =====================
+B1     high      The equivalence report flags its list of     Completeness is judged by the exit      finder record (ten
+                 differences as cut even when it is           status, every compare point common to   runs at 1, 4 and 8
+                 complete, so a rule that a flagged list      both designs and a verdict for each     threads, three inputs,
+                 fails would fail release 1.1's own           listed point. The cause of the varying  each with and without
+                 netlists. Two runs cannot show a flake of    count was found and removed. Point      a planted register);
+                 unknown rate gone.                           names and format are unchanged, and     ``eco1-scope`` and its
+                                                              the scope check prints FAIL on any      fault in the whole
+                                                              failure of the finder.                  sign-off
+B2     high      The ECO's design file already lists twelve   New checks go into existing runs other  design check of all
+                 runs, the most that sign-off takes. A new    than the three power runs, the run      three configurations
+                 run fails the design check of releases 1.1   lists stay equal, and CI runs the       in the whole sign-off;
+                 and 1.2, and one in the bench's list alone   design and bench groups of release      ``signoff-eco1-function``
+                 never reaches sign-off.                      1.1's configuration too.                in CI
+B3     high      One more random draw on a path of the power  tests/cases/full, quarter and idle      ``power-gate`` and its
+                 runs changes every AXI4-Lite value of the    stay locked, new cases get their own    fault in CI; power
+                 workload window, so release 1.2's port       folders and generators, and a gate      figures and databases
+                 dump and every later stage change, and CI    compares the three runs' port dumps     of the whole sign-off
+                 still passes. A sign-off run with            and FIGURE lines with run 36's after    against run 36
+                 ``--record`` then compares new figures with  every bench change. The release's
+                 themselves.                                  sign-off run is made without
+                                                              ``--record``.
+B4     medium    Sign-off's gate-level runs start from        Every new check is armed after the      ``random-start`` in CI
+                 random and all-ones states. A reset-value    resets have acted, every new bench      (every run of both
+                 check armed by ``rst_n`` alone, or a         variable has an initializer, and CI's   bench copies, random
+                 counter without an initializer, passes CI    random-start target takes every run of  and all-ones starts);
+                 and fails gate-level runs in sign-off.       both bench copies.                      gate-level check of
+                                                                                                      the whole sign-off
 =====  ========  ===========================================  ======================================  =====================
