@@ -548,11 +548,12 @@ model-test:
 	python3 -m pytest -q model
 
 # The committed cases and code constants equal what their generators write.
-# The mutants and the power-run gate have generators of their own.
+# The mutants and the power-run gate have generators of their own, and the
+# finder's planted register is written by hand.
 cases-check:
 	python3 scripts/gen_code_pkg.py --check
 	rm -rf build/cases && python3 model/gen_cases.py --out build/cases
-	diff -r -x mutants -x power_gate build/cases tests/cases
+	diff -r -x mutants -x power_gate -x finder build/cases tests/cases
 
 # Design, bench, coverage and mutants on the RTL
 signoff-function: $(MACRO_LIBS)
