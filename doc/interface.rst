@@ -122,14 +122,15 @@ OKAY. The protection inputs are ignored.
 The registers and memory windows lie in the ``clk`` domain. Each access
 is passed across to it, performed there, and answered on the
 ``lite_clk`` side. An access counts as overtaken by ``rst_n`` when the
-first ``lite_clk`` edge after the ``clk`` edge that first samples
-``rst_n`` low comes before the first ``lite_clk`` edge after the ``clk``
-edge that performs the access (for a window read, the edge that takes
-the data from the memory). Such an access completes with SLVERR and read
+``clk`` edge that would perform it (for a window read, the edge that
+takes the data from the memory) comes after the ``clk`` edge that first
+samples ``rst_n`` low. Such an access completes with SLVERR and read
 data 0 and its write is not performed, because from the ``clk`` edge
 after the sampling edge the register file performs no write and starts
-no memory access. Both resets are described in the specification,
-section 4.
+no memory access. A window write is performed at its grant, which can
+fall between ``lite_clk`` edges, so it can be overtaken by a sampling
+edge in the same ``lite_clk`` cycle as its grant. Both resets are
+described in the specification, section 4.
 
 4.2 Register map
 ----------------
