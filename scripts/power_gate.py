@@ -191,7 +191,10 @@ def reference(args):
 # Port dump of a Verilator trace
 # ----------------------------------------------------------------------------
 # Verilator traces every scope whatever $dumpvars names, and indents its
-# header, so its dump is cut down here rather than by vcd_ports.py.
+# header, so its dump is cut down here rather than by vcd_ports.py. Its
+# identifier codes and its times without a port change shift whenever the
+# bench gains a variable, so the copy names each port and keeps only the
+# times at which a port changes.
 def verilator_ports(args):
     sys.path.insert(0, str(pathlib.Path(__file__).parent))
     from vcd_ports import netlist_ports
@@ -210,29 +213,44 @@ def verilator_ports(args):
             elif words[0] == "$upscope":
                 path.pop()
             elif words[0] == "$var" and path == scope and words[4] in ports:
-                kept[words[3]] = words[4]
-                target.write(" ".join(words) + "\n")
-            elif words[0] in ("$timescale", "$enddefinitions"):
-                target.write(" ".join(words) + "\n")
+                kept.setdefault(words[3], []).append(words[4])
             if words[0] == "$enddefinitions":
                 break
+        for code, names in sorted(kept.items(), key=lambda item: item[1]):
+            for name in names:
+                target.write(f"$var wire {name} {name} $end\n")
+        target.write("$enddefinitions $end\n")
+
+        time = None
         for line in source:
             first = line[0]
-            if first in "#$":
-                target.write(line)
+            if first == "#":
+                time = line
                 continue
-            identifier = line.split()[1] if first in "bBrR" else line[1:].strip()
-            if identifier in kept:
-                target.write(line)
+            if first == "$":
+                continue
+            words = line.split()
+            if first in "bBrR":
+                value, identifier = words[0], words[1]
+            else:
+                value, identifier = first, line[1:].strip()
+            if identifier not in kept:
+                continue
+            if time is not None:
+                target.write(time)
+                time = None
+            for name in kept[identifier]:
+                target.write(f"{value} {name}\n")
+    traced = {name for names in kept.values() for name in names}
 
     # Verilator drops an input that drives nothing (scan_in of the RTL), so
     # an absent port is listed, and the sum then judges the dump.
     if not kept:
         print(f"power_gate: FAIL, no port of {args.module} in {args.vcd}")
         return 1
-    absent = sorted(ports - set(kept.values()))
+    absent = sorted(ports - traced)
     note = f", not traced: {' '.join(absent)}" if absent else ""
-    print(f"power_gate: {len(kept)} ports of {args.module} to {args.output}{note}")
+    print(f"power_gate: {len(traced)} ports of {args.module} to {args.output}{note}")
     return 0
 
 
