@@ -483,6 +483,98 @@ def cells_jobs(rng):
 
 
 #------------------------------------------------------------------------------
+# Large: RSCP, filtered sums and Ec/Io at the top of their ranges
+#------------------------------------------------------------------------------
+LARGE_CARRIER = 3
+LARGE_TIMING  = 1000
+
+
+def full_scale_capture(code):
+    # Every sample component is +-127 on the code chip of one pilot, with
+    # antenna 1 a quarter turn on, so an aligned finger despreads 254 a chip
+    # and reaches the largest E, 20,320 squared.
+    chips = frame_code(code)[(LARGE_TIMING + np.arange(model.CAPTURE_CHIPS)) % model.FRAME_CHIPS]
+    values = model.SAMPLE_LIMIT * chips
+    samples = np.zeros((model.ANTENNAS, model.PHASES, model.CAPTURE_CHIPS, 2), dtype=np.int64)
+    for phase in range(model.PHASES):
+        samples[0, phase, :, 0] = values.real
+        samples[0, phase, :, 1] = values.imag
+        samples[1, phase, :, 0] = -values.imag
+        samples[1, phase, :, 1] = values.real
+    return samples
+
+
+def large_fingers(rng, pilot, counts):
+    # aligned fingers of the pilot at both phases, counts[i] of them on cell i
+    fingers = []
+    for index, count in enumerate(counts):
+        cell = pilot._replace(index=index)
+        fingers += [(cell, number % 2) for number in range(count)]
+    return fingers
+
+
+def unaligned_fingers(rng, pilot, cell_numbers, count):
+    # fingers on other codes or a chip off, whose E - B falls below 0
+    fingers = []
+    for number in range(count):
+        index = cell_numbers[number % len(cell_numbers)]
+        if number % 2:
+            cell = pilot._replace(index=index, code=16 * int(rng.integers(1, PRIMARY_CODES)))
+            fingers.append((cell, int(rng.integers(0, 2))))
+        else:
+            fingers.append((pilot._replace(index=index), 2 + int(rng.integers(0, 60))))
+    return fingers
+
+
+def large_table(rng, fingers):
+    table = [finger_entry(cell, delay, 1) for cell, delay in fingers]
+    spare = Cell(0, 16 * 5, LARGE_TIMING, [], PILOT_FRACTION)
+    while len(table) < model.FINGERS:
+        table.append(finger_entry(spare, len(table) % 2, 0, int(rng.integers(0, 512))))
+    return table
+
+
+def large_jobs(rng):
+    pilot = Cell(0, 16 * 131, LARGE_TIMING, [], 1.0)
+    capture = model.pack_capture(full_scale_capture(pilot.code))
+
+    # job 0: cell 0 sums 200 aligned fingers, cell 2 has one, which puts
+    # 11 F' exactly at 25 P; cells 3 to 5 have only unaligned fingers
+    fingers = large_fingers(rng, pilot, [200, 20, 1])
+    fingers += unaligned_fingers(rng, pilot, [3, 4, 5], 27)
+    shifts = [0] * 6 + [SHIFT_PATTERN[cell % 16] for cell in range(6, model.CELLS)]
+    job0 = Job(large_table(rng, fingers), config_words(LARGE_CARRIER, shifts), capture)
+
+    # job 1: eight aligned fingers on every cell, filtered from large states
+    fingers = large_fingers(rng, pilot, [8] * model.CELLS)
+    order = rng.permutation(len(fingers))
+    shifts = [1 + cell % 8 for cell in range(model.CELLS)]
+    shifts[31] = 15
+    job1 = Job(large_table(rng, [fingers[k] for k in order]),
+               config_words(LARGE_CARRIER, shifts), capture)
+
+    # job 2: every component within 8 of full scale, so that each lane
+    # meets -128 and its neighbours, which it must not take for -128
+    magnitudes = rng.integers(120, 129, (model.ANTENNAS, model.PHASES, model.CAPTURE_CHIPS, 2))
+    signs = np.where(rng.random(magnitudes.shape) < 0.5, -1, 1)
+    samples = np.clip(signs * magnitudes, -128, 127)
+    cells = [pilot._replace(index=index, code=16 * int(code))
+             for index, code in zip(range(8, 16), rng.choice(PRIMARY_CODES, 8, replace=False))]
+    job2 = Job(build_table(rng, finger_list(rng, cells), np.arange(model.FINGERS)),
+               config_words(LARGE_CARRIER, random_shifts(rng)), model.pack_capture(samples))
+    return [job0, job1, job2]
+
+
+def large_iir_init(rng):
+    # kept states near the top of the 40-bit field, upper bits set
+    memory = np.zeros(model.IIR_WORDS, dtype=np.uint64)
+    for cell in range(6, model.CELLS):
+        state = model.FILTER_MASK - int(rng.integers(0, 1 << 36))
+        memory[model.CELLS * LARGE_CARRIER + cell] = np.uint64(state | (int(rng.integers(1, 1 << 24)) << 40))
+    return memory
+
+
+#------------------------------------------------------------------------------
 # Case list
 #------------------------------------------------------------------------------
 def full_jobs(rng):
@@ -527,6 +619,7 @@ CASES = [
     ("malformed", 106, single_jobs,   zero_memory),
     ("collide",   107, collide_jobs,  zero_memory),
     ("resets",    108, resets_jobs,   zero_memory),
+    ("large",     109, large_jobs,    large_iir_init),
 ]
 
 
