@@ -1,8 +1,8 @@
 diff --git a/tb/cpich_meas_tb.sv b/tb/cpich_meas_tb.sv
-index 3eb2dde..17cdd03 100644
+index aea07f8..8ef9885 100644
 --- a/tb/cpich_meas_tb.sv
 +++ b/tb/cpich_meas_tb.sv
-@@ -246,6 +246,26 @@ module cpich_meas_tb;
+@@ -251,6 +251,26 @@ module cpich_meas_tb;
      end
    end
  
@@ -29,7 +29,7 @@ index 3eb2dde..17cdd03 100644
    // --------------------------------------------------------------------------
    // Case data
    // --------------------------------------------------------------------------
-@@ -342,6 +362,11 @@ module cpich_meas_tb;
+@@ -347,6 +367,11 @@ module cpich_meas_tb;
    localparam logic [31:0] STICKY        = TABLE_FREE | JOB_DONE | CAPTURE_ERROR;
    localparam logic [31:0] STATUS_BITS   = BUSY | ARMED | CAPTURE_READY | STICKY;
  
@@ -41,7 +41,7 @@ index 3eb2dde..17cdd03 100644
    task automatic reg_write(input logic [15:0] address, input logic [31:0] data,
                             input logic [1:0] want = RESP_OKAY, input logic [3:0] strobe = 4'hF);
      logic [1:0] response;
-@@ -668,7 +693,7 @@ module cpich_meas_tb;
+@@ -673,7 +698,7 @@ module cpich_meas_tb;
      watch_unknown = 1;
      wait_cycles(8);
  
@@ -50,7 +50,7 @@ index 3eb2dde..17cdd03 100644
      reg_read(ADDR_PARAMS, params);
      lanes  = int'(params[7:0]);
      sweeps = int'(params[15:8]);
-@@ -1224,7 +1249,7 @@ module cpich_meas_tb;
+@@ -1262,7 +1287,7 @@ module cpich_meas_tb;
      ADDR_ENABLE, ADDR_ENABLE + 16'h4, ADDR_ENABLE + 16'h8, ADDR_ENABLE + 16'hC,
      ADDR_ENABLE + 16'h10, ADDR_ENABLE + 16'h14, ADDR_ENABLE + 16'h18, ADDR_ENABLE + 16'h1C};
    localparam logic [31:0] RESET_MASK [RESET_CHECKS] = '{
@@ -59,7 +59,7 @@ index 3eb2dde..17cdd03 100644
      '1, '1, '1, '1, '1, '1, '1, '1, '1, '1, '1, '1};
  
    task automatic check_reset_values(input string when);
-@@ -1447,7 +1472,7 @@ module cpich_meas_tb;
+@@ -1553,7 +1578,7 @@ module cpich_meas_tb;
            lite_reset(4, 1);
          end
        join
@@ -68,7 +68,7 @@ index 3eb2dde..17cdd03 100644
          fail($sformatf("ID read across a lite reset: %08h, response %b", data, response));
        end
  
-@@ -1493,7 +1518,7 @@ module cpich_meas_tb;
+@@ -1599,7 +1624,7 @@ module cpich_meas_tb;
      if (delayed == 0) fail("no write after a cut results read waited for that read");
  
      reg_expect(ADDR_CARRIER, config_words[CONFIG_WORDS], "CARRIER after the lite resets", 32'h3);
@@ -77,7 +77,7 @@ index 3eb2dde..17cdd03 100644
      wait_done(1);
  
      // both resets together, in the middle of a capture and a write
-@@ -1564,7 +1589,7 @@ module cpich_meas_tb;
+@@ -1674,7 +1699,7 @@ module cpich_meas_tb;
      localparam int CARRIER = 2;
  
      // reset values
@@ -86,7 +86,7 @@ index 3eb2dde..17cdd03 100644
      reg_expect(ADDR_PARAMS, 32'(LANES) | (32'(SWEEPS) << 8), "PARAMS", 32'h0000_FFFF);
      check_reset_values("after reset");
  
-@@ -1583,17 +1608,21 @@ module cpich_meas_tb;
+@@ -1693,17 +1718,21 @@ module cpich_meas_tb;
          reg_expect(ADDR_SHIFT + 16'(4 * m), data, $sformatf("SHIFT%0d", m));
        end
      end
@@ -111,7 +111,7 @@ index 3eb2dde..17cdd03 100644
  
      // address and data offered apart, and the next write offered while a
      // response is held, the idle channel carrying noise
-@@ -1656,7 +1685,7 @@ module cpich_meas_tb;
+@@ -1766,7 +1795,7 @@ module cpich_meas_tb;
      reg_expect(ADDR_CARRIER, 32'h2, "CARRIER after unmapped writes", 32'h3);
      reg_expect(ADDR_SHIFT, original, "SHIFT0 after unmapped writes");
      reg_expect(ADDR_CONTROL, 32'd0, "CONTROL after unmapped writes", 32'h1);
@@ -120,7 +120,7 @@ index 3eb2dde..17cdd03 100644
  
      // read-only registers ignore writes
      reg_write(ADDR_ID, 32'hFFFF_FFFF);
-@@ -1666,7 +1695,7 @@ module cpich_meas_tb;
+@@ -1776,7 +1805,7 @@ module cpich_meas_tb;
      reg_write(ADDR_STATUS, BUSY | ARMED | CAPTURE_READY);
      /*verilator unroll_disable*/
      for (int m = 0; m < 8; m++) reg_write(ADDR_ENABLE + 16'(4 * m), 32'hFFFF_FFFF);
@@ -129,7 +129,7 @@ index 3eb2dde..17cdd03 100644
      reg_expect(ADDR_PARAMS, 32'(LANES) | (32'(SWEEPS) << 8), "PARAMS after a write", 32'h0000_FFFF);
      reg_expect(ADDR_IO0, 32'd0, "IO0 after a write", 32'h0FFF_FFFF);
      reg_expect(ADDR_IO1, 32'd0, "IO1 after a write", 32'h0FFF_FFFF);
-@@ -1824,6 +1853,476 @@ module cpich_meas_tb;
+@@ -1934,6 +1963,476 @@ module cpich_meas_tb;
      reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after a core reset", 32'h1);
    endtask
  
@@ -606,7 +606,7 @@ index 3eb2dde..17cdd03 100644
    // --------------------------------------------------------------------------
    // Four-state check of the outputs after reset
    // --------------------------------------------------------------------------
-@@ -1855,7 +2354,7 @@ module cpich_meas_tb;
+@@ -1965,7 +2464,7 @@ module cpich_meas_tb;
      wait_cycles(16);
      lite_reset(4);
      wait_cycles(16);
@@ -615,7 +615,7 @@ index 3eb2dde..17cdd03 100644
    endtask
  
    // ==========================================================================
-@@ -1893,6 +2392,7 @@ module cpich_meas_tb;
+@@ -2003,6 +2502,7 @@ module cpich_meas_tb;
        "backpressure": watchdog = 120_000;
        "resets":       watchdog = 200_000;
        "registers":    watchdog = 60_000;
@@ -623,7 +623,7 @@ index 3eb2dde..17cdd03 100644
        default:        watchdog = 20_000;
      endcase
      void'($value$plusargs("watchdog=%d", watchdog));
-@@ -1914,6 +2414,7 @@ module cpich_meas_tb;
+@@ -2024,6 +2524,7 @@ module cpich_meas_tb;
        "backpressure": test_backpressure();
        "resets":       test_resets();
        "registers":    test_registers();

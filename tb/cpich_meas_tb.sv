@@ -198,8 +198,10 @@ module cpich_meas_tb;
   // --------------------------------------------------------------------------
   // Checks at every cycle
   // --------------------------------------------------------------------------
-  int core_reset_age = 0;
-  bit watch_unknown  = 0;
+  int core_reset_age  = 0;
+  bit watch_unknown   = 0;
+  int lite_reset_age  = 0;
+  bit irq_reset_armed = 0;
 
   // Outputs must be low in reset once the entry register and the output flop
   // have seen it, and the AXI4-Lite readys one lite_clk cycle later.
@@ -212,6 +214,10 @@ module cpich_meas_tb;
     if (core_reset_age >= 5 && {s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b000) begin
       fail("AXI4-Lite ready not low during rst_n");
     end
+
+    // irq once either reset has reached the interrupt level and the irq flop
+    if (irq_reset_armed && core_reset_age >= 6 && irq !== 1'b0) fail($sformatf("irq %b during rst_n", irq));
+    if (irq_reset_armed && lite_reset_age >= 3 && irq !== 1'b0) fail($sformatf("irq %b during lite_rst_n", irq));
   end
 
   // design assertions after the first resets
@@ -219,14 +225,13 @@ module cpich_meas_tb;
   // disable iff on them does not cover the cycles before the first reset.
   // The assertions are held off until each reset has been applied for its
   // minimum length.
-  int lite_reset_age = 0;
-
   always @(posedge lite_clk) lite_reset_age = lite_rst_n ? 0 : lite_reset_age + 1;
 
   initial begin
     $assertoff;
     wait (core_reset_age >= 8 && lite_reset_age >= 4);
     $asserton;
+    irq_reset_armed = 1;
   end
 
   // no unknown control output after the first reset
@@ -745,6 +750,14 @@ module cpich_meas_tb;
   task automatic test_offsets();
     load_case("offsets", 2);
     if (jobs == 0) return;
+    run_jobs(0, jobs - 1, 0);
+    foreach (directed_jobs[i]) job_directed(directed_jobs[i]);
+    directed_jobs.delete();
+
+    // full-scale pilot: RSCP, filtered sums and Ec/Io at their largest and
+    // at both clamps
+    load_case("large", 3);
+    if (jobs == 0) return;
     plan_jobs(0, jobs - 1, 0);
   endtask
 
@@ -956,6 +969,30 @@ module cpich_meas_tb;
   // --------------------------------------------------------------------------
   // Firmware meeting the engine on shared resources
   // --------------------------------------------------------------------------
+  // The cell filter reads and writes the IIR memory while the path records
+  // leave. A window access must still complete within 64 clk cycles of
+  // reaching the clk domain; the limit adds the crossing and the response
+  // delay.
+  localparam int IIR_READ_LIMIT = 40;
+
+  task automatic iir_reads_in_egress(input int unsigned first_record, input int unsigned last_record);
+    logic [31:0] data;
+    int          reads   = 0;
+    int          longest = 0;
+    if (u_records.records_seen >= first_record) fail("collide: egress began before the IIR reads");
+    while (u_records.records_seen < first_record) @(posedge clk);
+    /*verilator unroll_disable*/
+    while (u_records.records_seen < last_record) begin
+      reg_read(iir_address(reads % IIR_WORDS, 0), data);
+      if (u_lite.read_cycles > longest) longest = u_lite.read_cycles;
+      reads++;
+    end
+    $display("IIR reads during egress: %0d, longest %0d lite_clk cycles", reads, longest);
+    if (longest > IIR_READ_LIMIT) begin
+      fail($sformatf("IIR read during egress took %0d lite_clk cycles, at most %0d allowed", longest, IIR_READ_LIMIT));
+    end
+  endtask
+
   task automatic test_collide();
     int          next_only [$];
     int          unused_carrier;
@@ -1099,6 +1136,7 @@ module cpich_meas_tb;
     iir_other_word.push_back(word);
     iir_other_value.push_back({24'd0, collided});
     write_iir_word(word, final_word);
+    iir_reads_in_egress(RECORDS + 8, RECORDS + 2 * FINGERS);
 
     wait_done(2);
     u_lite.response_delay = 0;
@@ -1273,7 +1311,38 @@ module cpich_meas_tb;
 
   int overtaken = 0;
 
-  task automatic access_under_reset(input access_kind_t kind, input int delay);
+  // --------------------------------------------------------------------------
+  // Edge at which rst_n overtakes an access
+  // --------------------------------------------------------------------------
+  // From the clk edge after the one that samples rst_n low no access is
+  // performed, so an access whose performing edge comes later is overtaken.
+  // The performing edge is not seen at the ports. Each kind of access is
+  // first made without a reset, once for each lite_clk phase of the offer,
+  // and its response is registered at the first lite_clk edge after that
+  // edge. A window write is performed at its grant, one clk cycle before
+  // that lite_clk edge, and every other access at the lite_clk edge before
+  // it. For the latter this is the lite_clk edge rule of interface 4.1. A
+  // window write is also overtaken by a sampling edge just before its
+  // grant, where both lite_clk edges of that rule coincide. An access that
+  // is taken later than without a reset was offered during the reset and
+  // must complete. Responses are sampled on the falling edge of clk and
+  // dated at the rising edge before it.
+  real perform_offset [8][2] = '{default: '{default: -1.0}};
+  int  accept_cycles  [8][2] = '{default: '{default: -1}};
+  int  overtake_checks       = 0;
+
+  task automatic response_edge(output real rise);
+    rise = -1.0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 1000 && rise < 0.0; k++) begin
+      @(negedge clk);
+      if (s_axil_bvalid === 1'b1 || s_axil_rvalid === 1'b1) rise = $realtime - period_ns / 2.0;
+    end
+  endtask
+
+  // A negative delay makes the access without a reset, at the given phase
+  // (1 when the next rising edge of clk is not a lite_clk edge).
+  task automatic access_under_reset(input access_kind_t kind, input int delay, input int phase = 0);
     logic [15:0] address;
     logic [63:0] original;
     logic [63:0] after;
@@ -1283,37 +1352,74 @@ module cpich_meas_tb;
     logic [1:0]  response;
     bit          is_write;
     string       what;
+    int          tag           = 0;
+    int          offered_phase = 0;
+    real         offered_at    = 0.0;
+    real         sample_edge   = 0.0;
+    real         perform_edge  = 0.0;
+    real         answered_at   = 0.0;
+    int          accepted      = 0;
+    bit          should_overtake = 0;
 
+    tag = (delay < 0) ? 40 + phase : delay;
     case (kind)
       REGISTER_WRITE, REGISTER_READ: address = ADDR_CARRIER;
-      FINGER_WRITE, FINGER_READ:     address = finger_address(3 + delay, 0);
-      RESULTS_WRITE, RESULTS_READ:   address = results_address(5 + delay, 0);
-      default:                       address = iir_address(96 + delay % 32, 0);
+      FINGER_WRITE, FINGER_READ:     address = finger_address(3 + tag, 0);
+      RESULTS_WRITE, RESULTS_READ:   address = results_address(5 + tag, 0);
+      default:                       address = iir_address(96 + tag % 32, 0);
     endcase
     is_write = (kind == REGISTER_WRITE || kind == FINGER_WRITE || kind == RESULTS_WRITE ||
                 kind == IIR_WRITE);
-    what     = $sformatf("%s with a core reset %0d cycles in", kind.name(), delay);
-    staged   = 32'hC0DE_0000 | 32'(delay);
-    value    = 32'h0003_5A00 | 32'(delay);
+    what     = (delay < 0) ? $sformatf("%s without a reset at phase %0d", kind.name(), phase)
+                           : $sformatf("%s with a core reset %0d cycles in", kind.name(), delay);
+    staged   = 32'hC0DE_0000 | 32'(tag);
+    value    = 32'h0003_5A00 | 32'(tag);
 
     // known contents first
     if (kind == REGISTER_READ) reg_write(ADDR_CARRIER, 32'h3);
-    if (kind == REGISTER_WRITE) value = 32'(1 + delay % 3);
+    if (kind == REGISTER_WRITE) value = 32'(1 + tag % 3);
     if (address >= ADDR_FINGER) read_pair(address, original);
     if (kind == REGISTER_READ) original = 64'h3;
     if (kind == FINGER_WRITE || kind == IIR_WRITE) reg_write(address, staged);
     if (kind == FINGER_WRITE || kind == IIR_WRITE) address = address + 16'd4;
 
     @(negedge clk);
+    if (delay < 0 && int'(lite_clk) != phase) @(negedge clk);
+    offered_phase = int'(lite_clk === 1'b1);
+    offered_at    = $realtime;
     u_lite.at_edge = 1;
     fork
       if (is_write) u_lite.write(address, value, 4'hF, response);
       else          u_lite.read(address, data, response);
-      begin
+      if (delay >= 0) begin
         repeat (delay) @(negedge clk);
+        sample_edge = $realtime + period_ns / 2.0;
         core_reset(8, 1);
       end
+      response_edge(answered_at);
     join
+    accepted = is_write ? u_lite.write_accept_wait : u_lite.read_accept_wait;
+
+    // the outcome that interface 4.1 gives for this reset edge
+    if (delay < 0) begin
+      if (response !== RESP_OKAY || answered_at < 0.0) fail({what, ": no OKAY response without a reset"});
+      perform_offset[kind][offered_phase] = answered_at - offered_at;
+      accept_cycles[kind][offered_phase]  = accepted;
+    end else if (perform_offset[kind][offered_phase] < 0.0) begin
+      fail($sformatf("%s: no access without a reset at phase %0d", what, offered_phase));
+    end else begin
+      perform_edge    = offered_at + perform_offset[kind][offered_phase] -
+                        period_ns * ((kind == FINGER_WRITE || kind == IIR_WRITE) ? 1.0 : 2.0);
+      should_overtake = (accepted == accept_cycles[kind][offered_phase]) &&
+                        (sample_edge < perform_edge - period_ns / 4.0);
+      overtake_checks++;
+      if (should_overtake && response !== RESP_SLVERR) begin
+        fail($sformatf("%s: overtaken by rst_n, response %b", what, response));
+      end
+      if (!should_overtake && response !== RESP_OKAY) begin
+        fail($sformatf("%s: not overtaken by rst_n, response %b", what, response));
+      end
+    end
 
     if (response !== RESP_OKAY && response !== RESP_SLVERR) fail({what, ": no valid response"});
     if (response === RESP_SLVERR) overtaken++;
@@ -1331,10 +1437,10 @@ module cpich_meas_tb;
       FINGER_WRITE, IIR_WRITE: begin
         read_pair(address - 16'd4, after);
         if (response === RESP_OKAY) begin
-          if (!(after === {value, staged} || after === {value, 32'd0})) begin
+          if (after !== {value, staged}) begin
             fail($sformatf("%s: OKAY and the word %016h", what, after));
           end
-        end else if (!(after === original || after === {value, staged})) begin
+        end else if (after !== original) begin
           fail($sformatf("%s: SLVERR and the word %016h, before %016h", what, after, original));
         end
       end
@@ -1343,7 +1449,7 @@ module cpich_meas_tb;
         if (after !== original) fail($sformatf("%s: results word changed to %016h", what, after));
       end
       default: begin
-        if (response === RESP_OKAY && !(data === original[31:0] || (kind == REGISTER_READ && data === 32'd0))) begin
+        if (response === RESP_OKAY && data !== original[31:0]) begin
           fail($sformatf("%s: OKAY with data %08h, expected %08h", what, data, original[31:0]));
         end
       end
@@ -1515,11 +1621,15 @@ module cpich_meas_tb;
     if (u_lite.write_cycles > length) length = u_lite.write_cycles;
     for (access_kind_t kind = kind.first(); ; kind = kind.next()) begin
       overtaken = 0;
+      access_under_reset(kind, -1, 0);
+      access_under_reset(kind, -1, 1);
       for (int d = 0; d <= 2 * length + 1; d++) access_under_reset(kind, d);
       $display("%s under a core reset at %0d offsets: %0d ended with SLVERR",
                kind.name(), 2 * length + 2, overtaken);
       if (kind == kind.last()) break;
     end
+    $display("rst_n edge of interface 4.1 checked at %0d accesses", overtake_checks);
+    if (overtake_checks == 0) fail("no access was checked against the rst_n edge");
 
     // staging registers are cleared by the core reset
     reg_write(finger_address(9, 0), 32'hFACE_0009);
@@ -1886,7 +1996,7 @@ module cpich_meas_tb;
       "workload":     watchdog = 100_000;
       "quarter":      watchdog = 100_000;
       "idle":         watchdog = 40_000;
-      "offsets":      watchdog = 80_000;
+      "offsets":      watchdog = 160_000;
       "cells":        watchdog = 120_000;
       "malformed":    watchdog = 100_000;
       "collide":      watchdog = 80_000;
