@@ -1,5 +1,5 @@
 diff --git a/tb/cpich_meas_tb.sv b/tb/cpich_meas_tb.sv
-index aea07f8..8ef9885 100644
+index fbbf808..ee10074 100644
 --- a/tb/cpich_meas_tb.sv
 +++ b/tb/cpich_meas_tb.sv
 @@ -251,6 +251,26 @@ module cpich_meas_tb;
@@ -129,7 +129,7 @@ index aea07f8..8ef9885 100644
      reg_expect(ADDR_PARAMS, 32'(LANES) | (32'(SWEEPS) << 8), "PARAMS after a write", 32'h0000_FFFF);
      reg_expect(ADDR_IO0, 32'd0, "IO0 after a write", 32'h0FFF_FFFF);
      reg_expect(ADDR_IO1, 32'd0, "IO1 after a write", 32'h0FFF_FFFF);
-@@ -1934,6 +1963,476 @@ module cpich_meas_tb;
+@@ -1939,6 +1968,476 @@ module cpich_meas_tb;
      reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after a core reset", 32'h1);
    endtask
  
@@ -606,7 +606,7 @@ index aea07f8..8ef9885 100644
    // --------------------------------------------------------------------------
    // Four-state check of the outputs after reset
    // --------------------------------------------------------------------------
-@@ -1965,7 +2464,7 @@ module cpich_meas_tb;
+@@ -1970,7 +2469,7 @@ module cpich_meas_tb;
      wait_cycles(16);
      lite_reset(4);
      wait_cycles(16);
@@ -615,7 +615,7 @@ index aea07f8..8ef9885 100644
    endtask
  
    // ==========================================================================
-@@ -2003,6 +2502,7 @@ module cpich_meas_tb;
+@@ -2008,6 +2507,7 @@ module cpich_meas_tb;
        "backpressure": watchdog = 120_000;
        "resets":       watchdog = 200_000;
        "registers":    watchdog = 60_000;
@@ -623,7 +623,7 @@ index aea07f8..8ef9885 100644
        default:        watchdog = 20_000;
      endcase
      void'($value$plusargs("watchdog=%d", watchdog));
-@@ -2024,6 +2524,7 @@ module cpich_meas_tb;
+@@ -2029,6 +2529,7 @@ module cpich_meas_tb;
        "backpressure": test_backpressure();
        "resets":       test_resets();
        "registers":    test_registers();

@@ -1884,6 +1884,11 @@ module cpich_meas_tb;
     wait_done(1);
     wait_cycles(16);
     if (irq !== 1'b1) fail("irq low with JOB_DONE enabled and set");
+
+    // a lite reset alone clears irq, and the set bit raises it again
+    lite_reset(4);
+    wait_cycles(16);
+    if (irq !== 1'b1) fail("irq low after a lite reset with JOB_DONE enabled and set");
     status_expect(STICKY, STATUS_BITS, "after the job without fingers");
 
     // each sticky bit clears alone, and irq follows its enable
