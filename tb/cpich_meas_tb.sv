@@ -1321,11 +1321,11 @@ module cpich_meas_tb;
   // and its response is registered at the first lite_clk edge after that
   // edge. A window write is performed at its grant, one clk cycle before
   // that lite_clk edge, and every other access at the lite_clk edge before
-  // it. For the latter this is the lite_clk edge rule of interface 4.1. A
-  // window write is also overtaken by a sampling edge just before its
-  // grant, where both lite_clk edges of that rule coincide. An access that
-  // is taken later than without a reset was offered during the reset and
-  // must complete. Responses are sampled on the falling edge of clk and
+  // it. A window write is therefore also overtaken by a sampling edge in
+  // the lite_clk cycle of its grant, as interface 4.1 gives it, where the
+  // lite_clk edges after the sampling and the performing edge coincide.
+  // An access that is taken later than without a reset was offered during
+  // the reset and must complete. Responses are sampled on the falling edge of clk and
   // dated at the rising edge before it.
   real perform_offset [8][2] = '{default: '{default: -1.0}};
   int  accept_cycles  [8][2] = '{default: '{default: -1}};
