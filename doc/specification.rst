@@ -598,7 +598,9 @@ one run for each subject, as the table below gives. Release 1.1's
 patched bench adds the run ``capture_irq``. Every run also checks the
 AXI4-Lite protocol at every ``lite_clk`` edge: no ready rises before its
 valids, ``s_axil_awready`` equals ``s_axil_wready``, one access is open
-at a time, and a response holds while its ready is low.
+at a time, and a response holds while its ready is low. Once the first
+resets have acted, every run also checks that ``irq`` is low during
+``rst_n`` and during ``lite_rst_n`` (release 1.2.1).
 
 =============  ============================================================  ================
 Run            Checks                                                        Sections
@@ -607,14 +609,18 @@ workload       three full jobs, each capture streaming in while the          3, 
                previous job runs; latency and the power window
 quarter        three jobs with 64 fingers enabled; the power window          3.2, 7
 idle           a capture that waits unarmed for 4,000 cycles, then a job     3.1, 7
-offsets        offsets, sample phases, frame restarts and saturated          3.3 to 3.6
-               samples
+offsets        offsets, sample phases, frame restarts and saturated          3.3 to 3.6,
+               samples; then a full-scale pilot that takes the RSCP to its   3.7
+               largest value and to its clamp at 0, the filtered sums near
+               full scale and Ec/Io to its clamp at 65,535 (release 1.2.1)
 cells          the cell filter over four jobs, one without enabled           2.4, 3.6, 3.7
                fingers. First a quiet job whose capture gives P = 5 and
                zero RSCPs, whose records, IO0, IO1 and IIR words follow
                from the IIR state and P alone (release 1.1.1)
 malformed      short, long and unterminated captures, dropped tails          2.2
-collide        firmware accesses that meet a running job                     interface 4.4
+collide        firmware accesses that meet a running job; IIR window reads   interface 4.3,
+               during egress answered within the wait of interface 4.3       4.4
+               (release 1.2.1)
 backpressure   random and stalled ``m_axis_tready``, gaps in the samples,    3.8, interface
                late responses; each job's last record held back, with BUSY   4.2
                set and JOB_DONE clear until it is accepted (release 1.1.1)
@@ -623,12 +629,15 @@ resets         core and lite resets in every cycle of every kind of          4, 
                taken right after a lite reset that cut a results read
                while the estimator holds the results memory, at 19
                offsets, each read back, at least one of them performed
-               late (release 1.1.1)
+               late (release 1.1.1); the ``rst_n`` edge of interface 4.1
+               for every kind of access, each first made without a reset
+               at both ``lite_clk`` phases (release 1.2.1)
 registers      the register map, strobes, unmapped and read-only             interface 4.1
                addresses, the windows, a job without fingers, ``irq`` for    to 4.3
                each sticky bit; address and data offered up to 3 cycles
                apart in either order, and the next write offered while a
-               response is held (release 1.1.1)
+               response is held (release 1.1.1); a lite reset alone while
+               ``irq`` is high (release 1.2.1)
 xcheck         no unknown output after reset, in four states                 4
 capture_irq    the capture-waiting interrupt, every row of the interface's   interface 4.5
                table; an ARM write performed late behind a cut results
