@@ -334,3 +334,59 @@ B4     medium    Sign-off's gate-level runs start from        Every new check is
                  and fails gate-level runs in sign-off.       both bench copies.                      gate-level check of
                                                                                                       the whole sign-off
 =====  ========  ===========================================  ======================================  =====================
+
+10 Survivors of draws 7 and 8
+=============================
+
+The draws ``--seed 7`` and ``--seed 8`` of release 1.1.1 left six
+survivors, and draw ``--seed 4`` left mutant 111, which changes the edge
+at which ``rst_n`` overtakes an access. Release 1.2.1 answers each as the
+table below gives. A caught mutant is caught in both configurations,
+except 97, which the ECO configuration's draw 7 does not hold (it draws
+another mutant there). The draws were run with ``--only mutants -j 4``
+on the bench of release 1.2.1 before its last registers-run addition, and
+the record of release 1.2.1 in runs/ gives every draw again on the
+released bench.
+
+=====  ========  ===========================================  ======================================  =====================
+ID     Severity  Failing case                                 Fix                                     Covered by
+=====  ========  ===========================================  ======================================  =====================
+s4     medium    Mutant 111 (``!core_reset`` stuck at 1 in    The resets run checks the edge of       resets (caught in
+111              ``table_request``) lets a finger window      interface 4.1 for every kind of         both configurations)
+                 write go ahead after ``rst_n`` is sampled,   access, each first made without a
+                 and answers OKAY.                            reset at both ``lite_clk`` phases.
+s7 16  low       Bit 29 of the clamped RSCP stuck at 0. No    None: samples saturate to 127 in        offsets (the large
+                 run reached large RSCP values.               magnitude and a symbol sums 256 chips,  case reaches the
+                                                              so r_k is at most 2,032, the path sum   largest E and the
+                                                              at most 20,320 and E at most            clamps); survivor
+                                                              412,902,400 (0x189C6400), below 2^29.   listed
+                                                              RSCP = max(E - B, 0) never sets bit
+                                                              29. The large case reaches exactly
+                                                              that bound, with expected values from
+                                                              the model.
+s7 92  medium    ``step == STEP_READ`` stuck at 1 in the      IIR window reads during egress must     collide (both
+                 cell filter's ``engine_read`` holds the IIR  complete within the wait of interface   configurations)
+                 memory, so firmware reads wait far longer    4.3; the mutant took 222 ``lite_clk``
+                 than the interface allows.                   cycles against at most 40.
+s7 97  medium    ``interrupt_level`` resets to 1, so          Every run checks ``irq`` low during     xcheck and every run
+                 ``irq`` is high during a reset.              ``rst_n`` and ``lite_rst_n`` once the   (base draw 7)
+                                                              first resets have acted, and the
+                                                              registers run applies a lite reset
+                                                              alone while ``irq`` is high.
+s7     low       Lane 2's ``row_valid_q`` without its         None: during ``rst_n`` the lane's       survivor listed
+107              reset.                                       clock gate is forced on and
+                                                              ``running_q`` is reset, so from the
+                                                              second edge of the reset the flop
+                                                              loads 0, its reset value, and its
+                                                              readers are flushed inside the
+                                                              minimum reset of 8 cycles. No port
+                                                              comparison or proof was made.
+s8 4   low       Lane 5's clock gate test enable stuck at 1   None: every lane register loads under   survivor listed
+                 keeps its clock running.                     its own condition, all low while the
+                                                              lane is gated, as for release 1.1.1's
+                                                              s3 10. No port comparison or proof
+                                                              was made.
+s8 27  medium    ``sample == 8'h80`` in lane 1's input word   The large case drives near-full-scale   offsets (large case,
+                 stuck at 0, so a sample of -128 is not       samples that reach -128, whose          both configurations)
+                 saturated.                                   saturation the model's records show.
+=====  ========  ===========================================  ======================================  =====================
