@@ -52,7 +52,7 @@ and prints its FAIL line when the finder gives no complete list. The
 failure paths were each seen once on run 36's netlists: a candidate that
 the tool refused (exit 3), a wall budget of 1 s (budget ran out), and a
 step budget of 50 (10,932 points open, 5,094 listed), each ending in
-``eqcheck_points: FAIL``.
+the finder's FAIL line.
 
 1.3 Repeat record
 -----------------
@@ -122,3 +122,187 @@ With the new finder, the patched synthesis gave release 1.1's
 changed_points.txt, eco_cones.txt and eco_edits.tcl byte for byte as run
 36's. The whole sign-off run of section 7 rebuilds the ECO's database
 from them.
+
+2 Bench
+=======
+
+2.1 New checks
+--------------
+
+The bench gains the checks below. None adds a run: the ECO's design
+file already lists twelve, the most that sign-off takes, so each goes
+into an existing run other than workload, quarter and idle, and the run
+lists of tb/runs.txt and of both design files are unchanged. None draws
+a random number or starts a process on the power runs' paths. Every new
+check is armed after the first resets have acted, and every new
+variable has an initializer.
+
+==============================  ============  ==============================================
+Check                           Run           Seen to fail on
+==============================  ============  ==============================================
+``rst_n`` edge of interface     resets        mutant s4 111: "FINGER_WRITE with a core
+4.1, every kind of access                     reset 4 cycles in: overtaken by rst_n,
+                                              response 00"
+``irq`` low during ``rst_n``    every run     mutant s7 97: "irq 1 during rst_n"
+``irq`` low during              every run     a scratch ``irq`` flop held through the lite
+``lite_rst_n``                                reset: "irq 1 during lite_rst_n"
+lite reset alone while ``irq``  registers     (drives the check above in the base bench)
+is high
+large case: RSCP, filtered      offsets       a scratch copy with RSCP bit 28 stuck at 0:
+sums and Ec/Io at their                       "job 0 record 0: expected 00000200189c6400,
+largest and at the clamps                     got 00000200089c6400"; mutant s8 27
+IIR window reads during         collide       mutant s7 92: "IIR read during egress took
+egress within 40 ``lite_clk``                 222 lite_clk cycles, at most 40 allowed"
+cycles
+==============================  ============  ==============================================
+
+The edge check first makes each kind of access without a reset, at both
+``lite_clk`` phases of the offer, to find the ``clk`` edge that performs
+it, since that edge is not seen at the ports. It then applies ``rst_n``
+at each offset and requires SLVERR with no write exactly when that edge
+comes after the one that samples ``rst_n`` low. A window write is
+performed at its grant, which falls between ``lite_clk`` edges; the
+interface's earlier wording, by ``lite_clk`` edges, called such a write
+not overtaken when the register file answers SLVERR and does not write,
+so interface 4.1 now states the rule by ``clk`` edges. The earlier
+checks of the resets run that took either outcome now take the one that
+the edge gives.
+
+The large case (tests/cases/large, written by ``large_jobs`` and
+``large_iir_init`` in model/gen_cases.py, seed 109) holds three jobs: a
+full-scale pilot on near-full-scale noise, 26 fingers whose RSCP clamps
+at 0, filtered sums up to bit 37, Ec/Io clamped at 65,535 (one cell with
+11 F' exactly 25 P) and IIR states near full scale. The offsets run
+runs it after its own case. eco/tests.patch was made again for the new
+bench and applies without offset or fuzz. ``make cases-check`` passes
+with full, quarter and idle unchanged.
+
+2.2 Measured
+------------
+
+=============  ============  =====================  ========================
+Configuration  design,       Coverage, lines and    All runs, sign-off's
+               bench         branches               bench check
+=============  ============  =====================  ========================
+release 1.0    pass          1,121/1,121, 474/474   3.5 s (run 36: 2.9 s)
+release 1.1    pass          1,127/1,127, 477/477   4.5 s (run 36: 4.3 s)
+=============  ============  =====================  ========================
+
+Verilator runs from random starts (seeds 2 and 7 on the base bench, 2 on
+the patched one) and from all ones passed every run of both benches
+before CI's random-start target took every run.
+
+3 Power-run gate
+================
+
+``make power-gate`` runs workload, quarter and idle on the RTL with the
+base bench and with the patched one, in the simulator that makes release
+1.2's port dump and again in Verilator, as sign-off runs the bench. Each
+run is dumped at the block's ports over the window that it prints, as
+the power_test rule does for release 1.2, and the dumps' sums and the
+FIGURE lines are compared with tests/cases/power_gate/reference.txt
+(written by ``make power-gate-reference``). Its FIGURE lines are those
+of run 36's sign-off bench logs, and its sums were made by a gate run
+of a bench equal to run 36's, except the patched workload dump, which is
+run 36's release 1.2 dump itself.
+
+Verilator is needed too: the simulator gives each process its own
+random generator, so one extra draw in a test's own process left its
+dumps unchanged there, while in Verilator it changed them. The first
+Verilator dumps kept Verilator's identifier codes and every time step,
+which shift when the bench gains a variable, and so failed the new bench
+with its port activity unchanged. The gate now names each port and keeps
+only the times at which a port changes, and its six Verilator sums were
+made again with run 36's bench.
+
+=======================================  ======================================
+Gate run                                 Result
+=======================================  ======================================
+power-gate, bench of run 36 (7156ceb)    reference made, 88 lines
+power-gate, bench of release 1.2.1       PASS, 24 of 24 items equal
+power-gate-fault: extra draw in the      caught, 6 items differ
+AXI4-Lite noise
+power-gate-fault: extra draw in the      caught, 3 items differ (Verilator)
+test's process
+power-gate-fault: idle dump missing      caught (MISSING)
+=======================================  ======================================
+
+4 CI
+====
+
+``make ci`` now synthesizes release 1.0 and makes the patched copy, then
+runs four lanes side by side at pinned thread counts, each part timed in
+build/ci_times.txt. It also runs the design and bench groups of release
+1.1's configuration (``signoff-eco1-function``), the power-run gate and
+its fault, and ``random-start``, which takes every run of both bench
+copies from a random seed and from all ones. Two stamps checked side by
+side wrote one temporary file, so each stamp's new copy now carries the
+process id in its name.
+
+The table below gives each part's time in seconds for the two runs of
+``.ci/run`` on commit cc1f81a, each in a clean clone with an empty HOME
+and an empty build folder. The first ran beside the flow stages of the
+whole sign-off of section 7, the second beside its sign-off checks and
+two streams of mutant draws, with a load average near 30 on 15 cores.
+
+=====================  ==================  ==========  ==========
+Part                   Lane                First run   Second run
+=====================  ==================  ==========  ==========
+synth                  before the lanes    9           10
+eco1-src               before the lanes    0           0
+ci-flow                release 1.0, ECO    254         604
+early                  release 1.0, ECO    163         384
+ci-eco                 release 1.0, ECO    277         440
+ci-r12                 release 1.2         772         1,485
+signoff-function       function            419         1,033
+model-test             function            8           15
+cases-check            function            4           6
+signoff-eco1-function  function            30          45
+mutant-proof-check     function            7           15
+power-gate             bench               245         730
+power-gate-fault       bench               191         431
+random-start           bench               241         339
+whole ``.ci/run``                          783         1,513
+=====================  ==================  ==========  ==========
+
+Both passed all 14 parts. The release 1.2 lane is the longest, so the
+whole run takes about its time. An earlier run on commit df1ff7a, alone
+on the machine, took 701 s and failed ``cases-check``, because the
+finder's planted register lies in tests/cases but no case generator
+writes it; commit 303d399 leaves it out of that check.
+
+5 Reproducibility
+=================
+
+``scripts/compare_builds.py`` compares two build folders stage by stage
+for the three flows: synthesis netlists, every stage DEF and database,
+SPEF, the changed-point lists and the ECO's edits, the port-activity
+dumps, the power-run gate's dumps and every report that a later stage
+reads. The two CI runs of section 4 gave 71 of 71 such files equal, and
+CI's build of commit df1ff7a gave 59 of 59 equal to run 36's (CI builds
+no GDS or views).
+
+Every other file that differs between the two CI builds was read. None
+is read by a later stage, and each differs only as listed below.
+
+======================================================  ==============================================
+Files                                                   Difference
+======================================================  ==============================================
+stage_times.txt, synth_results.txt, ci_times.txt        run time and peak memory
+report.json of the equivalence runs (the RTL check,     wall time, processor time and memory of the
+points and scope)                                       equivalence tool; verdicts and lists equal
+logs of the bench, random-start, mutant and proof runs  wall time and speed lines
+``mutants/check-*/`` (mutant-proof-check)               run time and memory of each proof step;
+                                                        verdicts equal
+simulator caches, Verilator objects and headers         compiled images, with build times inside
+sign-off command's function folders                     its own logs, objects and proof times
+======================================================  ==============================================
+
+The GDS merge wrote the time of the merge into the library header and
+every cell header, so two merges of one DEF differed. The merge and the
+GDS view now write zero dates, which the GDS writer allows. Two merges of
+run 36's release 1.0 DEF then gave identical bytes, and against run 36's
+GDS the new file holds the same 19,902,087 records and 290 cells, equal
+cell by cell, with only the date records changed (the library header
+and 287 cell headers). The whole sign-off's GDS therefore differs from
+run 36's by those dates alone.
