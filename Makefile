@@ -6,6 +6,7 @@ include tools/tools.mk
 include tools/eco.mk
 include tools/proof.mk
 include tools/release_1_2.mk
+include tools/finder.mk
 
 DESIGN    := cpich_meas
 BUILD_DIR ?= build/$(DESIGN)
@@ -865,7 +866,7 @@ eco1-scope:
 .PHONY: finder-record
 finder-record: $(ECO_DIR)/base_padded.v $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final.v
 	test -f $(R12_DIR)/6_final.v
-	python3 scripts/finder_record.py --run "$(POINTS_RUN)" --planted tests/cases/finder/planted_register.txt \
+	python3 scripts/finder_record.py --run "$(POINTS_RUN)" --threads-env $(POINTS_THREADS_ENV) --planted tests/cases/finder/planted_register.txt \
 	    --input release_1.1_synthesis $(ECO_DIR)/base_padded.v $(ECO_DIR)/1_synth.v eco/scope_points.txt \
 	    --input release_1.1_final $(ECO_DIR)/base_padded.v $(ECO_DIR)/6_final.v eco/scope_points.txt \
 	    --input release_1.2_final $(R12_DIR)/1_synth.v $(R12_DIR)/6_final.v - \

@@ -34,8 +34,8 @@ def plant(netlist, register, output):
                    check=True, stdout=subprocess.DEVNULL)
 
 
-def one_run(command, threads, golden, candidate, work, points):
-    environment = dict(os.environ, EQCHECK_THREADS=str(threads))
+def one_run(command, threads_env, threads, golden, candidate, work, points):
+    environment = dict(os.environ, **{threads_env: str(threads)})
     start = time.time()
     result = subprocess.run(shlex.split(command) + [work, golden, candidate, points],
                             env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -51,6 +51,7 @@ def one_run(command, threads, golden, candidate, work, points):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, help="the finder's command line")
+    parser.add_argument("--threads-env", required=True, help="environment variable of the finder's thread count")
     parser.add_argument("--input", nargs=4, action="append", required=True,
                         metavar=("NAME", "GOLDEN", "CANDIDATE", "EXPECTED"),
                         help="EXPECTED is a points file, or - for none")
@@ -82,7 +83,7 @@ def main():
                     tag = f"s{number}_t{threads}_r{run}"
                     work = os.path.join(args.work, tag)
                     points = os.path.join(args.work, tag + ".txt")
-                    future = pool.submit(one_run, args.run, threads, golden, candidate, work, points)
+                    future = pool.submit(one_run, args.run, args.threads_env, threads, golden, candidate, work, points)
                     jobs[future] = (number, threads)
         results = {}
         for future in concurrent.futures.as_completed(jobs):
