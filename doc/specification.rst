@@ -514,7 +514,10 @@ check compares the two syntheses register by register, with release
 points that differ. For this patch they are the data inputs of
 ``interrupt_level``, ``answer_data[0]`` to ``answer_data[2]`` (the ID
 bits and IRQ_ENABLE bit 2 in the register read) and the new
-``capture_irq_enable``.
+``capture_irq_enable``. The comparison decides every compare point in one
+sweep and gives each a verdict, and a list is taken only when every
+point has one; an undecided point, a cut budget or a refused input fails
+the stage (release 1.2.1).
 
 The ECO stage starts from release 1.0's final database and its
 extracted parasitics. It takes each listed register's data cone from the
@@ -654,7 +657,12 @@ release 1.1.1 reaches both bars in the signed-off draw and in five more
 draws of each configuration. A survivor of a draw is answered by a test
 that catches it, by an argument that it changes no port, or by the
 outcome that the interface leaves open, as the record of release 1.1.1
-in runs/ gives for each.
+in runs/ gives for each. Release 1.2.1's bench catches mutant 111 of
+draw 4 and three survivors of draws 7 and 8, and the design review
+answers the other three (section 10). It reaches both bars in the
+signed-off draw and in draws ``--seed 2`` to ``--seed 10`` of each
+configuration; draws 9 and 10 were measured before any test was written
+from them (record *Mutant draws of release 1.2.1*).
 
 12 Release 1.2
 ==============
