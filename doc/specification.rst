@@ -660,9 +660,10 @@ outcome that the interface leaves open, as the record of release 1.1.1
 in runs/ gives for each. Release 1.2.1's bench catches mutant 111 of
 draw 4 and three survivors of draws 7 and 8, and the design review
 answers the other three (section 10). It reaches both bars in the
-signed-off draw and in draws ``--seed 2`` to ``--seed 10`` of each
-configuration; draws 9 and 10 were measured before any test was written
-from them (record *Mutant draws of release 1.2.1*).
+signed-off draw and in draws ``--seed 2`` to ``--seed 10`` of releases
+1.0 and 1.1, and in release 1.2's signed-off draw and draws 9 and 10,
+whose mutants are release 1.1's; draws 9 and 10 were measured before any
+test was written from them (record *Mutant draws of release 1.2.1*).
 
 12 Release 1.2
 ==============
