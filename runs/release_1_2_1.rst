@@ -111,6 +111,10 @@ release_1.2_final planted      4        10    1      1 points  679ac4a6  pass
 release_1.2_final planted      8        10    1      1 points  679ac4a6  pass
 =============================  =======  ====  =====  ========  ========  ======
 
+``make finder-record`` on the build of run 38 (section 7), whose
+netlists equal run 36's, gave the same table again, 180 runs with one
+list in every set and the same list sums, the longest run 9 s.
+
 A first try of this record read release 1.2's final netlist while a
 picture run of this release wrote release 1.0's netlist through a link
 into run 36's folder, and its release 1.2 sets failed on an unmatched
@@ -306,3 +310,80 @@ GDS the new file holds the same 19,902,087 records and 290 cells, equal
 cell by cell, with only the date records changed (the library header
 and 287 cell headers). The whole sign-off's GDS therefore differs from
 run 36's by those dates alone.
+
+6 Mutant draws
+==============
+
+The draws were run on commit cc1f81a, the bench of release 1.2.1, as
+``signoff run CONFIG --only mutants -j 3 --seed N --out FOLDER``, two
+streams side by side beside the whole sign-off of section 7, whose
+mutants check gives the signed-off draw (s1) of each configuration. The
+draws ``--seed 9`` and ``--seed 10`` ran first and were measured before
+any test was written from them; none was written after. The record
+*Mutant draws of release 1.2.1* gives every draw's figures and survivors.
+
+Release 1.2's configuration reads the ECO's design file, so it draws
+the mutants of release 1.1's configuration: its draws 9 and 10 gave the
+same mutants with the same verdicts (only the run that first failed
+differs in draw 10), and its other draws were not run again. Its draw 2
+ran too, but its folder was removed by mistake before it was read, so it
+is not reported.
+
+Every draw reaches both bars (26 of 30 over all modules, 14 of 20 in
+control logic). Draws 3 and 4 reach the first bar with no margin, as in
+release 1.1.1. Of the six survivors of draws 7 and 8, s7 16, s7 107 and
+s8 4 survive with the answers of the design review's section 10, and
+the others are caught. Draw 9's only survivor is another lane's clock
+gate test enable (answered as s8 4), and draw 10 leaves five, listed
+without analysis.
+
+7 Sign-off
+==========
+
+Run 38 is ``make signoff`` on commit cc1f81a in a clean checkout with an
+empty build folder, without ``--record``, so that each configuration's
+record check compares its figures with those that runs/signoff.csv holds
+from run 36. It took 9,629 s beside the two CI runs and the mutant draws
+of section 6, and exited 0.
+
+============================  ===========================================
+Configuration                 Result
+============================  ===========================================
+signoff/cpich_meas.toml       SIGNOFF PASS, 31 passed (the record check
+                              among them)
+signoff/cpich_meas_eco1.toml  SIGNOFF PASS, 32 passed
+signoff/cpich_meas_1_2.toml   SIGNOFF OPEN, 30 passed, open: goals (the
+                              listed full-load power goal alone)
+============================  ===========================================
+
+Every own check of the three builds passed as in run 36, among them the
+scope check (``eco1-scope: PASS, the ECO differs from release 1.0 at the
+5 listed compare points alone``), the random-start runs of every bench
+run from a seed and from all ones, and release 1.2's power bounds, whose
+full-load bound printed OPEN as listed (75.20 mW against 72.50 mW).
+
+``scripts/compare_builds.py`` found 110 of the 116 stage files of the
+three flows equal to run 36's, among them 1_synth.v and
+6_final.def/.odb/.v/.spef of each release and release 1.1's changed
+points, cones and edits. The other six are the merged GDS and the GDS
+view of each release, which differ by their date records alone: read
+into KLayout, each equals run 36's cell by cell (290, 294 and 308
+cells). Every figure of the three whole sign-off runs equals run 36's
+but the bench's run time (``rtl_simulation_s`` 3.6, 6.5 and 5.4 s
+against 2.9, 4.3 and 4.1 s, on a loaded machine). The three loads'
+power figures of every configuration equal run 36's:
+
+=============  ==========  ==========  ==========
+Cell power,    Full load   Quarter     Idle
+mW (run 38)
+=============  ==========  ==========  ==========
+release 1.0    76.32       25.94       8.96
+release 1.1    76.33       25.95       8.97
+release 1.2    75.20       24.95       7.33
+=============  ==========  ==========  ==========
+
+The release runs followed on run 38's build, one at a time, each with
+its own ``--out``. A first start of release 1.0's release run began
+beside release 1.2's sign-off run, because its launcher read an echoed
+recipe line for run 38's end; it was stopped after ten minutes, before
+memory ran short, and started again after run 38.

@@ -53,6 +53,9 @@ Run    Lanes    Flow     Stage         WNS      TNS    Hold    Overflow  DRC    
 35     10       f2c6b47  sign-off      +4.4     0      +11.0   0         0      14,548    91,588  release_1_2.rst
 36     10       5ef784b  sign-off      +11.7    0      +10.6   0         0      14,548    91,588  release_1_2.rst
 37     10       5ef784b  release       +11.7    0      +10.6   0         0      14,548    91,588  release_1_2.rst
+38     10       cc1f81a  sign-off      +11.7    0      +10.6   0         0      14,548    91,588  release_1_2_1.rst
+39     10       cc1f81a  release       +9.8     0      +11.6   0         0      14,665    94,992  release_1_2_1.rst
+40     10       cc1f81a  release       +8.3     0      +11.6   0         0      14,677    95,123  release_1_2_1.rst
 =====  =======  =======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
 
 Run 1 is before the row-read selects were copied per slice. Runs 3 to 6
@@ -94,4 +97,9 @@ Run 36 is the whole sign-off of all three releases from a clean
 checkout, whose slack figures are the sign-off command's; its layouts
 equal those of runs 22 (releases 1.0 and 1.1) and 35 byte for byte.
 Run 37 is release 1.2's release run on run 36's build, which failed
-only on its open power goal.
+only on its open power goal. Runs 38 to 40 are release 1.2.1, whose
+flow's finder, bench and CI changed and no block: the whole sign-off of
+all three releases from a clean checkout without ``--record``, whose
+databases equal run 36's byte for byte (its row gives release 1.2's
+figures), and the release runs of release 1.0 and of release 1.1 on its
+build.
