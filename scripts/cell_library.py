@@ -132,6 +132,25 @@ def read_liberty(paths, cells=None):
     return cells
 
 
+def read_lef_sizes(paths):
+    """MACRO name to its width and height, in um."""
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open_text(path) as stream:
+            for raw in stream:
+                words = raw.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    macro = words[1]
+                elif words[0] == "SIZE" and macro is not None and len(words) >= 4:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "END" and words[1:2] == [macro]:
+                    macro = None
+    return sizes
+
+
 def read_lef_classes(paths):
     """MACRO name to its CLASS, such as 'CORE', 'CORE WELLTAP' or 'BLOCK'."""
     classes = {}

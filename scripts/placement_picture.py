@@ -19,7 +19,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-from cell_library import open_text, read_liberty
+from cell_library import open_text, read_lef_sizes, read_liberty
 from flat_netlist import read_netlist
 from power_breakdown import NO_UNIT, SHARED_CLOCK, assign_units, clock_network
 
@@ -43,25 +43,6 @@ MACRO_TEXT_MAX = 3.0
 LEGEND_TEXT = 4.5
 LEGEND_WIDTH = 150.0
 MARGIN = 4.0
-
-
-def lef_sizes(paths):
-    """MACRO name to its width and height, in um."""
-    sizes = {}
-    for path in paths:
-        macro = None
-        with open_text(path) as stream:
-            for raw in stream:
-                words = raw.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO" and len(words) > 1:
-                    macro = words[1]
-                elif words[0] == "SIZE" and macro is not None and len(words) >= 4:
-                    sizes[macro] = (float(words[1]), float(words[3]))
-                elif words[0] == "END" and words[1:2] == [macro]:
-                    macro = None
-    return sizes
 
 
 def def_placement(path):
@@ -150,7 +131,7 @@ def main():
 
     # Inputs
     try:
-        sizes = lef_sizes(args.lef)
+        sizes = read_lef_sizes(args.lef)
         die, components = def_placement(args.layout)
         cells = read_liberty(args.liberty)
         netlist = read_netlist(args.netlist)
