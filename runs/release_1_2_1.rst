@@ -387,3 +387,20 @@ its own ``--out``. A first start of release 1.0's release run began
 beside release 1.2's sign-off run, because its launcher read an echoed
 recipe line for run 38's end; it was stopped after ten minutes, before
 memory ran short, and started again after run 38.
+
+===  ============================================  ==================================================
+Run  Release run on run 38's build                 Result
+===  ============================================  ==================================================
+39   ``signoff run signoff/cpich_meas.toml         SIGNOFF PASS, 31 passed: faults 9 of 9, record
+     --release --out build/signoff-release``       19 of 19, rebuilt 5 of 5, 1,550 s
+40   ``signoff run signoff/cpich_meas_eco1.toml    SIGNOFF PASS, 32 passed: faults 1 of 1 (the
+     --release --out build/signoff-eco1-release``  scope check's planted register, caught with the
+                                                   new finder), frozen 7 of 7, goals 5 of 5, record
+                                                   19 of 19, rebuilt 5 of 5, 1,872 s
+===  ============================================  ==================================================
+
+A third run of ``.ci/run``, on commit 35bcfa9 in a clean clone with an
+empty HOME beside run 40, passed all 14 parts in 1,053 s. The commits
+after cc1f81a change documents, the repeat record's thread variable and
+the placement picture's LEF reader (its picture byte for byte the same),
+none of which a stage or a sign-off check reads.
