@@ -132,9 +132,8 @@ def read_liberty(paths, cells=None):
     return cells
 
 
-def read_lef_sizes(paths):
-    """MACRO name to its width and height, in um."""
-    sizes = {}
+def lef_macro_lines(paths):
+    """Each line inside a MACRO of the LEF files, as its macro and words."""
     for path in paths:
         macro = None
         with open_text(path) as stream:
@@ -144,29 +143,27 @@ def read_lef_sizes(paths):
                     continue
                 if words[0] == "MACRO" and len(words) > 1:
                     macro = words[1]
-                elif words[0] == "SIZE" and macro is not None and len(words) >= 4:
-                    sizes[macro] = (float(words[1]), float(words[3]))
                 elif words[0] == "END" and words[1:2] == [macro]:
                     macro = None
+                elif macro is not None:
+                    yield macro, words
+
+
+def read_lef_sizes(paths):
+    """MACRO name to its width and height, in um."""
+    sizes = {}
+    for macro, words in lef_macro_lines(paths):
+        if words[0] == "SIZE" and len(words) >= 4:
+            sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
 
 
 def read_lef_classes(paths):
     """MACRO name to its CLASS, such as 'CORE', 'CORE WELLTAP' or 'BLOCK'."""
     classes = {}
-    for path in paths:
-        macro = None
-        with open_text(path) as stream:
-            for raw in stream:
-                words = raw.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO" and len(words) > 1:
-                    macro = words[1]
-                elif words[0] == "CLASS" and macro is not None and macro not in classes:
-                    classes[macro] = " ".join(word for word in words[1:] if word != ";")
-                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                    macro = None
+    for macro, words in lef_macro_lines(paths):
+        if words[0] == "CLASS" and macro not in classes:
+            classes[macro] = " ".join(word for word in words[1:] if word != ";")
     return classes
 
 
