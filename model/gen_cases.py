@@ -425,6 +425,18 @@ def cell_subset_job(rng, carrier_cells, carrier, listed, shifts, zero_cell=None)
     return Job(table, config_words(carrier, shifts), model.pack_capture(samples))
 
 
+def quarter_turn_samples(values):
+    """Both phases of both antennas from complex chip values, antenna 1 a
+    quarter turn on."""
+    samples = np.zeros((model.ANTENNAS, model.PHASES, model.CAPTURE_CHIPS, 2), dtype=np.int64)
+    for phase in range(model.PHASES):
+        samples[0, phase, :, 0] = values.real
+        samples[0, phase, :, 1] = values.imag
+        samples[1, phase, :, 0] = -values.imag
+        samples[1, phase, :, 1] = values.real
+    return samples
+
+
 def pure_pilot_job(rng):
     # one pilot, no noise, rectangular chips held over both phases
     pilot = Cell(7, 16 * 260, 0, [], 1.0)
@@ -435,12 +447,7 @@ def pure_pilot_job(rng):
     chips = frame[(pilot.timing + np.arange(model.CAPTURE_CHIPS)) % model.FRAME_CHIPS]
     values = amplitude * (1 + 1j) * chips
 
-    samples = np.zeros((model.ANTENNAS, model.PHASES, model.CAPTURE_CHIPS, 2), dtype=np.int64)
-    for phase in range(model.PHASES):
-        samples[0, phase, :, 0] = values.real
-        samples[0, phase, :, 1] = values.imag
-        samples[1, phase, :, 0] = -values.imag
-        samples[1, phase, :, 1] = values.real
+    samples = quarter_turn_samples(values)
 
     # Cell 7 takes both phases and cell 8 only phase 0, so that 11 F' reaches
     # 50 P for one and exactly 25 P for the other.
@@ -494,14 +501,7 @@ def full_scale_capture(code):
     # antenna 1 a quarter turn on, so an aligned finger despreads 254 a chip
     # and reaches the largest E, 20,320 squared.
     chips = frame_code(code)[(LARGE_TIMING + np.arange(model.CAPTURE_CHIPS)) % model.FRAME_CHIPS]
-    values = model.SAMPLE_LIMIT * chips
-    samples = np.zeros((model.ANTENNAS, model.PHASES, model.CAPTURE_CHIPS, 2), dtype=np.int64)
-    for phase in range(model.PHASES):
-        samples[0, phase, :, 0] = values.real
-        samples[0, phase, :, 1] = values.imag
-        samples[1, phase, :, 0] = -values.imag
-        samples[1, phase, :, 1] = values.real
-    return samples
+    return quarter_turn_samples(model.SAMPLE_LIMIT * chips)
 
 
 def large_fingers(rng, pilot, counts):
