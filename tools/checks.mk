@@ -141,9 +141,9 @@ $(POWER_DIR)/%.vcd: $(CHECK_STAMPS)/%_dump
 
 # Power of each run
 POWER_RUN = LAYOUT_DEF=$(LAYOUT_DEF) PARASITICS=$(FINAL_SPEF) ACTIVITY_SCOPE=$(POWER_TOP)/u_bench/dut \
-            $(CHECK_PNR) scripts/power.tcl
+            $(CHECK_PNR) $(POWER_TCL)
 $(POWER_RUNS:%=$(CHECK_STAMPS)/%_power): $(CHECK_STAMPS)/%_power: $(POWER_DIR)/%.vcd $(LAYOUT_DEF) $(FINAL_SPEF) \
-        scripts/power.tcl $(SETUP) constraints/$(DESIGN)_func.sdc FORCE
+        $(POWER_TCL) $(SETUP) constraints/$(SDC_NAME)_func.sdc FORCE
 	+$(call write_stamp,$(POWER_RUN))
 
 $(POWER_DIR)/%_power.json $(POWER_DIR)/%_instances.tsv: $(CHECK_STAMPS)/%_power
