@@ -6,6 +6,7 @@ include tools/tools.mk
 include tools/eco.mk
 include tools/proof.mk
 include tools/release_1_2.mk
+include tools/release_1_3.mk
 include tools/finder.mk
 
 DESIGN    := cpich_meas
@@ -49,6 +50,7 @@ SIGNOFF_OUT  := build/signoff
 CLOCK_STAGE  := 5_route
 endif
 RTL_DIR   ?= rtl
+SDC_NAME  ?= $(DESIGN)
 export BUILD_DIR
 
 # RTL in the order of design.json, else the packages first and the rest by name
@@ -75,6 +77,7 @@ CTS_TCL       := $(call stage_script,cts)
 ROUTE_TCL     := $(call stage_script,route)
 ECO_TCL       := $(call stage_script,eco)
 FLOORPLAN_PINS := $(if $(R12_BUILD),$(R12_FLOW)/pins.tcl)
+POWER_TCL := scripts/power.tcl
 SDC    := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 
 # Bench, model and the project's own checks
@@ -550,11 +553,12 @@ model-test:
 
 # The committed cases and code constants equal what their generators write.
 # The mutants and the power-run gate have generators of their own, and the
-# finder's planted register is written by hand.
+# finder's planted register and the path classifier's fault are written by
+# hand.
 cases-check:
 	python3 scripts/gen_code_pkg.py --check
 	rm -rf build/cases && python3 model/gen_cases.py --out build/cases
-	diff -r -x mutants -x power_gate -x finder build/cases tests/cases
+	diff -r -x mutants -x power_gate -x finder -x path_classes build/cases tests/cases
 
 # Design, bench, coverage and mutants on the RTL
 signoff-function: $(MACRO_LIBS)
@@ -931,3 +935,9 @@ r12-checks: r12-layout
 	for check in $(R12_CHECKS); do $(MAKE) BUILD_DIR=$(R12_DIR) $$check || status=1; done; \
 	exit $$status
 endif
+
+
+#------------------------------------------------------------------------------
+# Release 1.3's account
+#------------------------------------------------------------------------------
+include mk/release_1_3_account.mk
