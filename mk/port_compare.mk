@@ -1,0 +1,81 @@
+#==============================================================================
+# port_compare.mk : release 1.1 and release 1.3 RTL, port by port
+#==============================================================================
+
+# Every run of release 1.1's bench list goes on release 1.1's RTL and on
+# release 1.3's at release 1.3's period, with the block's ports dumped over
+# the whole run, and each pair of dumps must be equal event by event.
+PORT_COMPARE_DIR    := build/port_compare
+PORT_COMPARE_CASE   := tests/cases/port_compare
+PORT_COMPARE_PERIOD := 0.6666
+PORT_COMPARE_JOBS   ?= 4
+PORT_COMPARE_RUNS   := $(ECO_SRC)/tb/runs.txt
+
+# The dump top ends a run at dump_to_ns, so that is set far beyond the
+# longest watchdog (500,000 cycles), and each run ends on the bench's own
+# finish.
+PORT_DUMP_END_NS := 10000000
+
+.PHONY: port-compare port-compare-fault port-dumps
+
+# Each copy's runs go up to four at a time, one simulator thread each. A
+# run that fails still leaves its log and exit status for the comparison.
+port_compare = status=0; \
+	for side in release_1_1:$(ECO_SRC) release_1_3:$(2); do \
+	    $(MAKE) --no-print-directory -k -j $(PORT_COMPARE_JOBS) port-dumps CHECK_JOBS=1 \
+	        BENCH_ROOT=$${side\#*:} PORT_OUT=$(1)/$${side%%:*} || status=1; \
+	done; \
+	python3 scripts/port_compare.py --runs $(PORT_COMPARE_RUNS) --first $(1)/release_1_1 --second $(1)/release_1_3 \
+	    --first-label "release 1.1" --second-label "release 1.3" || status=$$?; \
+	exit $$status
+
+port-compare: $(ECO_SRC)/applied $(R13_SRC)/applied
+	rm -rf $(PORT_COMPARE_DIR)
+	@$(call port_compare,$(PORT_COMPARE_DIR),$(R13_SRC))
+
+#------------------------------------------------------------------------------
+# Fault
+#------------------------------------------------------------------------------
+# The comparison must report DIFF, and fail, on a scratch copy of release
+# 1.3 in which one port event comes a clk cycle late.
+PORT_FAULT_DIR := build/port_compare_fault
+
+port-compare-fault: $(ECO_SRC)/applied $(R13_SRC)/applied
+	rm -rf $(PORT_FAULT_DIR)
+	mkdir -p $(PORT_FAULT_DIR)
+	cp -r $(R13_SRC) $(PORT_FAULT_DIR)/src
+	patch -p1 -s -d $(PORT_FAULT_DIR)/src < $(PORT_COMPARE_CASE)/moved_event.patch
+	@verdict=0; \
+	($(call port_compare,$(PORT_FAULT_DIR),$(PORT_FAULT_DIR)/src)) > $(PORT_FAULT_DIR)/compare.txt || verdict=$$?; \
+	cat $(PORT_FAULT_DIR)/compare.txt; \
+	if [ $$verdict -ne 0 ] && grep -q '^DIFF ' $(PORT_FAULT_DIR)/compare.txt; then \
+	    echo "port-compare-fault: moved event caught"; \
+	else \
+	    echo "port-compare-fault: FAIL, the comparison passed a copy with a moved event"; exit 1; \
+	fi
+
+#------------------------------------------------------------------------------
+# Runs of one copy
+#------------------------------------------------------------------------------
+# Called with BENCH_ROOT (the copy) and PORT_OUT (its folder)
+ifdef PORT_OUT
+PORT_RUN_NAMES := $(shell sed -n 's/^+test=//p' $(PORT_COMPARE_RUNS))
+
+port-dumps: $(foreach run,$(PORT_RUN_NAMES),$(PORT_OUT)/$(run)_ports.vcd)
+
+$(PORT_OUT)/power_trace.sv:
+	@mkdir -p $(@D)
+	@python3 scripts/power_ratios.py top --bench $(BENCH_TOP) --top power_trace --output $@
+
+$(PORT_OUT)/%_ports.vcd: $(PORT_OUT)/power_trace.sv
+	@$(CHECK_SIM) --top power_trace --cache $(PORT_OUT)/cache_$* +period_ns=$(PORT_COMPARE_PERIOD) +test=$* \
+	    +dump_from_ns=0 +dump_to_ns=$(PORT_DUMP_END_NS) +dump_file=$(PORT_OUT)/$*.vcd \
+	    $(BENCH_SOURCES) $< > $(PORT_OUT)/$*.log 2>&1; \
+	echo $$? > $(PORT_OUT)/$*.exit; \
+	rm -rf $(PORT_OUT)/cache_$*
+	@test -s $(PORT_OUT)/$*.vcd
+	@python3 scripts/vcd_ports.py --vcd $(PORT_OUT)/$*.vcd --rtl $(BENCH_ROOT)/rtl/$(DESIGN).sv --module $(DESIGN) \
+	    --scope power_trace.u_bench.dut --output $@ > $(PORT_OUT)/$*_ports.log \
+	    || { cat $(PORT_OUT)/$*_ports.log; rm -f $@ $(PORT_OUT)/$*.vcd; exit 1; }
+	@rm -f $(PORT_OUT)/$*.vcd
+endif
