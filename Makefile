@@ -15,6 +15,8 @@ BASE_DIR  := build/$(DESIGN)
 ECO_DIR   := build/$(DESIGN)_eco1
 ECO_SRC   := $(ECO_DIR)/src
 R12_DIR   := build/$(DESIGN)_1_2
+R13_DIR   := build/$(DESIGN)_1_3
+R13_SRC   := $(R13_DIR)/src
 
 # Release 1.1's ECO build takes the checks and view rules below on its own
 # folder (make BUILD_DIR=build/cpich_meas_eco1 ...), with the patched copy
@@ -22,6 +24,10 @@ R12_DIR   := build/$(DESIGN)_1_2
 # Release 1.2 builds release 1.1's function again from synthesis in its own
 # folder (make BUILD_DIR=build/cpich_meas_1_2 ...), with the same patched
 # copy, its own settings and its own copies of the stages that differ.
+# Release 1.3 builds the same function at 1.5 GHz in its own folder (make
+# BUILD_DIR=build/cpich_meas_1_3 ...), from a copy patched once more, with
+# its own constraints, settings and stage copies, and runs the bench at its
+# own period.
 ifeq ($(BUILD_DIR),$(ECO_DIR))
 ECO_BUILD    := 1
 RTL_DIR      := $(ECO_SRC)/rtl
@@ -44,6 +50,20 @@ CLOCK_STAGE  := 5_route
 # Release 1.2's goals of power and SLVT cells against release 1.1's figures
 POWER_BOUNDS   := --max-mw workload=72.5 idle=8.97 quarter=25.95 --pending-prefix checks_1_2:power_bound
 SLVT_MAX_COUNT := 19944
+else ifeq ($(BUILD_DIR),$(R13_DIR))
+R13_BUILD    := 1
+RTL_DIR      := $(R13_SRC)/rtl
+RTL_FILES    := $(patsubst rtl/%,$(R13_SRC)/rtl/%,$(shell python3 flow/rtl_files.py rtl))
+BENCH_ROOT   := $(R13_SRC)
+BENCH_DIR    := $(R13_DIR)/tb
+BENCH_PERIOD := 0.6666
+CHECKS_DIR   := $(R13_DIR)/checks
+SIGNOFF_NAME := $(DESIGN)_1_3
+SIGNOFF_OUT  := build/signoff-1_3
+CLOCK_STAGE  := 5_route
+SDC_NAME     := $(DESIGN)_1_3
+# Release 1.3's full-load power goal, from its account
+POWER_BOUNDS := --max-mw workload=90.0 --pending-prefix checks_1_3:power_bound
 else
 SIGNOFF_NAME := $(DESIGN)
 SIGNOFF_OUT  := build/signoff
@@ -70,15 +90,32 @@ PNR_RUN  := $(PNR_RUN_1_2)
 PNR_TOOL_FILES := $(PNR_TOOL_FILES_1_2)
 RTL_READY := $(ECO_SRC)/applied
 endif
-stage_script = $(if $(and $(R12_BUILD),$(wildcard $(R12_FLOW)/$(1).tcl)),$(R12_FLOW)/$(1).tcl,flow/$(1).tcl)
+
+# Release 1.3 reads its own settings and constraints, and runs its own copy
+# of every stage script and of each script that reads the constraints.
+R13_FLOW := flow/release_1_3
+ifdef R13_BUILD
+SETUP    += $(R13_FLOW)/setup.tcl $(R13_FLOW)/settings.tcl
+PNR_RUN  := $(PNR_RUN_1_3)
+PNR_TOOL_FILES   := $(PNR_TOOL_FILES_1_3)
+SYNTH_RUN        := $(SYNTH_RUN_1_3)
+SYNTH_TOOL_FILES := $(SYNTH_TOOL_FILES_1_3)
+RTL_READY := $(R13_SRC)/applied
+endif
+stage_script = $(if $(and $(R13_BUILD),$(wildcard $(R13_FLOW)/$(1).tcl)),$(R13_FLOW)/$(1).tcl,$(if \
+                   $(and $(R12_BUILD),$(wildcard $(R12_FLOW)/$(1).tcl)),$(R12_FLOW)/$(1).tcl,flow/$(1).tcl))
 FLOORPLAN_TCL := $(call stage_script,floorplan)
 PLACE_TCL     := $(call stage_script,place)
 CTS_TCL       := $(call stage_script,cts)
 ROUTE_TCL     := $(call stage_script,route)
 ECO_TCL       := $(call stage_script,eco)
-FLOORPLAN_PINS := $(if $(R12_BUILD),$(R12_FLOW)/pins.tcl)
-POWER_TCL := scripts/power.tcl
-SDC    := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+VIEWS_TCL     := $(call stage_script,views)
+SDC_VIEW_TCL  := $(call stage_script,sdc_view)
+PORT_TIMING_TCL  := $(call stage_script,port_timing)
+MEMORY_PATHS_TCL := $(call stage_script,memory_paths)
+POWER_TCL     := $(if $(R13_BUILD),$(R13_FLOW)/power.tcl,scripts/power.tcl)
+FLOORPLAN_PINS := $(if $(R12_BUILD)$(R13_BUILD),$(R12_FLOW)/pins.tcl)
+SDC    := constraints/$(SDC_NAME)_func.sdc constraints/$(SDC_NAME)_shift.sdc
 
 # Bench, model and the project's own checks
 include tools/checks.mk
@@ -217,7 +254,7 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds
 	STAGE_DEF=$(BUILD_DIR)/6_final.def STAGE_IMAGE=$(BUILD_DIR)/6_final.png \
 	    $(IMAGE_RUN) flow/image.tcl > $(BUILD_DIR)/6_final_image.log 2>&1
 
-$(STAMPS)/views: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.odb flow/views.tcl flow/finish_views.py $(SETUP) $(SDC) \
+$(STAMPS)/views: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.odb $(VIEWS_TCL) flow/finish_views.py $(SETUP) $(SDC) \
                  $(PNR_TOOL_FILES) FORCE
 	+$(call write_stamp,$(PNR_RUN) $(VIEW_TARGET) $(LIB_NOTES) $(SHIFT_NOTES) $(KIT_LAYERS))
 
@@ -239,10 +276,10 @@ KIT_LAYERS  := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 views: $(VIEW_DIR)/$(DESIGN).gds $(SDC_VIEWS)
 $(VIEW_DIR)/$(DESIGN).gds: $(STAMPS)/views
 	@mkdir -p $(VIEW_DIR)
-	$(call timed,views-ss,VIEW_CORNER=ss VIEW_MODE=func $(PNR_RUN) flow/views.tcl,views_ss.log)
-	$(call timed,views-ff,VIEW_CORNER=ff VIEW_MODE=func $(PNR_RUN) flow/views.tcl,views_ff.log)
-	$(call timed,shift-ss,VIEW_CORNER=ss VIEW_MODE=shift $(PNR_RUN) flow/views.tcl,views_shift_ss.log)
-	$(call timed,shift-ff,VIEW_CORNER=ff VIEW_MODE=shift $(PNR_RUN) flow/views.tcl,views_shift_ff.log)
+	$(call timed,views-ss,VIEW_CORNER=ss VIEW_MODE=func $(PNR_RUN) $(VIEWS_TCL),views_ss.log)
+	$(call timed,views-ff,VIEW_CORNER=ff VIEW_MODE=func $(PNR_RUN) $(VIEWS_TCL),views_ff.log)
+	$(call timed,shift-ss,VIEW_CORNER=ss VIEW_MODE=shift $(PNR_RUN) $(VIEWS_TCL),views_shift_ss.log)
+	$(call timed,shift-ff,VIEW_CORNER=ff VIEW_MODE=shift $(PNR_RUN) $(VIEWS_TCL),views_shift_ff.log)
 	python3 flow/finish_views.py lef $(VIEW_DIR)/$(DESIGN)_raw.lef $(VIEW_DIR)/$(DESIGN).lef \
 	    --obs-layers M1 M2 M3 M4 M5 M6 M7 --title "$(DESIGN) abstract, generated by $(VIEW_TARGET)"
 	for corner in ss ff; do \
@@ -259,13 +296,13 @@ $(VIEW_DIR)/$(DESIGN).gds: $(STAMPS)/views
 # A stamp made by a pattern rule would otherwise be removed as an
 # intermediate file, and the SDC views redone at the next call.
 .PRECIOUS: $(STAMPS)/sdc-%
-$(STAMPS)/sdc-%: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.odb flow/sdc_view.tcl constraints/$(DESIGN)_%.sdc \
+$(STAMPS)/sdc-%: $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.odb $(SDC_VIEW_TCL) constraints/$(SDC_NAME)_%.sdc \
                  $(SETUP) $(PNR_TOOL_FILES) FORCE
 	+$(call write_stamp,VIEW_MODE=$* $(PNR_RUN))
 
 $(VIEW_DIR)/$(DESIGN)_%.sdc: $(STAMPS)/sdc-%
 	@mkdir -p $(VIEW_DIR)
-	$(call timed,sdc-$*,VIEW_MODE=$* $(PNR_RUN) flow/sdc_view.tcl,views_sdc_$*.log)
+	$(call timed,sdc-$*,VIEW_MODE=$* $(PNR_RUN) $(SDC_VIEW_TCL),views_sdc_$*.log)
 
 # The README's picture of the routed layout is drawn in the build folder
 # and copied to doc/, because the committed copy's date says nothing of the
@@ -343,10 +380,10 @@ view_timing_check = \
 	echo "--- $$tag"; \
 	VIEW_CORNER=$$corner VIEW_MODE=$(1) READBACK_DIR=$(VIEWS_CHECK) \
 	    PROBE_PORTS='$($(2)PROBE_PORTS)' FREE_PORTS='$($(2)FREE_PORTS)' \
-	    $(CHECK_PNR) flow/port_timing.tcl > $(VIEWS_CHECK)/routed_$$tag.log 2>&1 \
+	    $(CHECK_PNR) $(PORT_TIMING_TCL) > $(VIEWS_CHECK)/routed_$$tag.log 2>&1 \
 	    || { tail -5 $(VIEWS_CHECK)/routed_$$tag.log; status=1; }; \
 	VIEW_CORNER=$$corner VIEW_MODE=$(1) VIEW_DIR=$(CHECK_VIEW_DIR) READBACK_DIR=$(VIEWS_CHECK) WRAPPER=$(VIEW_TOP) \
-	    MODE_SDC=constraints/$(DESIGN)_$(1).sdc PROBE_PORTS='$($(2)PROBE_PORTS)' \
+	    MODE_SDC=constraints/$(SDC_NAME)_$(1).sdc PROBE_PORTS='$($(2)PROBE_PORTS)' \
 	    $(CHECK_STA) flow/readback_liberty.tcl > $(VIEWS_CHECK)/model_$$tag.log 2>&1 \
 	    || { tail -5 $(VIEWS_CHECK)/model_$$tag.log; status=1; }; \
 	python3 flow/check_views.py arcs --arcs $(VIEWS_CHECK)/arcs_$$tag.txt --netlist $(CHECK_VIEW_DIR)/$(DESIGN).v \
@@ -373,7 +410,7 @@ views-check:
 	        $(CHECK_PNR) flow/readback_sdc.tcl > $(VIEWS_CHECK)/sdc_$$mode.log 2>&1 \
 	        || { tail -5 $(VIEWS_CHECK)/sdc_$$mode.log; status=1; }; \
 	    python3 flow/check_views.py sdc --sdc $(CHECK_VIEW_DIR)/$(DESIGN)_$$mode.sdc \
-	        --constraints constraints/$(DESIGN)_$$mode.sdc --log $(VIEWS_CHECK)/sdc_$$mode.log \
+	        --constraints constraints/$(SDC_NAME)_$$mode.sdc --log $(VIEWS_CHECK)/sdc_$$mode.log \
 	        --mode $$mode || status=1; \
 	done; \
 	python3 flow/check_views.py wrapper --netlist $(CHECK_VIEW_DIR)/$(DESIGN).v --block $(DESIGN) \
@@ -400,7 +437,7 @@ memory-paths:
 	    for corner in ss ff; do \
 	        figures=$(CHECKS_DIR)/memory_$${mode}_$$corner.txt; \
 	        PATH_MODE=$$mode PATH_CORNER=$$corner PATH_REPORT=$$figures \
-	            $(CHECK_PNR) flow/memory_paths.tcl > $${figures%.txt}.log 2>&1 \
+	            $(CHECK_PNR) $(MEMORY_PATHS_TCL) > $${figures%.txt}.log 2>&1 \
 	            || { tail -5 $${figures%.txt}.log; status=1; }; \
 	        cat $$figures >> $(MEMORY_PATHS) || status=1; \
 	    done; \
@@ -416,9 +453,9 @@ ifdef ECO_BUILD
 check: $(BUILD_DIR)/6_final.def
 	python3 flow/check_floorplan.py --floorplan $(BASE_DIR)/2_floorplan.def \
 	    --placed $(BUILD_DIR)/6_final.def --settings flow/settings.tcl flow/setup.tcl
-else ifdef R12_BUILD
+else ifneq ($(R12_BUILD)$(R13_BUILD),)
 # Release 1.2's chains are stitched again after the tree, so they are read
-# at that stage.
+# at that stage, as are release 1.3's.
 check: $(BUILD_DIR)/4_cts.odb
 	python3 flow/check_floorplan.py --floorplan $(BUILD_DIR)/2_floorplan.def \
 	    --placed $(BUILD_DIR)/4_cts.def --settings flow/settings.tcl flow/setup.tcl
@@ -494,16 +531,16 @@ $(MACRO_LIBS): $(KIT_DIR)/%_nopower.lib: $(KIT_STAMPS)/%_nopower
 early: $(BUILD_DIR)/3_place.odb $(MACRO_LIBS)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def --out build/signoff-early
 
-# From an empty build folder to GDS and views of release 1.0, of the ECO
-# and of release 1.2, then each configuration's sign-off and every own
-# check of each. A
-# failing step does not hide the ones after it. SIGNOFF_ARGS=--record
+# From an empty build folder to GDS and views of release 1.0, of the ECO,
+# of release 1.2 and of release 1.3, then each configuration's sign-off and
+# every own check of each. A failing step does not hide the ones after it. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv.
 signoff: $(MACRO_LIBS)
-	rm -rf $(BASE_DIR) $(ECO_DIR) $(R12_DIR) build/checks build/tb
+	rm -rf $(BASE_DIR) $(ECO_DIR) $(R12_DIR) $(R13_DIR) build/checks build/tb
 	$(MAKE) gds views
 	$(MAKE) eco1-layout
 	$(MAKE) r12-layout
+	$(MAKE) r13-layout
 	status=0; \
 	$(MAKE) check || status=1; \
 	$(MAKE) check-route || status=1; \
@@ -521,6 +558,10 @@ signoff: $(MACRO_LIBS)
 	$(MAKE) r12-checks || status=1; \
 	signoff run signoff/$(DESIGN)_1_2.toml --out build/signoff-1_2-full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) BUILD_DIR=$(R12_DIR) power-signoff || status=1; \
+	$(MAKE) port-compare || status=1; \
+	$(MAKE) r13-checks || status=1; \
+	signoff run signoff/$(DESIGN)_1_3.toml --out build/signoff-1_3-full $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) BUILD_DIR=$(R13_DIR) power-signoff || status=1; \
 	exit $$status
 
 # The power ratios once more, with the activity and parasitics of the
@@ -553,12 +594,12 @@ model-test:
 
 # The committed cases and code constants equal what their generators write.
 # The mutants and the power-run gate have generators of their own, and the
-# finder's planted register and the path classifier's fault are written by
-# hand.
+# finder's planted register and the faults of the path classifier and the
+# port comparison are written by hand.
 cases-check:
 	python3 scripts/gen_code_pkg.py --check
 	rm -rf build/cases && python3 model/gen_cases.py --out build/cases
-	diff -r -x mutants -x power_gate -x finder -x path_classes build/cases tests/cases
+	diff -r -x mutants -x power_gate -x finder -x path_classes -x port_compare build/cases tests/cases
 
 # Design, bench, coverage and mutants on the RTL
 signoff-function: $(MACRO_LIBS)
@@ -897,7 +938,7 @@ pin-table: $(ECO_DIR)/6_final.def
 	python3 scripts/pin_table.py --def $< --output $(R12_FLOW)/pins.tcl \
 	    --title "pins.tcl : release 1.1's pins, generated by make pin-table"
 
-ifdef R12_BUILD
+ifneq ($(R12_BUILD)$(R13_BUILD),)
 # The layout tool prices the power of the workload's port activity, from a
 # run of the bench on the RTL over the window that it prints.
 $(STAMPS)/power_test: $(RTL_READY) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BUILD_DIR)/1_synth.v \
@@ -938,6 +979,49 @@ endif
 
 
 #------------------------------------------------------------------------------
-# Release 1.3's account
+# Release 1.3: release 1.1's function at 1.5 GHz
+#------------------------------------------------------------------------------
+# Release 1.3 runs the stage rules above on its own folder, from release
+# 1.1's patched copy with release 1.3's RTL patch on top. Its pins are
+# release 1.1's, from release 1.2's committed table.
+R13_STAMPS  := $(R13_DIR)/stamps
+R13_PATCHES := $(ECO_PATCHES) eco/rtl_1_3.patch
+
+.PHONY: r13-src r13-route r13-layout r13-views r13-checks
+$(R13_STAMPS)/src: $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' | sort) $(R13_PATCHES) FORCE
+	+$(call write_stamp,cp -r $(ECO_COPIED); patch -p1 $(R13_PATCHES))
+
+r13-src: $(R13_SRC)/applied
+$(R13_SRC)/applied: $(R13_STAMPS)/src
+	rm -rf $(R13_SRC)
+	mkdir -p $(R13_SRC)/tests
+	cp -r rtl tb model sim $(R13_SRC)/
+	cp -r tests/cases $(R13_SRC)/tests/
+	for patch in $(R13_PATCHES); do patch -p1 -s -d $(R13_SRC) < $$patch || exit 1; done
+	cp $< $@
+
+ifndef R13_BUILD
+r13-route: $(R13_SRC)/applied
+	$(MAKE) BUILD_DIR=$(R13_DIR) route
+
+r13-layout: $(R13_SRC)/applied
+	$(MAKE) BUILD_DIR=$(R13_DIR) gds views
+
+r13-views: r13-layout
+	$(MAKE) BUILD_DIR=$(R13_DIR) VIEW_NAME=$(DESIGN)_1_3 release-views
+
+# Every own check on release 1.3's layout. A failing one does not hide the
+# ones after it.
+R13_CHECKS := check check-route check-clocks equivalence checks views-check memory-paths bench-random-start xcheck
+r13-checks: r13-layout
+	status=0; \
+	for check in $(R13_CHECKS); do $(MAKE) BUILD_DIR=$(R13_DIR) $$check || status=1; done; \
+	exit $$status
+endif
+
+
+#------------------------------------------------------------------------------
+# Release 1.3's account and its port comparison with release 1.1
 #------------------------------------------------------------------------------
 include mk/release_1_3_account.mk
+include mk/port_compare.mk
