@@ -64,6 +64,8 @@ CLOCK_STAGE  := 5_route
 SDC_NAME     := $(DESIGN)_1_3
 # Release 1.3's full-load power goal, from its account
 POWER_BOUNDS := --max-mw workload=90.0 --pending-prefix checks_1_3:power_bound
+# The placement picture tells the lanes apart.
+PLACEMENT_EACH := g_lane
 else
 SIGNOFF_NAME := $(DESIGN)
 SIGNOFF_OUT  := build/signoff
@@ -113,6 +115,7 @@ VIEWS_TCL     := $(call stage_script,views)
 SDC_VIEW_TCL  := $(call stage_script,sdc_view)
 PORT_TIMING_TCL  := $(call stage_script,port_timing)
 MEMORY_PATHS_TCL := $(call stage_script,memory_paths)
+READBACK_LIBERTY_TCL := $(call stage_script,readback_liberty)
 POWER_TCL     := $(if $(R13_BUILD),$(R13_FLOW)/power.tcl,scripts/power.tcl)
 FLOORPLAN_PINS := $(if $(R12_BUILD)$(R13_BUILD),$(R12_FLOW)/pins.tcl)
 SDC    := constraints/$(SDC_NAME)_func.sdc constraints/$(SDC_NAME)_shift.sdc
@@ -323,7 +326,8 @@ PLACEMENT_NETLIST ?= $(BUILD_DIR)/6_final.v
 PLACEMENT_TITLE   ?= $(DESIGN), $(notdir $(BUILD_DIR))
 PLACEMENT_RUN = $(KLAYOUT_PYTHON) scripts/placement_picture.py --def $(PLACEMENT_DEF) --netlist $(PLACEMENT_NETLIST) \
                 --lef $(KIT_LEFS) --liberty $(TT_LIBERTY) --macros $(MACRO_MASTERS) --clocks clk lite_clk \
-                --title '$(PLACEMENT_TITLE)' --output $(BUILD_DIR)/placement.png
+                --title '$(PLACEMENT_TITLE)' $(if $(PLACEMENT_EACH),--each $(PLACEMENT_EACH)) \
+                --output $(BUILD_DIR)/placement.png
 $(STAMPS)/placement_picture: $(PLACEMENT_DEF) $(PLACEMENT_NETLIST) scripts/placement_picture.py \
                              scripts/power_breakdown.py scripts/cell_library.py scripts/flat_netlist.py $(SETUP) FORCE
 	+$(call write_stamp,$(PLACEMENT_RUN))
@@ -384,7 +388,7 @@ view_timing_check = \
 	    || { tail -5 $(VIEWS_CHECK)/routed_$$tag.log; status=1; }; \
 	VIEW_CORNER=$$corner VIEW_MODE=$(1) VIEW_DIR=$(CHECK_VIEW_DIR) READBACK_DIR=$(VIEWS_CHECK) WRAPPER=$(VIEW_TOP) \
 	    MODE_SDC=constraints/$(SDC_NAME)_$(1).sdc PROBE_PORTS='$($(2)PROBE_PORTS)' \
-	    $(CHECK_STA) flow/readback_liberty.tcl > $(VIEWS_CHECK)/model_$$tag.log 2>&1 \
+	    $(CHECK_STA) $(READBACK_LIBERTY_TCL) > $(VIEWS_CHECK)/model_$$tag.log 2>&1 \
 	    || { tail -5 $(VIEWS_CHECK)/model_$$tag.log; status=1; }; \
 	python3 flow/check_views.py arcs --arcs $(VIEWS_CHECK)/arcs_$$tag.txt --netlist $(CHECK_VIEW_DIR)/$(DESIGN).v \
 	    --allow-missing $(foreach pattern,$($(2)NO_ARC_PORTS),'$(pattern)') $($(2)ARCS) || status=1; \

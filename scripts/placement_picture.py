@@ -21,7 +21,7 @@ import klayout.lay as lay
 
 from cell_library import open_text, read_lef_sizes, read_liberty
 from flat_netlist import read_netlist
-from power_breakdown import NO_UNIT, SHARED_CLOCK, assign_units, clock_network
+from power_breakdown import NO_UNIT, SHARED_CLOCK, assign_units, clock_network, unit_of
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 MACRO_SUFFIX = re.compile(r"(\.u_sram)?\.u_macro$")
@@ -29,7 +29,9 @@ ROTATED = {"E", "W", "FE", "FW"}
 
 # Unit colours, then the two groups without a unit of their own
 PALETTE = (0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2,
-           0xbcbd22, 0x17becf, 0x393b79, 0xe7ba52, 0x637939)
+           0xbcbd22, 0x17becf, 0x393b79, 0xe7ba52, 0x637939,
+           0xaec7e8, 0xffbb78, 0x98df8a, 0xff9896, 0xc5b0d5, 0xc49c94, 0xf7b6d2,
+           0xdbdb8d, 0x9edae5, 0x843c39, 0x7b4173, 0x31a354)
 SHARED_COLOUR = 0x7f7f7f
 NO_UNIT_COLOUR = 0xc7c7c7
 MACRO_FILL = 0xa0a0a0
@@ -126,6 +128,8 @@ def main():
     parser.add_argument("--clocks", nargs="+", required=True, help="clock ports")
     parser.add_argument("--title", default="placed cells by unit")
     parser.add_argument("--width", type=int, default=2800, help="picture width in pixels")
+    parser.add_argument("--each", nargs="*", default=[],
+                        help="arrays of units drawn one element a colour, such as g_lane")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -157,7 +161,13 @@ def main():
 
     # Units
     clock_kinds, clock_nets = clock_network(netlist, cells, args.clocks)
-    units = assign_units(netlist, cells, macros, clock_kinds, clock_nets)
+    def unit_name(name):
+        unit = unit_of(name)
+        if unit is not None and unit.endswith("[*]") and unit[:-3] in args.each:
+            return name.split(".")[0]
+        return unit
+
+    units = assign_units(netlist, cells, macros, clock_kinds, clock_nets, unit_name)
     counts = collections.Counter(units.get(name, NO_UNIT) for name, place in placed.items() if place[0] not in macros)
     named = sorted(unit for unit in counts if unit not in (SHARED_CLOCK, NO_UNIT))
     if len(named) > len(PALETTE):
@@ -187,22 +197,21 @@ def main():
     top.shapes(frame_layer).insert(db.DPath([die.p1, db.DPoint(die.left, die.top), die.p2,
                                               db.DPoint(die.right, die.bottom), die.p1], 0.3))
 
-    # Legend
+    # Legend, in as many columns as the die's height needs
     step = 2.2 * LEGEND_TEXT
     left = die.right + 3 * MARGIN
-    row = die.top - LEGEND_TEXT
-    legend_text(top.shapes(text_layer), args.title, left, row, LEGEND_TEXT)
-    row -= 1.5 * step
-    for unit in order:
-        swatch = db.DBox(left, row - LEGEND_TEXT / 2, left + 1.4 * LEGEND_TEXT, row + LEGEND_TEXT / 2)
-        top.shapes(layers[unit]).insert(swatch)
-        legend_text(top.shapes(text_layer), "%s  %s cells" % (unit, format(counts[unit], ",")),
-                    swatch.right + LEGEND_TEXT, row, LEGEND_TEXT)
-        row -= step
-    swatch = db.DBox(left, row - LEGEND_TEXT / 2, left + 1.4 * LEGEND_TEXT, row + LEGEND_TEXT / 2)
-    top.shapes(macro_layer).insert(swatch)
-    legend_text(top.shapes(text_layer), "SRAM macros  %d" % len(memories), swatch.right + LEGEND_TEXT, row,
-                LEGEND_TEXT)
+    first_row = die.top - LEGEND_TEXT
+    legend_text(top.shapes(text_layer), args.title, left, first_row, LEGEND_TEXT)
+    entries = [(layers[unit], "%s  %s cells" % (unit, format(counts[unit], ","))) for unit in order]
+    entries.append((macro_layer, "SRAM macros  %d" % len(memories)))
+    per_column = max(1, int((die.height() - 1.5 * step) // step))
+    columns = (len(entries) + per_column - 1) // per_column
+    for index, (layer, label) in enumerate(entries):
+        x = left + (index // per_column) * LEGEND_WIDTH
+        row = first_row - 1.5 * step - (index % per_column) * step
+        swatch = db.DBox(x, row - LEGEND_TEXT / 2, x + 1.4 * LEGEND_TEXT, row + LEGEND_TEXT / 2)
+        top.shapes(layer).insert(swatch)
+        legend_text(top.shapes(text_layer), label, swatch.right + LEGEND_TEXT, row, LEGEND_TEXT)
 
     # View
     view = lay.LayoutView()
@@ -229,7 +238,7 @@ def main():
     show(frame_layer, 0x000000, 0x000000, 0)
     show(text_layer, TEXT_COLOUR, TEXT_COLOUR, 1, 2)
 
-    region = db.DBox(die.left - MARGIN, die.bottom - MARGIN, die.right + LEGEND_WIDTH, die.top + MARGIN)
+    region = db.DBox(die.left - MARGIN, die.bottom - MARGIN, die.right + columns * LEGEND_WIDTH, die.top + MARGIN)
     height = int(round(args.width * region.height() / region.width()))
     view.save_image_with_options(args.output, args.width, height, 0, 2, 0, region, False)
     print("placement_picture: %d cells in %d groups, %d macros, %s" % (sum(counts.values()), len(order),

@@ -84,8 +84,9 @@ def clock_network(netlist, cells, clocks):
     return kinds, nets
 
 
-def assign_units(netlist, cells, macros, clock_kinds, clock_nets):
-    """Unit of every instance of the netlist."""
+def assign_units(netlist, cells, macros, clock_kinds, clock_nets, unit_name=unit_of):
+    """Unit of every instance of the netlist, the registers and macros
+    named by unit_name."""
     units = {}
     drivers = {}
     for name, (master, pins) in netlist.instances.items():
@@ -94,7 +95,7 @@ def assign_units(netlist, cells, macros, clock_kinds, clock_nets):
             for net in output_nets(cell, pins):
                 drivers[net] = name
         if (cell is not None and (cell.is_flop or cell.latches or cell.is_clock_gate)) or master in macros:
-            unit = unit_of(name)
+            unit = unit_name(name)
             if unit is not None:
                 units[name] = unit
 
