@@ -46,6 +46,11 @@ set_opt_config -keep_sizing_vt 1
 repair_design_with_scan_enable -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
+
+# A delay cell put in for hold can drive more than its slew and load limits
+# allow (run 42: an HB1xp67 at 451 ps of slew and 24 fF), so the design is
+# repaired once more after the hold cells.
+repair_design_with_scan_enable -slew_margin $route_slew_margin
 set_opt_config -keep_sizing_vt 0
 repair_timing -setup -setup_margin $route_setup_margin {*}[tool_options route_setup_again]
 
