@@ -127,6 +127,7 @@ include tools/checks.mk
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: all synth floorplan place cts route gds views release-views picture views-check memory-paths power-signoff check check-route equivalence \
+        ci-r13 signoff-1_3-function \
         mutant-proofs mutant-proof-check \
         early signoff ci-flow ci ci-eco ci-r12 check-clocks model-test cases-check signoff-function \
         signoff-eco1-function random-start clean FORCE
@@ -537,8 +538,9 @@ early: $(BUILD_DIR)/3_place.odb $(MACRO_LIBS)
 
 # From an empty build folder to GDS and views of release 1.0, of the ECO,
 # of release 1.2 and of release 1.3, then each configuration's sign-off and
-# every own check of each. A failing step does not hide the ones after it. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# every own check of each. A failing step does not hide the ones after it.
+# SIGNOFF_ARGS=--record renews every row of runs/signoff.csv, and
+# SIGNOFF_ARGS_1_3=--record release 1.3's alone.
 signoff: $(MACRO_LIBS)
 	rm -rf $(BASE_DIR) $(ECO_DIR) $(R12_DIR) $(R13_DIR) build/checks build/tb
 	$(MAKE) gds views
@@ -564,7 +566,7 @@ signoff: $(MACRO_LIBS)
 	$(MAKE) BUILD_DIR=$(R12_DIR) power-signoff || status=1; \
 	$(MAKE) port-compare || status=1; \
 	$(MAKE) r13-checks || status=1; \
-	signoff run signoff/$(DESIGN)_1_3.toml --out build/signoff-1_3-full $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN)_1_3.toml --out build/signoff-1_3-full $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_1_3) || status=1; \
 	$(MAKE) BUILD_DIR=$(R13_DIR) power-signoff || status=1; \
 	exit $$status
 
@@ -635,6 +637,23 @@ ci-eco: $(MACRO_LIBS)
 	$(MAKE) eco1-scope
 	@cat $(ECO_DIR)/stage_times.txt
 
+# Design and bench of release 1.3's configuration, at its own period
+signoff-1_3-function: $(R13_SRC)/applied $(MACRO_LIBS)
+	signoff run signoff/$(DESIGN)_1_3.toml --only design,bench $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+	    --out build/signoff-1_3-function
+
+# Release 1.3 at full size through detailed routing, with the checks of its
+# routed layout, the equivalence of its last netlist with its RTL copy and
+# its early sign-off.
+ci-r13: $(MACRO_LIBS)
+	$(MAKE) r13-route
+	$(MAKE) BUILD_DIR=$(R13_DIR) check
+	$(MAKE) BUILD_DIR=$(R13_DIR) check-route
+	$(MAKE) BUILD_DIR=$(R13_DIR) check-clocks
+	$(MAKE) BUILD_DIR=$(R13_DIR) equivalence
+	signoff run signoff/$(DESIGN)_1_3.toml --early $(R13_DIR)/3_place.def --out build/signoff-early-1_3
+	@cat $(R13_DIR)/stage_times.txt
+
 # Release 1.2 at full size through detailed routing, with the checks of its
 # routed layout, the equivalence of its last netlist with the patched RTL
 # and its early sign-off, after ci-eco, which leaves release 1.1's layout
@@ -649,10 +668,13 @@ ci-r12: $(MACRO_LIBS)
 	@cat $(R12_DIR)/stage_times.txt
 
 # CI runs in four lanes side by side: release 1.0's flow with its early
-# sign-off and then the ECO, release 1.2's flow, the function groups of
-# sign-off, and the bench runs (the power-run gate and the random starts).
-# Release 1.2 reads release 1.1's pins from a committed table, so it needs
-# no ECO layout. Each lane has its own thread count and its own CPUs for
+# sign-off and then the ECO, release 1.3's flow, the function groups of
+# sign-off with release 1.3's port comparison, and the bench runs (the
+# power-run gate and the random starts). Release 1.2's layout is left to
+# make signoff, which rebuilds it byte for byte: with release 1.3's flow
+# beside it, CI would pass 30 minutes beside a sign-off run. Release 1.3
+# reads release 1.1's pins from a committed table, so it needs no ECO
+# layout to route. Each lane has its own thread count and its own CPUs for
 # the pinned checks, and a sign-off run beside CI takes about 8 of the 15
 # cores. The synthesis of release 1.0 and the patched copy come first,
 # since several lanes read them. Each part's log goes to build/ci_logs and
@@ -663,14 +685,15 @@ CI_TIMES          := build/ci_times.txt
 CI_FLOW_THREADS   ?= 4
 CI_CHECK_THREADS  ?= 3
 CI_FLOW_LANE      := THREADS=$(CI_FLOW_THREADS) CHECK_CPUS=0-3 CHECK_JOBS=4
-CI_R12_LANE       := THREADS=$(CI_FLOW_THREADS) CHECK_CPUS=4-7 CHECK_JOBS=4
+CI_R13_LANE       := THREADS=$(CI_FLOW_THREADS) CHECK_CPUS=4-7 CHECK_JOBS=4
 CI_FUNCTION_LANE  := SIGNOFF_JOBS=$(CI_CHECK_THREADS) CHECK_CPUS=11-13 CHECK_JOBS=3
 CI_BENCH_LANE     := SIM_JOBS=$(CI_CHECK_THREADS) CHECK_CPUS=8-10 CHECK_JOBS=3
 CI_FLOW_PARTS     := ci-flow early ci-eco
-CI_R12_PARTS      := ci-r12
-CI_FUNCTION_PARTS := signoff-function model-test cases-check signoff-eco1-function mutant-proof-check
+CI_R13_PARTS      := ci-r13
+CI_FUNCTION_PARTS := signoff-function model-test cases-check signoff-eco1-function signoff-1_3-function \
+                     mutant-proof-check whatif-fault port-compare port-compare-fault
 CI_BENCH_PARTS    := power-gate power-gate-fault random-start
-CI_PARTS          := synth eco1-src $(CI_FLOW_PARTS) $(CI_R12_PARTS) $(CI_FUNCTION_PARTS) $(CI_BENCH_PARTS)
+CI_PARTS          := synth eco1-src r13-src $(CI_FLOW_PARTS) $(CI_R13_PARTS) $(CI_FUNCTION_PARTS) $(CI_BENCH_PARTS)
 
 ci_part = { start=$$(date +%s); $(MAKE) $(2) $(1) > $(CI_LOGS)/$(1).log 2>&1; part_status=$$?; \
 	printf '%-22s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$part_status | tee -a $(CI_TIMES); \
@@ -681,14 +704,15 @@ ci: $(MACRO_LIBS)
 	mkdir -p $(CI_LOGS)
 	: > $(CI_TIMES)
 	@ci_start=$$(date +%s); status=0; \
-	$(call ci_part,synth,$(CI_FLOW_LANE)) && $(call ci_part,eco1-src,) || { cat $(CI_LOGS)/*.log; exit 1; }; \
+	$(call ci_part,synth,$(CI_FLOW_LANE)) && $(call ci_part,eco1-src,) && $(call ci_part,r13-src,) \
+	    || { cat $(CI_LOGS)/*.log; exit 1; }; \
 	( $(foreach part,$(CI_FLOW_PARTS),$(call ci_part,$(part),$(CI_FLOW_LANE)) && ) true ) & flow=$$!; \
-	( $(foreach part,$(CI_R12_PARTS),$(call ci_part,$(part),$(CI_R12_LANE)) && ) true ) & r12=$$!; \
+	( $(foreach part,$(CI_R13_PARTS),$(call ci_part,$(part),$(CI_R13_LANE)) && ) true ) & r13=$$!; \
 	( failed=0; $(foreach part,$(CI_FUNCTION_PARTS),$(call ci_part,$(part),$(CI_FUNCTION_LANE)) || failed=1; ) \
 	  exit $$failed ) & functions=$$!; \
 	( failed=0; $(foreach part,$(CI_BENCH_PARTS),$(call ci_part,$(part),$(CI_BENCH_LANE)) || failed=1; ) \
 	  exit $$failed ) & benches=$$!; \
-	wait $$flow || status=1; wait $$r12 || status=1; wait $$functions || status=1; wait $$benches || status=1; \
+	wait $$flow || status=1; wait $$r13 || status=1; wait $$functions || status=1; wait $$benches || status=1; \
 	for part in $(CI_PARTS); do \
 	    echo "=== $$part"; cat $(CI_LOGS)/$$part.log 2>/dev/null || echo "$$part: not run"; \
 	done; \
