@@ -34,6 +34,24 @@ cpich_meas_1_2,setup_slack_ns,0.011739
 cpich_meas_1_2,synth_cells,79683
 cpich_meas_1_2,timed_endpoints,67004
 cpich_meas_1_2,wire_length_um,1.09278e+06
+cpich_meas_1_3,bench_latency_cycles,9801
+cpich_meas_1_3,bench_sweeps,52
+cpich_meas_1_3,bench_window_from_ns,16532
+cpich_meas_1_3,bench_window_to_ns,23059
+cpich_meas_1_3,cell_area_um2,14952.9
+cpich_meas_1_3,cell_power_mw,83.1139
+cpich_meas_1_3,core_area_um2,54252.2
+cpich_meas_1_3,die_area_um2,56405.4
+cpich_meas_1_3,excepted_endpoints,0
+cpich_meas_1_3,exceptions,2
+cpich_meas_1_3,hold_slack_ns,0.006078
+cpich_meas_1_3,latency_slack_cycles,375
+cpich_meas_1_3,period_ns,0.6666
+cpich_meas_1_3,power_mw,108.415
+cpich_meas_1_3,setup_slack_ns,0.025526
+cpich_meas_1_3,synth_cells,82352
+cpich_meas_1_3,timed_endpoints,71100
+cpich_meas_1_3,wire_length_um,1.01268e+06
 cpich_meas_eco1,bench_latency_cycles,9801
 cpich_meas_eco1,bench_sweeps,52
 cpich_meas_eco1,bench_window_from_ns,18369
