@@ -390,3 +390,140 @@ s8 27  medium    ``sample == 8'h80`` in lane 1's input word   The large case dri
                  stuck at 0, so a sample of -128 is not       samples that reach -128, whose          both configurations)
                  saturated.                                   saturation the model's records show.
 =====  ========  ===========================================  ======================================  =====================
+
+10.1 Survivors of draws 9 and 10
+--------------------------------
+
+Draws ``--seed 9`` and ``--seed 10`` of release 1.2.1 left six
+survivors, the same mutants in all three configurations (the ECO
+configuration numbers mutant 29 as 30). Each mutant was written into a
+copy of the RTL as the record *Mutant draws of release 1.2.1* describes
+it, and ``make bench`` ran every run on that copy. Mutant 94 lies in the
+only file that release 1.1's patch changes, so it also ran with the
+patched RTL and bench. A second build of each copy logged every output
+port at each ``clk`` and ``lite_clk`` edge, and the logs of every run
+were compared with those of the unchanged RTL. The table below gives
+each answer.
+
+=====  ========  ===========================================  ======================================  =====================
+ID     Severity  Failing case                                 Fix                                     Covered by
+=====  ========  ===========================================  ======================================  =====================
+s9 12  low       Mutant 12 (lane 6's clock gate test enable   None: as for s8 4, every lane register  survivor listed
+                 inverted) keeps lane 6's clock running       loads under its own condition, all low  (every run passes,
+                 while ``scan_en`` is 0, and gates it by its  while the lane is idle, or shifts row   ports equal)
+                 enable while ``scan_en`` is 1.               tags that are not valid, and the load
+                                                              of an idle lane writes the 0 that
+                                                              ``running_q`` holds. The RTL ties
+                                                              ``scan_out`` to 0, so no run sees the
+                                                              gate in shift. The next bench release
+                                                              adds a case that holds ``scan_en``
+                                                              high with the lanes idle and checks
+                                                              through the hierarchy that each lane's
+                                                              gated clock runs.
+s10 3  low       Mutant 3 resets the I coherent square's      None: the square's own valid output is  survivor listed
+                 ``row_valid`` to 1, so the multiplier loads  unconnected, and its product is read    (every run passes,
+                 a stray pair and product at the estimator's  only under the bias multiplier's        ports equal)
+                 first clock edge after ``rst_n``.            valid, which resets to 0. The pair and
+                                                              product registers have no reset in the
+                                                              design either, and the job's first
+                                                              finish, at least one sweep after its
+                                                              start, overwrites them. The next bench
+                                                              release adds a check, bound in the
+                                                              bench, that every multiplier's valid
+                                                              chain is low after the first resets.
+s10    low       Mutant 29 (30 in the ECO configuration)      None: samples saturate to 127 in        survivor listed
+29               drops the saturation of +2,048 to +2,047 in  magnitude and a symbol sums two terms   (every run passes,
+                 the rounding of the Q symbol, so a Q symbol  over 256 chips, so its magnitude is at  ports equal)
+                 of 65,520 or more would round to -2,048.     most 65,024 and it rounds to at most
+                                                              2,032 (specification, sections 3.5 and
+                                                              3.6). The saturation never acts, and
+                                                              the large case of offsets reaches that
+                                                              bound. No port can show the mutant, so
+                                                              the next bench release adds a unit
+                                                              case that rounds symbols of 65,520 to
+                                                              65,535.
+s10    low       Mutant 94 inverts the load condition of      None: a window read selects its word    survivor listed
+94               ``window_word`` in the register file, so it  only in its closing cycle, at least     (every run of both
+                 follows the captured address in every cycle  two cycles after the start, and the     benches passes, ports
+                 but that of a window access start.           captured address cannot change while    equal)
+                                                              the window is busy, so the word then
+                                                              equals the design's. Writes do not use
+                                                              it. The next bench release adds an
+                                                              assertion, bound in the bench, that
+                                                              ``window_word`` holds from a window
+                                                              start to its close.
+s10    medium    Mutant 99 inverts the output of the cell     None in this release. The egress takes  survivor listed
+99               filter's ``sending`` flop. Cell records are  cells only after its 512 path records,  (latency 9,831
+                 offered every other cycle, and               which take at least 512 cycles against  against 9,801 cycles,
+                 ``cell_valid`` toggles while the filter's    the filter's 449, so the records and    within the bound of
+                 clock runs.                                  their order are right and only their    10,176)
+                                                              pace changes. The next bench release
+                                                              adds a check that with
+                                                              ``m_axis_tready`` held high the 32
+                                                              cell records leave in consecutive
+                                                              cycles, as the latency budget of
+                                                              specification section 3.9 assumes.
+s10    low       Mutant 101 holds lane 5's ``row_final`` at   None: the rows after finger row 159     survivor listed
+101              0, so the lane's ``running_q`` stays set     are never valid, because the row index  (every run passes,
+                 after the finger's last row until the next   only rises until the sweep ends, and    ports equal)
+                 load.                                        the load at the start of the next
+                                                              sweep sets ``running_q`` again before
+                                                              a row of that sweep can end a symbol.
+                                                              The lane's gate closes once its last
+                                                              symbol is taken. The next bench
+                                                              release adds a check, bound in the
+                                                              bench, that no lane's ``running_q`` is
+                                                              set after its finger's last row.
+=====  ========  ===========================================  ======================================  =====================
+
+Five mutants pass every run with every output port equal to the
+design's. That they change no port in any run rests on the reasoning in
+the table, since no proof was made. Mutant 99 changes the pace of the
+cell records alone. Its runs print a latency of 9,831 cycles where the
+design gives 9,801. In every run with a job its port logs first differ
+at the third cell record of the first job, which leaves a cycle late,
+except in backpressure, whose ready pattern hides the pace until the
+last cell record. In the edited copy its run ``backpressure`` also stops
+on the cell filter's own assertion ``no_path_while_filtering``, because
+``sending`` toggles while paths arrive. The sign-off command draws its
+mutants into a netlist that holds none of the RTL's assertions, so that
+assertion took no part in the draw.
+
+11 Findings on release 1.3's plan
+=================================
+
+The plan of release 1.3 and its proposed limits were reviewed before the
+first change. Each finding came with a failing case, and the table below
+names the run or check that covers it. The runs are in the record of
+release 1.3 in runs/.
+
+=====  ========  ===========================================  ======================================  =====================
+ID     Severity  Failing case                                 Fix                                     Covered by
+=====  ========  ===========================================  ======================================  =====================
+S1     high      Periods of 666.7 and 1,333.3 ps never        The limits hold 666.6 and 1,333.2 ps,   sign-off timing of
+                 realign, so the timer takes a setup          and the SDC writes ``lite_clk`` as      ``cpich_meas_1_3``
+                 relation of 0.1 ps between the clocks and    twice ``clk``.                          (run 43); the
+                 every request register into ``clk`` fails                                            account's crossing
+                 by about 100 ps.                                                                     report, both
+                                                                                                      directions over
+                                                                                                      666.6 ps
+S2     high      A ``+period_ns`` in each run of the design   The design file states both periods     power, IR-drop and
+                 file renames the runs, so the power check    and keeps release 1.1's twelve runs;    ratio checks at the
+                 finds no ``test=workload`` run and the       the project's own bench targets take    three loads in run
+                 power, IR and ratio checks fail.             the period by build folder.             43
+S3     high      A change that moves a port event fails the   Every change keeps each port's          ``port-compare``
+                 locked bench, the gate-level check on both   behaviour cycle by cycle, and the       (12 of 12 runs equal)
+                 netlists, the mutant check and the release   twelve runs' port dumps of release      and its fault; bench,
+                 run.                                         1.1's and release 1.3's RTL must be     gate-level and mutant
+                                                              equal. No such change is used.          checks of run 43
+S4     medium    One more copy of the rows or a skid buffer   16 chains, 15 on ``clk`` within one     chain check and its
+                 lengthens the ``clk`` chains past 977        flop of each other, one on              fault on the stitched
+                 flops, so a bound of 977 cannot hold and     ``lite_clk``; the specification and     stage (1,044 and
+                 would mislead the top's test program.        integration notes give lengths,         1,045 flops);
+                                                              polarities and shift cycles.            integration notes
+S5     medium    A goal of 84.8 mW leaves about 1.3 mW for    Every candidate is priced in flops,     the account's
+                 the row copies, data registers, repair and   cells and power at 666.6 ps, and the    sections 4 and 5;
+                 SLVT of the shorter period; release 1.2      goal is set from that account before    the 90.0 mW goal of
+                 missed a cut of that size in five            the first routed run, with its counts,  ``cpich_meas_1_3``
+                 attempts.                                    at most 93.3 mW, and is not loosened.
+=====  ========  ===========================================  ======================================  =====================

@@ -313,3 +313,47 @@ idle       ``+test=idle``      7.04       7.33        21.37
 Leakage is under 0.4 mW of each cell figure at the typical corner. The
 runs record on the power sources gives their difference and the idle
 breakdown.
+
+8 Release 1.3
+=============
+
+Release 1.3 is release 1.1's function at 1.5 GHz (specification,
+section 13). It keeps the cell name, the outline, the pin shapes, edges
+and order and the LEF abstract of release 1.1, so the top's floorplan
+and routing stay, and every port behaves as in release 1.1 cycle by
+cycle. Its committed LEF equals release 1.1's but for the first line.
+The top must take again every other view: the GDS, the Liberty views
+(``cpich_meas_1_3`` prefix in views/, built by ``make r13-views``), the
+scan-inserted netlist, the SPEF, the SDC views of both modes, and the
+items below.
+
+The clocks of release 1.3 are given in the table below. ``lite_clk``
+must still be ``clk`` divided by 2 from one source, with rising edges
+aligned and the same 15 ps of skew between the two pins at most. The
+insertion delays are those of the routed layout at SS (run 42).
+
+==============  ===========  ================  ===============================
+Clock           Period       Insertion (SS)    Skew (SS)
+==============  ===========  ================  ===============================
+``clk``         666.6 ps     276.8 ps          33.3 ps
+``lite_clk``    1,333.2 ps   283.4 ps          18.1 ps against ``clk``
+scan shift      5 ns         ..                ..
+==============  ===========  ================  ===============================
+
+The port budgets of section 4 keep their values in ps (370, 300 and
+600 ps). ``rst_n`` and the ``clk`` scan ports now take 333.3 ps, half of
+the shorter period, and ``lite_rst_n`` 666.6 ps.
+
+Release 1.3 holds 15,766 flops, 1,024 more than release 1.1, and
+stitches its own chains as release 1.2 does, with each head the flop
+nearest its ``scan_in`` pin and each tail the flop nearest its
+``scan_out`` pin. The table below gives the chains, which the top's test
+patterns must take again. A load takes 1,045 shift cycles at 5 ns.
+
+==================================  ============  ==========  ==========
+Chains                              Clock         Flops       Polarity
+==================================  ============  ==========  ==========
+0, 7                                ``clk``       1,044 each  true
+1 to 6, 8 to 14                     ``clk``       1,045 each  inverting
+15                                  ``lite_clk``  93          inverting
+==================================  ============  ==========  ==========

@@ -763,3 +763,113 @@ Registers, clock buffers and clock gates draw about 34 mW that the
 which slew and setup need, about 8 mW. Every other target of the
 specification is unchanged and is measured again on release 1.2's
 layout.
+
+13 Release 1.3
+==============
+
+13.1 Scope
+----------
+
+Release 1.3 is a 1.5 GHz speed grade of release 1.1's function and a
+drop-in for the top. The die, core, pin shapes, pin edges and pin order
+and the LEF abstract are release 1.1's. Every port keeps release 1.1's
+behaviour cycle by cycle, so the firmware's timeline, the bench and the
+latency bound in cycles stay as released. The configuration is
+``cpich_meas_1_3``, built in build/cpich_meas_1_3 from release 1.1's
+patched copy of the RTL with release 1.3's own patch on top
+(eco/rtl_1_3.patch), with its own constraints
+(constraints/cpich_meas_1_3_func.sdc and _shift.sdc), settings and stage
+copies (flow/release_1_3/, taken from release 1.2's). Releases 1.0, 1.1
+and 1.2 keep their flow inputs.
+
+13.2 Clocks
+-----------
+
+The clocks of release 1.3 are given in the table below. ``lite_clk`` is
+``clk`` divided by two outside the block, with rising edges aligned, and
+the constraints derive its period as exactly twice ``clk``'s, so every
+path between the two clocks is timed over one ``clk`` period. The port
+delays keep their released values in ps, and the resets and scan ports
+take half of their clock's period.
+
+==============  ===========  =============  ============================
+Clock           Period       Frequency      Uncertainty, setup and hold
+==============  ===========  =============  ============================
+``clk``         666.6 ps     1.5 GHz        22 ps, 8 ps
+``lite_clk``    1,333.2 ps   750 MHz        22 ps, 8 ps
+scan shift      5 ns         200 MHz        22 ps, 8 ps
+==============  ===========  =============  ============================
+
+The design file of release 1.3 states both periods and keeps release
+1.1's twelve bench runs, so sign-off runs each of them at 666.6 ps under
+its released name. The project's own bench targets take the period by
+build folder. At the bench's 1 ps resolution a half period of 333.3 ps
+is rounded to 333 ps, so the bench's clock runs at 666 ps, as release
+1.1's ran at 740 ps for 740.7.
+
+13.3 RTL change
+---------------
+
+Release 1.3 changes one thing in the RTL. The sweeper keeps two copies
+of its broadcast row registers (``row_cur`` and ``row_prev``, 512 bits
+each), both loaded in the same cycle from the same rotated row. Lanes 0
+to 4 read the first copy and lanes 5 to 9 the second. The change answers
+the one path class of release 1.3's account that is a structural limit:
+a row bit reaching all ten lanes across the core missed the 666.6 ps
+clock on its wire (rows to lanes, -12.5 ps after repair in the trial of
+the unchanged RTL at 666.6 ps). It adds 1,024 flops, and it moves no
+event at any port, because the copies hold the same value in every
+cycle. The twelve bench runs on release 1.1's and release 1.3's RTL at
+one period give equal port dumps, event by event, by ``make
+port-compare``. No other candidate of the account was taken, and none
+that would add a cycle to a path to the ports.
+
+13.4 Scan chains
+----------------
+
+The block holds 15,766 flops. Chains 0 to 14 hold the 15,673 ``clk``
+flops, within one flop of each other at ceil(15,673 / 15) = 1,045, and
+chain 15 the 93 ``lite_clk`` flops. A chain of odd length inverts.
+
+==================================  ============  ==========  ==========
+Chains                              Clock         Flops       Polarity
+==================================  ============  ==========  ==========
+0, 7                                ``clk``       1,044 each  true
+1 to 6, 8 to 14                     ``clk``       1,045 each  inverting
+15                                  ``lite_clk``  93          inverting
+==================================  ============  ==========  ==========
+
+A load takes 1,045 shift cycles, the longest chain.
+
+13.5 Sizes and margins
+----------------------
+
+The limits of release 1.3 are those of the specification at the new
+periods, with the full-load power goal set from release 1.3's account
+(runs, *Release 1.3 account, timing and price at 1.5 GHz*, section 5.1)
+before the first routed run. The table below gives each figure that
+changed with its derivation and release 1.3's figure from its whole
+sign-off (run 45).
+
+======================  ================================  ===============  ===============
+Figure                  Derivation                        Limit            Release 1.3
+======================  ================================  ===============  ===============
+full-load cell power    release 1.2's 75.20 mW at         90.0 mW          83.11 mW
+                        1.5 GHz (83.54), the row copies
+                        (+2.71), setup repair (+2.13),
+                        SLVT leakage (+0.20) and 1.42 mW
+                        for the rows' own toggle rate;
+                        at most release 1.1's energy per
+                        job at 1.5 GHz plus 10%
+                        (93.3 mW)
+idle, quarter load      share of full load                15%, 40%         9.98%, 33.46%
+placed timing           5% of the period, before routing  -33.3 ps         -9.7 ps
+latency                 in cycles, as released            10,176 cycles    9,801 cycles
+scan chains             ceil(15,673 / 15) on ``clk``      1,045 longest    1,044 to 1,045
+======================  ================================  ===============  ===============
+
+The port budgets keep their values in ps, so they take a larger share
+of the period than in release 1.1 (370 ps is 56% of 666.6 ps). The
+margins of the routed layout are those of release 1.2's flow: hold is
+repaired to 6 ps at FF, and setup to 5 ps at SS. The memories' timing
+keeps its typical-only model with the 10% derate of the constraints.

@@ -56,6 +56,12 @@ Run    Lanes    Flow     Stage         WNS      TNS    Hold    Overflow  DRC    
 38     10       cc1f81a  sign-off      +11.7    0      +10.6   0         0      14,548    91,588  release_1_2_1.rst
 39     10       cc1f81a  release       +9.8     0      +11.6   0         0      14,665    94,992  release_1_2_1.rst
 40     10       cc1f81a  release       +8.3     0      +11.6   0         0      14,677    95,123  release_1_2_1.rst
+41     10       4f5f5e4  routing       -12.5    -34    +9.2    0         0      14,941    94,519  release_1_3.rst
+42     10       22603d7  routing       +18.6    0      +5.8    0         0      14,952    91,569  release_1_3.rst
+43     10       22603d7  sign-off      +25.8    0      +6.2    0         0      14,952    91,569  release_1_3.rst
+44     10       0689217  routing       +18.1    0      +6.3    0         0      14,953    91,576  release_1_3.rst
+45     10       38b7b73  sign-off      +25.5    0      +6.1    0         0      14,953    91,576  release_1_3.rst
+46     10       38b7b73  release       +25.5    0      +6.1    0         0      14,953    91,576  release_1_3.rst
 =====  =======  =======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
 
 Run 1 is before the row-read selects were copied per slice. Runs 3 to 6
@@ -103,3 +109,13 @@ all three releases from a clean checkout without ``--record``, whose
 databases equal run 36's byte for byte (its row gives release 1.2's
 figures), and the release runs of release 1.0 and of release 1.1 on its
 build.
+Runs 41 to 46 are release 1.3 at 1.5 GHz. Run 41 is a trial of the
+unchanged RTL through release 1.2's flow at 666.6 ps in a scratch
+checkout, not kept; runs 42 and 44 are release 1.3's flow, with one row
+copy in the RTL, and run 43 the sign-off of run 42, whose slack figures
+are the sign-off command's and which failed on the electrical limits
+that run 44 mends. Run 45 is the whole sign-off of all four releases
+from a clean checkout, whose row gives release 1.3's figures (its
+databases of releases 1.0 to 1.2 equal run 38's byte for byte, and
+release 1.3's equals run 44's), and run 46 release 1.3's release run on
+its build.
