@@ -67,14 +67,17 @@ and 5 to 9 on the second, loaded in the same cycle (specification,
 section 13.3). ``make port-compare`` gave equal port dumps on all twelve
 runs. The flow is release 1.2's, copied into flow/release_1_3/ with the
 constraints changed. The placer put the two groups of lanes west and
-east of the core, each with its copy.
+east of the lane area, each copy of ``row_prev`` beside its group, and
+both copies of ``row_cur`` mid-core on the memories' read path
+(section 5).
 
 Result: placed timing -9.7 ps, within the 33 ps of the trial's bar, and
 routed +18.6 ps with hold +5.8 ps, so the repair stage did not run.
 Every clock figure is met, with ``lite_clk`` against ``clk`` at 18.1 ps
 of 20. The layout was built a second time after a change to the tool
-command file, which every stage sums, and every stage file and figure
-came out the same.
+command file, which every stage sums, and gave the same slack, cell and
+clock figures (the first build's files were overwritten, so they were
+not compared byte for byte).
 
 =========================  ============  ============  ============
 Figure                     Release 1.2   Run 41        Run 42
