@@ -672,7 +672,7 @@ ci-r12: $(MACRO_LIBS)
 # sign-off with release 1.3's port comparison, and the bench runs (the
 # power-run gate and the random starts). Release 1.2's layout is left to
 # make signoff, which rebuilds it byte for byte: with release 1.3's flow
-# beside it, CI would pass 30 minutes beside a sign-off run. Release 1.3
+# beside it, CI would run past 30 minutes beside a sign-off run. Release 1.3
 # reads release 1.1's pins from a committed table, so it needs no ECO
 # layout to route. Each lane has its own thread count and its own CPUs for
 # the pinned checks, and a sign-off run beside CI takes about 8 of the 15

@@ -9,6 +9,21 @@ import fnmatch
 import pathlib
 import sys
 
+# Releases 1.2 and 1.3 run the same stages and write the same files.
+RELEASE_STAGES = [
+    ("synthesis", ["1_synth.v"]),
+    ("port activity", ["power_test/workload_ports.vcd"]),
+    ("floorplan", ["2_floorplan.def", "2_floorplan.odb"]),
+    ("place", ["3_place.def", "3_place.odb", "scan_chains.txt"]),
+    ("cts", ["4_cts.def", "4_cts.odb", "reports/scan_order.txt"]),
+    ("global route", ["5_1_grt.def", "5_1_grt.odb"]),
+    ("route", ["5_route.def", "5_route.odb", "5_route.v", "5_route.spef",
+               "reports/5_route_summary.txt", "reports/5_route_clock.txt"]),
+    ("final", ["6_final.def", "6_final.odb", "6_final.v", "6_final.spef", "reports/6_final_summary.txt"]),
+    ("gds", ["6_final.gds"]),
+    ("views", ["views/*.lef", "views/*.lib", "views/*.sdc", "views/*.v", "views/*.spef", "views/*.gds"]),
+]
+
 # Flow folder, then each stage with the files that it writes and a later
 # stage, check or record reads
 STAGES = {
@@ -34,32 +49,8 @@ STAGES = {
         ("gds", ["6_final.gds"]),
         ("views", ["views/*.lef", "views/*.lib", "views/*.sdc", "views/*.v", "views/*.spef", "views/*.gds"]),
     ],
-    "cpich_meas_1_2": [
-        ("synthesis", ["1_synth.v"]),
-        ("port activity", ["power_test/workload_ports.vcd"]),
-        ("floorplan", ["2_floorplan.def", "2_floorplan.odb"]),
-        ("place", ["3_place.def", "3_place.odb", "scan_chains.txt"]),
-        ("cts", ["4_cts.def", "4_cts.odb", "reports/scan_order.txt"]),
-        ("global route", ["5_1_grt.def", "5_1_grt.odb"]),
-        ("route", ["5_route.def", "5_route.odb", "5_route.v", "5_route.spef",
-                   "reports/5_route_summary.txt", "reports/5_route_clock.txt"]),
-        ("final", ["6_final.def", "6_final.odb", "6_final.v", "6_final.spef", "reports/6_final_summary.txt"]),
-        ("gds", ["6_final.gds"]),
-        ("views", ["views/*.lef", "views/*.lib", "views/*.sdc", "views/*.v", "views/*.spef", "views/*.gds"]),
-    ],
-    "cpich_meas_1_3": [
-        ("synthesis", ["1_synth.v"]),
-        ("port activity", ["power_test/workload_ports.vcd"]),
-        ("floorplan", ["2_floorplan.def", "2_floorplan.odb"]),
-        ("place", ["3_place.def", "3_place.odb", "scan_chains.txt"]),
-        ("cts", ["4_cts.def", "4_cts.odb", "reports/scan_order.txt"]),
-        ("global route", ["5_1_grt.def", "5_1_grt.odb"]),
-        ("route", ["5_route.def", "5_route.odb", "5_route.v", "5_route.spef",
-                   "reports/5_route_summary.txt", "reports/5_route_clock.txt"]),
-        ("final", ["6_final.def", "6_final.odb", "6_final.v", "6_final.spef", "reports/6_final_summary.txt"]),
-        ("gds", ["6_final.gds"]),
-        ("views", ["views/*.lef", "views/*.lib", "views/*.sdc", "views/*.v", "views/*.spef", "views/*.gds"]),
-    ],
+    "cpich_meas_1_2": RELEASE_STAGES,
+    "cpich_meas_1_3": RELEASE_STAGES,
     "power_gate": [
         ("base bench", ["base/*_ports.vcd"]),
         ("patched bench", ["patched/*_ports.vcd"]),
