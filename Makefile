@@ -7,6 +7,7 @@ include tools/eco.mk
 include tools/proof.mk
 include tools/release_1_2.mk
 include tools/release_1_3.mk
+include tools/release_1_4.mk
 include tools/finder.mk
 
 DESIGN    := cpich_meas
@@ -17,6 +18,8 @@ ECO_SRC   := $(ECO_DIR)/src
 R12_DIR   := build/$(DESIGN)_1_2
 R13_DIR   := build/$(DESIGN)_1_3
 R13_SRC   := $(R13_DIR)/src
+R14_DIR   := build/$(DESIGN)_1_4
+R14_SRC   := $(R14_DIR)/src
 
 # Release 1.1's ECO build takes the checks and view rules below on its own
 # folder (make BUILD_DIR=build/cpich_meas_eco1 ...), with the patched copy
@@ -27,7 +30,9 @@ R13_SRC   := $(R13_DIR)/src
 # Release 1.3 builds the same function at 1.5 GHz in its own folder (make
 # BUILD_DIR=build/cpich_meas_1_3 ...), from a copy patched once more, with
 # its own constraints, settings and stage copies, and runs the bench at its
-# own period.
+# own period. Release 1.4 builds release 1.1's function with six lanes in
+# its own folder (make BUILD_DIR=build/cpich_meas_1_4 ...), on an outline of
+# its own, from a copy patched with release 1.4's patch.
 ifeq ($(BUILD_DIR),$(ECO_DIR))
 ECO_BUILD    := 1
 RTL_DIR      := $(ECO_SRC)/rtl
@@ -65,6 +70,20 @@ SDC_NAME     := $(DESIGN)_1_3
 # Release 1.3's full-load power goal, from its account
 POWER_BOUNDS := --max-mw workload=90.0 --pending-prefix checks_1_3:power_bound
 # The placement picture tells the lanes apart.
+PLACEMENT_EACH := g_lane
+else ifeq ($(BUILD_DIR),$(R14_DIR))
+R14_BUILD    := 1
+RTL_DIR      := $(R14_SRC)/rtl
+RTL_FILES    := $(patsubst rtl/%,$(R14_SRC)/rtl/%,$(shell python3 flow/rtl_files.py rtl))
+BENCH_ROOT   := $(R14_SRC)
+BENCH_DIR    := $(R14_DIR)/tb
+CHECKS_DIR   := $(R14_DIR)/checks
+SIGNOFF_NAME := $(DESIGN)_1_4
+SIGNOFF_OUT  := build/signoff-1_4
+CLOCK_STAGE  := 5_route
+SDC_NAME     := $(DESIGN)_1_4
+# Release 1.4's full-load goal and idle design target, from its account
+POWER_BOUNDS := --max-mw workload=54.0 idle=6.4 --pending-prefix checks_1_4:power_bound
 PLACEMENT_EACH := g_lane
 else
 SIGNOFF_NAME := $(DESIGN)
@@ -104,8 +123,21 @@ SYNTH_RUN        := $(SYNTH_RUN_1_3)
 SYNTH_TOOL_FILES := $(SYNTH_TOOL_FILES_1_3)
 RTL_READY := $(R13_SRC)/applied
 endif
-stage_script = $(if $(and $(R13_BUILD),$(wildcard $(R13_FLOW)/$(1).tcl)),$(R13_FLOW)/$(1).tcl,$(if \
-                   $(and $(R12_BUILD),$(wildcard $(R12_FLOW)/$(1).tcl)),$(R12_FLOW)/$(1).tcl,flow/$(1).tcl))
+
+# Release 1.4 reads its own settings, outline and constraints, and runs its
+# own copy of every stage script and of each script that reads them.
+R14_FLOW := flow/release_1_4
+ifdef R14_BUILD
+SETUP    += $(R14_FLOW)/setup.tcl $(R14_FLOW)/settings.tcl
+PNR_RUN  := $(PNR_RUN_1_4)
+PNR_TOOL_FILES   := $(PNR_TOOL_FILES_1_4)
+SYNTH_RUN        := $(SYNTH_RUN_1_4)
+SYNTH_TOOL_FILES := $(SYNTH_TOOL_FILES_1_4)
+RTL_READY := $(R14_SRC)/applied
+endif
+stage_script = $(if $(and $(R14_BUILD),$(wildcard $(R14_FLOW)/$(1).tcl)),$(R14_FLOW)/$(1).tcl,$(if \
+                   $(and $(R13_BUILD),$(wildcard $(R13_FLOW)/$(1).tcl)),$(R13_FLOW)/$(1).tcl,$(if \
+                   $(and $(R12_BUILD),$(wildcard $(R12_FLOW)/$(1).tcl)),$(R12_FLOW)/$(1).tcl,flow/$(1).tcl)))
 FLOORPLAN_TCL := $(call stage_script,floorplan)
 PLACE_TCL     := $(call stage_script,place)
 CTS_TCL       := $(call stage_script,cts)
@@ -116,8 +148,9 @@ SDC_VIEW_TCL  := $(call stage_script,sdc_view)
 PORT_TIMING_TCL  := $(call stage_script,port_timing)
 MEMORY_PATHS_TCL := $(call stage_script,memory_paths)
 READBACK_LIBERTY_TCL := $(call stage_script,readback_liberty)
-POWER_TCL     := $(if $(R13_BUILD),$(R13_FLOW)/power.tcl,scripts/power.tcl)
-FLOORPLAN_PINS := $(if $(R12_BUILD)$(R13_BUILD),$(R12_FLOW)/pins.tcl)
+POWER_TCL     := $(if $(R14_BUILD),$(R14_FLOW)/power.tcl,$(if $(R13_BUILD),$(R13_FLOW)/power.tcl,scripts/power.tcl))
+FLOORPLAN_PINS := $(if $(R12_BUILD)$(R13_BUILD),$(R12_FLOW)/pins.tcl)$(if $(R14_BUILD),$(R14_FLOW)/pins.tcl \
+                  $(R14_FLOW)/pin_order.txt)
 SDC    := constraints/$(SDC_NAME)_func.sdc constraints/$(SDC_NAME)_shift.sdc
 
 # Bench, model and the project's own checks
@@ -127,7 +160,7 @@ include tools/checks.mk
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: all synth floorplan place cts route gds views release-views picture views-check memory-paths power-signoff check check-route equivalence \
-        ci-r13 signoff-1_3-function \
+        ci-r13 signoff-1_3-function ci-r14 signoff-1_4-function \
         mutant-proofs mutant-proof-check \
         early signoff ci-flow ci ci-eco ci-r12 check-clocks model-test cases-check signoff-function \
         signoff-eco1-function random-start clean FORCE
@@ -464,6 +497,15 @@ else ifneq ($(R12_BUILD)$(R13_BUILD),)
 check: $(BUILD_DIR)/4_cts.odb
 	python3 flow/check_floorplan.py --floorplan $(BUILD_DIR)/2_floorplan.def \
 	    --placed $(BUILD_DIR)/4_cts.def --settings flow/settings.tcl flow/setup.tcl
+else ifdef R14_BUILD
+# Release 1.4 is held to its own outline, and its pins to release 1.1's
+# order on each edge.
+check: $(BUILD_DIR)/4_cts.odb
+	status=0; \
+	python3 flow/check_floorplan.py --floorplan $(BUILD_DIR)/2_floorplan.def --placed $(BUILD_DIR)/4_cts.def \
+	    --settings flow/settings.tcl flow/setup.tcl $(R14_FLOW)/settings.tcl || status=1; \
+	python3 scripts/pin_order.py check --order $(R14_FLOW)/pin_order.txt --def $(BUILD_DIR)/4_cts.def || status=1; \
+	exit $$status
 else
 check: $(BUILD_DIR)/3_place.odb
 	python3 flow/check_floorplan.py --floorplan $(BUILD_DIR)/2_floorplan.def \
@@ -537,16 +579,18 @@ early: $(BUILD_DIR)/3_place.odb $(MACRO_LIBS)
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_place.def --out build/signoff-early
 
 # From an empty build folder to GDS and views of release 1.0, of the ECO,
-# of release 1.2 and of release 1.3, then each configuration's sign-off and
+# of releases 1.2, 1.3 and 1.4, then each configuration's sign-off and
 # every own check of each. A failing step does not hide the ones after it.
 # SIGNOFF_ARGS=--record renews every row of runs/signoff.csv, and
-# SIGNOFF_ARGS_1_3=--record release 1.3's alone.
+# SIGNOFF_ARGS_1_3=--record or SIGNOFF_ARGS_1_4=--record one release's
+# alone.
 signoff: $(MACRO_LIBS)
-	rm -rf $(BASE_DIR) $(ECO_DIR) $(R12_DIR) $(R13_DIR) build/checks build/tb
+	rm -rf $(BASE_DIR) $(ECO_DIR) $(R12_DIR) $(R13_DIR) $(R14_DIR) build/checks build/tb
 	$(MAKE) gds views
 	$(MAKE) eco1-layout
 	$(MAKE) r12-layout
 	$(MAKE) r13-layout
+	$(MAKE) r14-layout
 	status=0; \
 	$(MAKE) check || status=1; \
 	$(MAKE) check-route || status=1; \
@@ -568,6 +612,9 @@ signoff: $(MACRO_LIBS)
 	$(MAKE) r13-checks || status=1; \
 	signoff run signoff/$(DESIGN)_1_3.toml --out build/signoff-1_3-full $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_1_3) || status=1; \
 	$(MAKE) BUILD_DIR=$(R13_DIR) power-signoff || status=1; \
+	$(MAKE) r14-checks || status=1; \
+	signoff run signoff/$(DESIGN)_1_4.toml --out build/signoff-1_4-full $(SIGNOFF_ARGS) $(SIGNOFF_ARGS_1_4) || status=1; \
+	$(MAKE) BUILD_DIR=$(R14_DIR) power-signoff || status=1; \
 	exit $$status
 
 # The power ratios once more, with the activity and parasitics of the
@@ -600,12 +647,12 @@ model-test:
 
 # The committed cases and code constants equal what their generators write.
 # The mutants and the power-run gate have generators of their own, and the
-# finder's planted register and the faults of the path classifier and the
-# port comparison are written by hand.
+# finder's planted register and the faults of the path classifier, the port
+# comparison and the pin order are written by hand.
 cases-check:
 	python3 scripts/gen_code_pkg.py --check
 	rm -rf build/cases && python3 model/gen_cases.py --out build/cases
-	diff -r -x mutants -x power_gate -x finder -x path_classes -x port_compare build/cases tests/cases
+	diff -r -x mutants -x power_gate -x finder -x path_classes -x port_compare -x pin_order build/cases tests/cases
 
 # Design, bench, coverage and mutants on the RTL
 signoff-function: $(MACRO_LIBS)
@@ -641,6 +688,23 @@ ci-eco: $(MACRO_LIBS)
 signoff-1_3-function: $(R13_SRC)/applied $(MACRO_LIBS)
 	signoff run signoff/$(DESIGN)_1_3.toml --only design,bench $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
 	    --out build/signoff-1_3-function
+
+# Design and bench of release 1.4's configuration, at six lanes
+signoff-1_4-function: $(R14_SRC)/applied $(MACRO_LIBS)
+	signoff run signoff/$(DESIGN)_1_4.toml --only design,bench $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+	    --out build/signoff-1_4-function
+
+# Release 1.4 at full size through detailed routing, with the checks of its
+# routed layout, the equivalence of its last netlist with its RTL copy and
+# its early sign-off.
+ci-r14: $(MACRO_LIBS)
+	$(MAKE) r14-route
+	$(MAKE) BUILD_DIR=$(R14_DIR) check
+	$(MAKE) BUILD_DIR=$(R14_DIR) check-route
+	$(MAKE) BUILD_DIR=$(R14_DIR) check-clocks
+	$(MAKE) BUILD_DIR=$(R14_DIR) equivalence
+	signoff run signoff/$(DESIGN)_1_4.toml --early $(R14_DIR)/3_place.def --out build/signoff-early-1_4
+	@cat $(R14_DIR)/stage_times.txt
 
 # Release 1.3 at full size through detailed routing, with the checks of its
 # routed layout, the equivalence of its last netlist with its RTL copy and
@@ -961,12 +1025,25 @@ endif
 #------------------------------------------------------------------------------
 # Release 1.2 runs the stage rules above on its own folder. Its pins are
 # release 1.1's, read from that layout into a committed table.
-.PHONY: pin-table r12-route r12-layout r12-views r12-checks
+.PHONY: pin-table pin-order pin-order-fault r12-route r12-layout r12-views r12-checks
 pin-table: $(ECO_DIR)/6_final.def
 	python3 scripts/pin_table.py --def $< --output $(R12_FLOW)/pins.tcl \
 	    --title "pins.tcl : release 1.1's pins, generated by make pin-table"
 
-ifneq ($(R12_BUILD)$(R13_BUILD),)
+# Release 1.4's pins keep release 1.1's order on each edge, read from the
+# same table.
+pin-order: $(R12_FLOW)/pins.tcl scripts/pin_order.py
+	python3 scripts/pin_order.py write --table $< --output flow/release_1_4/pin_order.txt \
+	    --title "pin_order.txt : release 1.1's pin order, generated by make pin-order"
+
+# The order check must fail on an order with two pins swapped.
+pin-order-fault: $(R14_DIR)/4_cts.def
+	@status=0; \
+	python3 scripts/pin_order.py check --order tests/cases/pin_order/swapped.txt --def $< || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "pin-order-fault: swapped pins caught"; \
+	else echo "pin-order-fault: FAIL, exit $$status on swapped pins"; exit 1; fi
+
+ifneq ($(R12_BUILD)$(R13_BUILD)$(R14_BUILD),)
 # The layout tool prices the power of the workload's port activity, from a
 # run of the bench on the RTL over the window that it prints.
 $(STAMPS)/power_test: $(RTL_READY) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(BUILD_DIR)/1_synth.v \
@@ -1049,7 +1126,47 @@ endif
 
 
 #------------------------------------------------------------------------------
-# Release 1.3's account and its port comparison with release 1.1
+# Release 1.4: release 1.1's function with six lanes
+#------------------------------------------------------------------------------
+# Release 1.4 runs the stage rules above on its own folder, from release
+# 1.1's patched copy with release 1.4's RTL patch on top, on its own
+# outline and pins.
+R14_STAMPS  := $(R14_DIR)/stamps
+R14_PATCHES := $(ECO_PATCHES) eco/rtl_1_4.patch
+
+.PHONY: r14-src r14-route r14-layout r14-checks
+$(R14_STAMPS)/src: $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' | sort) $(R14_PATCHES) FORCE
+	+$(call write_stamp,cp -r $(ECO_COPIED); patch -p1 $(R14_PATCHES))
+
+r14-src: $(R14_SRC)/applied
+$(R14_SRC)/applied: $(R14_STAMPS)/src
+	rm -rf $(R14_SRC)
+	mkdir -p $(R14_SRC)/tests
+	cp -r rtl tb model sim $(R14_SRC)/
+	cp -r tests/cases $(R14_SRC)/tests/
+	for patch in $(R14_PATCHES); do patch -p1 -s -d $(R14_SRC) < $$patch || exit 1; done
+	cp $< $@
+
+ifndef R14_BUILD
+r14-route: $(R14_SRC)/applied
+	$(MAKE) BUILD_DIR=$(R14_DIR) route
+
+r14-layout: $(R14_SRC)/applied
+	$(MAKE) BUILD_DIR=$(R14_DIR) gds views
+
+# Every own check on release 1.4's layout. A failing one does not hide the
+# ones after it.
+R14_CHECKS := check check-route check-clocks equivalence checks views-check memory-paths bench-random-start xcheck
+r14-checks: r14-layout
+	status=0; \
+	for check in $(R14_CHECKS); do $(MAKE) BUILD_DIR=$(R14_DIR) $$check || status=1; done; \
+	exit $$status
+endif
+
+
+#------------------------------------------------------------------------------
+# Release 1.3's account, and the port comparisons of releases 1.3 and 1.4
 #------------------------------------------------------------------------------
 include mk/release_1_3_account.mk
 include mk/port_compare.mk
+include mk/port_compare_1_4.mk

@@ -1,0 +1,54 @@
+#==============================================================================
+# eco.tcl : release 1.4 routed repairs, with delay cells for hold
+#==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+set build_dir $::env(BUILD_DIR)
+set report_dir [file join $build_dir reports]
+
+read_db [file join $build_dir 5_route.odb]
+read_timing_libraries
+set ::clock_tree_built 1
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+unset_dont_use $hold_delay_cells
+
+# Parasitics first, so that the port delays count from the register clock
+# pin that the extracted arrivals pick, as in sign-off.
+read_spef [file join $build_dir 5_route.spef]
+read_constraints func
+tool_step power_test
+source [file join $flow_dir clock_report.tcl]
+
+puts [format "eco: before, setup WNS %.1f ps at ss, hold WNS %.1f ps at ff" \
+    [sta::worst_slack -max -corner ss] [sta::worst_slack -min -corner ff]]
+
+#------------------------------------------------------------------------------
+# Repairs on extracted parasitics
+#------------------------------------------------------------------------------
+# Fillers leave first, so that the new and resized cells find room, and
+# come back after the route.
+remove_fillers
+global_route -start_incremental
+repair_design_with_scan_enable -slew_margin $route_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
+
+#------------------------------------------------------------------------------
+# Incremental route and fill
+#------------------------------------------------------------------------------
+set drc_report [file join $report_dir 6_eco_drc.rpt]
+detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1 \
+    {*}[tool_options detailed_route]
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+#------------------------------------------------------------------------------
+# Results
+#------------------------------------------------------------------------------
+routed_stage_results 6_final $build_dir $report_dir $drc_report

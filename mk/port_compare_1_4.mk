@@ -1,0 +1,58 @@
+#==============================================================================
+# port_compare_1_4.mk : six-lane release 1.1 and release 1.4 RTL, port by port
+#==============================================================================
+
+# Every run of release 1.1's bench list goes on release 1.1's RTL with only
+# LANES set to 6 and on release 1.4's, at 740.7 ps, with the block's ports
+# dumped over the whole run, and each pair of dumps must be equal event by
+# event. The six-lane copy is release 1.4's patch cut down to its first
+# file, the package, which sets LANES alone.
+PORT_COMPARE_1_4_DIR := build/port_compare_1_4
+SIX_LANES_DIR        := $(R14_DIR)/six_lanes
+SIX_LANES_SRC        := $(SIX_LANES_DIR)/src
+
+.PHONY: port-compare-1_4 port-compare-1_4-fault six-lanes-src
+six-lanes-src: $(SIX_LANES_SRC)/applied
+$(SIX_LANES_SRC)/applied: $(ECO_SRC)/applied eco/rtl_1_4.patch
+	rm -rf $(SIX_LANES_SRC)
+	mkdir -p $(SIX_LANES_DIR)
+	cp -r $(ECO_SRC) $(SIX_LANES_SRC)
+	python3 scripts/patch_files.py --patch eco/rtl_1_4.patch --only rtl/cpich_pkg.sv > $(SIX_LANES_DIR)/lanes.patch
+	patch -p1 -s -d $(SIX_LANES_SRC) < $(SIX_LANES_DIR)/lanes.patch
+	grep -q 'localparam int LANES *= 6;' $(SIX_LANES_SRC)/rtl/cpich_pkg.sv
+	cp $(ECO_SRC)/applied $@
+
+port_compare_1_4 = status=0; \
+	for side in release_1_1_six_lanes:$(SIX_LANES_SRC) release_1_4:$(2); do \
+	    $(MAKE) --no-print-directory -k -j $(PORT_COMPARE_JOBS) port-dumps CHECK_JOBS=1 PORT_COMPARE_PERIOD=0.7407 \
+	        PORT_COMPARE_RUNS=$(R14_SRC)/tb/runs.txt BENCH_ROOT=$${side\#*:} PORT_OUT=$(1)/$${side%%:*} || status=1; \
+	done; \
+	python3 scripts/port_compare.py --runs $(R14_SRC)/tb/runs.txt --first $(1)/release_1_1_six_lanes \
+	    --second $(1)/release_1_4 --first-label "release 1.1, six lanes" --second-label "release 1.4" || status=$$?; \
+	exit $$status
+
+port-compare-1_4: $(SIX_LANES_SRC)/applied $(R14_SRC)/applied
+	rm -rf $(PORT_COMPARE_1_4_DIR)
+	@$(call port_compare_1_4,$(PORT_COMPARE_1_4_DIR),$(R14_SRC))
+
+#------------------------------------------------------------------------------
+# Fault
+#------------------------------------------------------------------------------
+# The comparison must report DIFF, and fail, on a scratch copy of release
+# 1.4 in which one port event comes a clk cycle late.
+PORT_FAULT_1_4_DIR := build/port_compare_1_4_fault
+
+port-compare-1_4-fault: $(SIX_LANES_SRC)/applied $(R14_SRC)/applied
+	rm -rf $(PORT_FAULT_1_4_DIR)
+	mkdir -p $(PORT_FAULT_1_4_DIR)
+	cp -r $(R14_SRC) $(PORT_FAULT_1_4_DIR)/src
+	patch -p1 -s -d $(PORT_FAULT_1_4_DIR)/src < $(PORT_COMPARE_CASE)/moved_event.patch
+	@verdict=0; \
+	($(call port_compare_1_4,$(PORT_FAULT_1_4_DIR),$(PORT_FAULT_1_4_DIR)/src)) > $(PORT_FAULT_1_4_DIR)/compare.txt \
+	    || verdict=$$?; \
+	cat $(PORT_FAULT_1_4_DIR)/compare.txt; \
+	if [ $$verdict -ne 0 ] && grep -q '^DIFF ' $(PORT_FAULT_1_4_DIR)/compare.txt; then \
+	    echo "port-compare-1_4-fault: moved event caught"; \
+	else \
+	    echo "port-compare-1_4-fault: FAIL, the comparison passed a copy with a moved event"; exit 1; \
+	fi

@@ -1,0 +1,138 @@
+# ============================================================================
+# cpich_meas_1_4.toml
+# Sign-off configuration of release 1.4
+# ============================================================================
+
+include = "signoff/cpich_meas_1_4.limits.toml"
+name = "cpich_meas_1_4"
+design = "design_1_4.json"
+patience = 3
+
+# lite_clk is clk divided by two outside the block, rising edges aligned
+related_clocks = [["clk", "lite_clk"]]
+
+# The run whose activity gives the power figure; the idle and quarter runs
+# are timed with -D power_run=idle and -D power_run=quarter.
+[vars]
+power_run = "workload"
+
+# Release 1.1's function with six lanes, from release 1.1's patched copy of
+# the RTL with release 1.4's patch on top
+[files]
+synth = "build/cpich_meas_1_4/1_synth.v"
+def = "build/cpich_meas_1_4/6_final.def"
+gds = "build/cpich_meas_1_4/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc = ["constraints/cpich_meas_1_4_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpich_meas_1_4_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Run-time Liberty copies without power groups, so that the specified macro
+# power alone enters the power and IR-drop analysis; timing is unchanged.
+[[macro]]
+name = "fakeram_256x128"
+lib = { slow = "build/kit/fakeram_256x128_nopower.lib", typical = "build/kit/fakeram_256x128_nopower.lib", fast = "build/kit/fakeram_256x128_nopower.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+lib = { slow = "build/kit/fakeram_256x64_nopower.lib", typical = "build/kit/fakeram_256x64_nopower.lib", fast = "build/kit/fakeram_256x64_nopower.lib" }
+
+# The kit ships only a stub of this macro, so the project's model stands in.
+[[macro]]
+name = "fakeram7_128x64"
+lib = { slow = "build/kit/fakeram7_128x64_nopower.lib", typical = "build/kit/fakeram7_128x64_nopower.lib", fast = "build/kit/fakeram7_128x64_nopower.lib" }
+model = ["sim/fakeram7_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan, the chains are stitched after the first global placement and put in order again after the clock tree"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The window is the one that the workload run prints and that the
+# project's own power figures cover: from the first capture beat of the
+# measured job to its last result record.
+[power]
+mode = "func"
+workload = "test=$power_run"
+from_ns = "window_from_ns"
+to_ns = "window_to_ns"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
+reason = "the interface ignores address bits 1:0 and the protection inputs, which AXI4-Lite carries"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# Full-load cell power from the account of release 1.4 (record Release 1.4
+# account, section 5): release 1.2's units at 740.7 ps, each scaled by its
+# work per cycle at six lanes, with a tenth added for the estimate.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 54.0
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks on release 1.4
+# ----------------------------------------------------------------------------
+# Release 1.4 stitches its chains again after the tree, so the chain check
+# reads that stage's DEF, and its fault is planted there. needs lists the
+# files that the stamps behind each target sum, as for release 1.0, with
+# the port activity that every release 1.4 stage reads.
+[[fault]]
+name = "scan_chain_cut_after_tree"
+build = "python3 tests/faults/cut_scan_chain.py --def build/cpich_meas_1_4/4_cts.def --register 'u_sweeper.chunk_index_q[2]'"
+command = "make BUILD_DIR=build/cpich_meas_1_4 check"
+says = "does not reach scan_out"
+release = true
+needs = ["build/cpich_meas_1_4/1_synth.v", "build/cpich_meas_1_4/power_test/workload_ports.vcd",
+         "build/cpich_meas_1_4/2_floorplan.odb", "build/cpich_meas_1_4/2_floorplan.def",
+         "build/cpich_meas_1_4/3_place.odb", "build/cpich_meas_1_4/3_place.def",
+         "build/cpich_meas_1_4/4_cts.odb", "build/cpich_meas_1_4/4_cts.def"]
+
+# Every LVT cell of the common logic functions becomes SLVT, as a repair
+# that drew from the SLVT library alone would: the share passes 35%.
+[[fault]]
+name = "slvt_share_over_35_pct"
+build = "python3 tests/faults/slvt_swap.py --def build/cpich_meas_1_4/6_final.def --functions BUF INV NAND NOR AND OR AO OA XOR XNOR HA FA MAJ --from-vt L"
+command = "make BUILD_DIR=build/cpich_meas_1_4 vt_share"
+says = "at most 35%: FAIL"
+release = true
+needs = ["build/cpich_meas_1_4/6_final.def"]
+
+[[fault]]
+name = "late_clock_leaf"
+build = "python3 tests/faults/late_clock_leaf.py --report build/cpich_meas_1_4/reports/5_route_clock.txt --clock clk --delay-ps 30"
+command = "make BUILD_DIR=build/cpich_meas_1_4 check-clocks"
+says = "FAIL  skew within clk"
+release = true
+needs = ["build/cpich_meas_1_4/1_synth.v", "build/cpich_meas_1_4/power_test/workload_ports.vcd",
+         "build/cpich_meas_1_4/2_floorplan.odb", "build/cpich_meas_1_4/2_floorplan.def",
+         "build/cpich_meas_1_4/3_place.odb", "build/cpich_meas_1_4/3_place.def",
+         "build/cpich_meas_1_4/4_cts.odb", "build/cpich_meas_1_4/4_cts.def",
+         "build/cpich_meas_1_4/5_route.odb", "build/cpich_meas_1_4/5_route.spef",
+         "build/cpich_meas_1_4/5_route.v", "build/cpich_meas_1_4/5_route.def",
+         "build/cpich_meas_1_4/reports/5_route_summary.txt", "build/cpich_meas_1_4/reports/5_route_clock.txt",
+         "build/cpich_meas_1_4/6_final.odb", "build/cpich_meas_1_4/6_final.def",
+         "build/cpich_meas_1_4/6_final.v", "build/cpich_meas_1_4/6_final.spef"]
