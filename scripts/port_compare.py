@@ -147,7 +147,18 @@ def main():
     parser.add_argument("--second", required=True, help="folder of the second copy's logs and dumps")
     parser.add_argument("--first-label", default="first")
     parser.add_argument("--second-label", default="second")
+    parser.add_argument("--pending", help="list of open items whose rows may name runs")
+    parser.add_argument("--pending-prefix", help="key of a listed run, less the run's name")
     args = parser.parse_args()
+
+    # A run that the list names may fail in both copies, with the same
+    # verdict and equal dumps. It is reported as LISTED.
+    listed = set()
+    if args.pending and args.pending_prefix:
+        for line in pathlib.Path(args.pending).read_text().splitlines():
+            key = line.split()[0] if line.split() else ""
+            if key.startswith(args.pending_prefix):
+                listed.add(key[len(args.pending_prefix):])
 
     try:
         names = run_names(args.runs)
@@ -156,16 +167,18 @@ def main():
         return 2
     sides = [(pathlib.Path(args.first), args.first_label), (pathlib.Path(args.second), args.second_label)]
     width = max(map(len, names))
-    counts = {"EQUAL": 0, "DIFF": 0, "MISSING": 0, "FAIL": 0}
+    counts = {"EQUAL": 0, "LISTED": 0, "DIFF": 0, "MISSING": 0, "FAIL": 0}
     failed_runs = 0
+    listed_runs = 0
 
     for name in names:
         notes = []
-        for directory, label in sides:
-            verdict = run_verdict(directory, name)
+        verdicts = [run_verdict(directory, name) for directory, _ in sides]
+        for verdict, (_, label) in zip(verdicts, sides):
             if verdict:
                 notes.append(f"{label} run {verdict}")
                 failed_runs += 1
+        same_listed_miss = name in listed and verdicts[0] and verdicts[0] == verdicts[1]
 
         dumps = []
         for directory, label in sides:
@@ -186,13 +199,15 @@ def main():
                 text = (f"{port} at {time / 1e6:.3f} ns, "
                         f"{sides[0][1]} {shown(first)}, {sides[1][1]} {shown(second)}")
             else:
-                state = "FAIL" if notes else "EQUAL"
+                state = "LISTED" if same_listed_miss else "FAIL" if notes else "EQUAL"
+                if same_listed_miss:
+                    listed_runs += 2
                 events = sum(len(events) for _, events in dumps[0].values())
                 text = f"{len(dumps[0])} ports, {events} events equal"
         counts[state] += 1
         print(f"{state:<8} {name:<{width}}  " + "; ".join(filter(None, [text] + notes)))
 
-    passed = counts["EQUAL"] == len(names) and failed_runs == 0
+    passed = counts["EQUAL"] + counts["LISTED"] == len(names) and failed_runs == listed_runs
     print(f"port_compare: {'PASS' if passed else 'FAIL'}, {len(names)} runs: "
           + ", ".join(f"{count} {state}" for state, count in counts.items())
           + f", {2 * len(names) - failed_runs} of {2 * len(names)} bench runs with BENCH PASS")
