@@ -85,6 +85,10 @@ SDC_NAME     := $(DESIGN)_1_4
 # Release 1.4's full-load goal and idle design target, from its account
 POWER_BOUNDS := --max-mw workload=54.0 idle=6.4 --pending-prefix checks_1_4:power_bound
 PLACEMENT_EACH := g_lane
+# Release 1.3 stays the README's current release, so release 1.4's
+# pictures are committed beside its own.
+LAYOUT_PICTURE    := doc/layout_1_4.png
+PLACEMENT_PICTURE := doc/placement_1_4.png
 else
 SIGNOFF_NAME := $(DESIGN)
 SIGNOFF_OUT  := build/signoff
@@ -347,8 +351,9 @@ $(VIEW_DIR)/$(DESIGN)_%.sdc: $(STAMPS)/sdc-%
 $(STAMPS)/picture: $(BUILD_DIR)/6_final.def flow/picture.tcl $(SETUP) FORCE
 	+$(call write_stamp,$(IMAGE_RUN))
 
+LAYOUT_PICTURE ?= doc/layout.png
 picture: $(BUILD_DIR)/layout.png
-	cp $< doc/layout.png
+	cp $< $(LAYOUT_PICTURE)
 
 $(BUILD_DIR)/layout.png: $(STAMPS)/picture
 	STAGE_DEF=$(BUILD_DIR)/6_final.def STAGE_IMAGE=$@ $(IMAGE_RUN) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
@@ -366,8 +371,9 @@ $(STAMPS)/placement_picture: $(PLACEMENT_DEF) $(PLACEMENT_NETLIST) scripts/place
                              scripts/power_breakdown.py scripts/cell_library.py scripts/flat_netlist.py $(SETUP) FORCE
 	+$(call write_stamp,$(PLACEMENT_RUN))
 
+PLACEMENT_PICTURE ?= doc/placement.png
 placement-picture: $(BUILD_DIR)/placement.png
-	cp $< doc/placement.png
+	cp $< $(PLACEMENT_PICTURE)
 
 $(BUILD_DIR)/placement.png: $(STAMPS)/placement_picture
 	$(PLACEMENT_RUN) > $(BUILD_DIR)/placement_picture.log 2>&1
@@ -732,13 +738,14 @@ ci-r12: $(MACRO_LIBS)
 	@cat $(R12_DIR)/stage_times.txt
 
 # CI runs in four lanes side by side: release 1.0's flow with its early
-# sign-off and then the ECO, release 1.3's flow, the function groups of
-# sign-off with release 1.3's port comparison, and the bench runs (the
-# power-run gate and the random starts). Release 1.2's layout is left to
-# make signoff, which rebuilds it byte for byte: with release 1.3's flow
-# beside it, CI would run past 30 minutes beside a sign-off run. Release 1.3
-# reads release 1.1's pins from a committed table, so it needs no ECO
-# layout to route. Each lane has its own thread count and its own CPUs for
+# sign-off and then the ECO, release 1.3's flow and then release 1.4's with
+# its pin-order fault, the function groups of sign-off with the port
+# comparisons of releases 1.3 and 1.4, and the bench runs (the power-run
+# gate and the random starts). Release 1.2's layout is left to make
+# signoff, which rebuilds it byte for byte: with the later releases' flows
+# beside it, CI would run past 30 minutes beside a sign-off run. Releases
+# 1.3 and 1.4 read release 1.1's pins from committed tables, so they need
+# no ECO layout to route. Each lane has its own thread count and its own CPUs for
 # the pinned checks, and a sign-off run beside CI takes about 8 of the 15
 # cores. The synthesis of release 1.0 and the patched copy come first,
 # since several lanes read them. Each part's log goes to build/ci_logs and
@@ -749,15 +756,17 @@ CI_TIMES          := build/ci_times.txt
 CI_FLOW_THREADS   ?= 4
 CI_CHECK_THREADS  ?= 3
 CI_FLOW_LANE      := THREADS=$(CI_FLOW_THREADS) CHECK_CPUS=0-3 CHECK_JOBS=4
-CI_R13_LANE       := THREADS=$(CI_FLOW_THREADS) CHECK_CPUS=4-7 CHECK_JOBS=4
+CI_LATER_LANE     := THREADS=$(CI_FLOW_THREADS) CHECK_CPUS=4-7 CHECK_JOBS=4
 CI_FUNCTION_LANE  := SIGNOFF_JOBS=$(CI_CHECK_THREADS) CHECK_CPUS=11-13 CHECK_JOBS=3
 CI_BENCH_LANE     := SIM_JOBS=$(CI_CHECK_THREADS) CHECK_CPUS=8-10 CHECK_JOBS=3
 CI_FLOW_PARTS     := ci-flow early ci-eco
-CI_R13_PARTS      := ci-r13
+CI_LATER_PARTS    := ci-r13 ci-r14 pin-order-fault
 CI_FUNCTION_PARTS := signoff-function model-test cases-check signoff-eco1-function signoff-1_3-function \
-                     mutant-proof-check whatif-fault port-compare port-compare-fault
+                     signoff-1_4-function mutant-proof-check whatif-fault port-compare port-compare-fault \
+                     port-compare-1_4 port-compare-1_4-fault
 CI_BENCH_PARTS    := power-gate power-gate-fault random-start
-CI_PARTS          := synth eco1-src r13-src $(CI_FLOW_PARTS) $(CI_R13_PARTS) $(CI_FUNCTION_PARTS) $(CI_BENCH_PARTS)
+CI_PARTS          := synth eco1-src r13-src r14-src $(CI_FLOW_PARTS) $(CI_LATER_PARTS) $(CI_FUNCTION_PARTS) \
+                     $(CI_BENCH_PARTS)
 
 ci_part = { start=$$(date +%s); $(MAKE) $(2) $(1) > $(CI_LOGS)/$(1).log 2>&1; part_status=$$?; \
 	printf '%-22s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$part_status | tee -a $(CI_TIMES); \
@@ -769,14 +778,15 @@ ci: $(MACRO_LIBS)
 	: > $(CI_TIMES)
 	@ci_start=$$(date +%s); status=0; \
 	$(call ci_part,synth,$(CI_FLOW_LANE)) && $(call ci_part,eco1-src,) && $(call ci_part,r13-src,) \
+	    && $(call ci_part,r14-src,) \
 	    || { cat $(CI_LOGS)/*.log; exit 1; }; \
 	( $(foreach part,$(CI_FLOW_PARTS),$(call ci_part,$(part),$(CI_FLOW_LANE)) && ) true ) & flow=$$!; \
-	( $(foreach part,$(CI_R13_PARTS),$(call ci_part,$(part),$(CI_R13_LANE)) && ) true ) & r13=$$!; \
+	( $(foreach part,$(CI_LATER_PARTS),$(call ci_part,$(part),$(CI_LATER_LANE)) && ) true ) & later=$$!; \
 	( failed=0; $(foreach part,$(CI_FUNCTION_PARTS),$(call ci_part,$(part),$(CI_FUNCTION_LANE)) || failed=1; ) \
 	  exit $$failed ) & functions=$$!; \
 	( failed=0; $(foreach part,$(CI_BENCH_PARTS),$(call ci_part,$(part),$(CI_BENCH_LANE)) || failed=1; ) \
 	  exit $$failed ) & benches=$$!; \
-	wait $$flow || status=1; wait $$r13 || status=1; wait $$functions || status=1; wait $$benches || status=1; \
+	wait $$flow || status=1; wait $$later || status=1; wait $$functions || status=1; wait $$benches || status=1; \
 	for part in $(CI_PARTS); do \
 	    echo "=== $$part"; cat $(CI_LOGS)/$$part.log 2>/dev/null || echo "$$part: not run"; \
 	done; \

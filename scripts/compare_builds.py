@@ -9,7 +9,7 @@ import fnmatch
 import pathlib
 import sys
 
-# Releases 1.2 and 1.3 run the same stages and write the same files.
+# Releases 1.2, 1.3 and 1.4 run the same stages and write the same files.
 RELEASE_STAGES = [
     ("synthesis", ["1_synth.v"]),
     ("port activity", ["power_test/workload_ports.vcd"]),
@@ -51,6 +51,7 @@ STAGES = {
     ],
     "cpich_meas_1_2": RELEASE_STAGES,
     "cpich_meas_1_3": RELEASE_STAGES,
+    "cpich_meas_1_4": RELEASE_STAGES,
     "power_gate": [
         ("base bench", ["base/*_ports.vcd"]),
         ("patched bench", ["patched/*_ports.vcd"]),
