@@ -527,3 +527,37 @@ S5     medium    A goal of 84.8 mW leaves about 1.3 mW for    Every candidate is
                  missed a cut of that size in five            the first routed run, with its counts,  ``cpich_meas_1_3``
                  attempts.                                    at most 93.3 mW, and is not loosened.
 =====  ========  ===========================================  ======================================  =====================
+
+12 Findings on release 1.4's plan
+=================================
+
+The plan of release 1.4 was reviewed before the first change. Each
+finding came with a failing case, and the table below names the run or
+check that covers it. The runs are in the record of release 1.4 in
+runs/.
+
+=====  ========  ===========================================  ======================================  =====================
+ID     Severity  Failing case                                 Fix                                     Covered by
+=====  ========  ===========================================  ======================================  =====================
+L1     high      Scaling only the lanes by 6/10 gave about    The account scales each unit by its     the account,
+                 54 mW and an idle ratio of 13.7%. With the   work per cycle, prices idle levers,     sections 3 to 5;
+                 estimator and the per-job units scaled too,  and sets an idle target with margin     the ratio checks of
+                 full load is about 49 mW and idle sits at    before the first routed run; full load  ``cpich_meas_1_4`` at
+                 the 15% bound.                               is never raised to meet the ratio.      three loads (run 48:
+                                                                                                      11.11% sign-off,
+                                                                                                      11.0% own)
+L2     medium    The only idle figure under the bound at      The first pass measures idle from       run 48's idle,
+                 740.7 ps came from release 1.2's flow,       release 1.3's flow, priced from run     5.96 mW against the
+                 while the pass starts from release 1.3's,    36's breakdown.                         account's 5.9 mW
+                 tuned at 666.6 ps.
+L3     low       Removing four lanes removes about 3,340      The account and the trial synthesis     own gated-share check
+                 gated flops while the ungated sequencing     count the share.                        on run 47's netlist
+                 stays, so the 90% share is not obvious.                                              (98.6%)
+L4     medium    A port-activity dump from the ten-lane       Release 1.4's settings read its own     the power_test rule
+                 runs gives the placer wrong toggle rates,    dump from its six-lane runs.            of release 1.4's
+                 since the records leave later.                                                       build (run 47), named
+                                                                                                      in its record
+L5     medium    A fourth flow and runs 65% longer can push   CI takes release 1.4's flow through     ``.ci/run`` times in
+                 CI past 30 minutes beside a sign-off.        detailed routing, with each part's      release 1.4's record,
+                                                              depth and time measured.                section 6
+=====  ========  ===========================================  ======================================  =====================

@@ -873,3 +873,181 @@ of the period than in release 1.1 (370 ps is 56% of 666.6 ps). The
 margins of the routed layout are those of release 1.2's flow: hold is
 repaired to 6 ps at FF, and setup to 5 ps at SS. The memories' timing
 keeps its typical-only model with the 10% derate of the constraints.
+
+14 Release 1.4
+==============
+
+14.1 Scope
+----------
+
+Release 1.4 is a six-lane derivative of release 1.1 for a lower-tier
+modem. It keeps release 1.1's function, register map, ports, pin names,
+pin edges and pin order, clocks and modes, with ``LANES`` set to 6 on an
+outline of its own, and the top takes it with a new LEF. PARAMS reads 6
+lanes and 86 sweeps, and the ID stays 4350_4D02. The configuration is
+``cpich_meas_1_4``, built in build/cpich_meas_1_4 from release 1.1's
+patched copy of the RTL with release 1.4's own patch on top
+(eco/rtl_1_4.patch), with its own constraints
+(constraints/cpich_meas_1_4_func.sdc and _shift.sdc), settings, floorplan
+and stage copies (flow/release_1_4/, taken from release 1.3's). Releases
+1.0 to 1.3 keep their flow inputs.
+
+14.2 Clocks
+-----------
+
+The clocks are release 1.1's, with ``lite_clk`` written in the
+constraints as exactly twice ``clk``, so every path between the two
+clocks is timed over one ``clk`` period. The port delays, drive and load
+keep release 1.1's values in ps and fF.
+
+==============  ===========  =============  ============================
+Clock           Period       Frequency      Uncertainty, setup and hold
+==============  ===========  =============  ============================
+``clk``         740.7 ps     1.35 GHz       22 ps, 8 ps
+``lite_clk``    1,481.4 ps   675 MHz        22 ps, 8 ps
+scan shift      5 ns         200 MHz        22 ps, 8 ps
+==============  ===========  =============  ============================
+
+14.3 RTL change
+---------------
+
+Release 1.4's patch makes three changes, given in the table below. The
+two levers come from release 1.4's account (runs, *Release 1.4 account,
+six lanes at 740.7 ps*, section 4), because at six lanes full load falls
+by a third while idle power stays where it was, and the idle ratio is the
+binding target. Neither lever moves an event at a port: the twelve bench
+runs on release 1.1's RTL with six lanes and on release 1.4's RTL give
+equal port dumps, event by event (``make port-compare-1_4``). The resets
+and capture_irq runs fail in both copies with the same verdict, because
+they assume a results stretch of 13 cycles or more, where six lanes give
+12, and they are listed as open.
+
+=====================  ===============================================  ===================
+Unit                   Change                                           Reason
+=====================  ===============================================  ===================
+package                ``LANES`` = 6, so 43 sweeps an antenna (86 a     the derivative
+                       job) and 258 slots an antenna, the last two
+                       empty
+``u_sample_buffer``    two registered bank selects per 32-bit slice,    idle power and the
+                       both low while no read is in flight, in place    start state's
+                       of one bank select loaded at each read; the      spread
+                       read data is zero between reads
+``u_ingress``          each of a word's first three beats is kept in    idle power
+                       a slot of its own until the word is written,
+                       in place of a shift at every beat; the words
+                       written are unchanged
+=====================  ===============================================  ===================
+
+The sweeper takes the read data only in the cycle after a read, when a
+select is high, so the zero between reads is never used.
+
+14.4 Outline
+------------
+
+The core is sized at 60% utilization from release 1.4's first synthesis
+(commit 0b814b9, ``LANES`` alone changed): 8,376 um2 of cells, 836 um2
+more once the 11,446 flops are scan flops (0.073 um2 each), and
+19,322 um2 of memories by their LEF outlines need a core of 47,556 um2.
+Twice as wide as tall, that is 154.20 um high, rounded up to 572 rows of
+0.27 um (154.44 um) and 5,720 sites of 0.054 um (308.88 um). The die adds
+a margin of 2.16 um on every side. The table below gives the outline,
+which is frozen with the RTL (section 14.8).
+
+============  ============  ============  =============
+Outline       Width         Height        Area
+============  ============  ============  =============
+core          308.88 um     154.44 um     47,703.4 um2
+die           313.20 um     158.76 um     49,723.6 um2
+============  ============  ============  =============
+
+14.5 Floorplan
+--------------
+
+The memories stand in one row along the south edge, as in release 1.0,
+since no core under 172 um stacks two 84 um macros. The floorplan script
+places each memory from the core's corners and the masters' sizes. The
+row takes the width given in the table below, and the logic band above
+it is the rest of the core's height.
+
+===============================================  ===========
+Part                                             Size
+===============================================  ===========
+six pairs of sample buffer macros, 16.72 um      236.93 um
+each, one 6.048 um pin channel a pair
+finger table and IIR state column, its channel   39.49 um
+and the results macro
+gap between the pairs and the column             32.46 um
+core width                                       308.88 um
+logic band above the row (154.44 - 84.00 um)     70.44 um
+soft keep-out along the row's top                4.32 um
+===============================================  ===========
+
+Every pin keeps release 1.1's layer, shape and edge and its place in the
+order along that edge (flow/release_1_4/pin_order.txt, written by ``make
+pin-order``). The pins of each edge are spread evenly over its stretch,
+on the layer's tracks, as the table below gives. West and east take the
+band above the memory row up to the corner keep-out of 4.32 um, and
+north takes the whole edge, with ``clk`` at its centre and the pins on
+either side of it filling that half.
+
+=================  =====  ==================  =========
+Edge               Pins   Stretch             Pitch
+=================  =====  ==================  =========
+west (samples)     84     87.24 to 154.44 um  0.800 um
+east (results)     83     87.24 to 154.44 um  0.810 um
+north, west half   2      4.32 to 156.59 um   76.13 um
+north, ``clk``     1      156.59 um           ..
+north, east half   122    156.59 to 308.88 um 1.248 um
+=================  =====  ==================  =========
+
+14.6 Scan chains
+----------------
+
+The block holds 11,470 flops. Chains 0 to 14 hold the 11,377 ``clk``
+flops, within one flop of each other at ceil(11,377 / 15) = 759, and
+chain 15 the 93 ``lite_clk`` flops. A chain of odd length inverts.
+
+========================================  ============  ========  ==========
+Chains                                    Clock         Flops     Polarity
+========================================  ============  ========  ==========
+0, 1, 3, 5, 7, 9, 11, 13                  ``clk``       758 each  true
+2, 4, 6, 8, 10, 12, 14                    ``clk``       759 each  inverting
+15                                        ``lite_clk``  93        inverting
+========================================  ============  ========  ==========
+
+A load takes 759 shift cycles, the longest chain.
+
+14.7 Sizes and margins
+----------------------
+
+The limits of release 1.4 are those of the specification at six lanes,
+with the full-load power goal and the idle design target set from the
+account (section 5 there) before the first routed run. The table below
+gives each figure that changed with its derivation.
+
+======================  ====================================  ================
+Figure                  Derivation                            Limit or target
+======================  ====================================  ================
+latency                 176 x 86 + 1,024 cycles               16,160 cycles
+full-load cell power    release 1.2's units at six lanes by   54.0 mW
+                        work per cycle (49.2 mW) plus a
+                        tenth; at most 60.0 mW
+idle cell power         13.0% of the predicted full load,     6.4 mW
+                        2 points under the 15% bound
+idle, quarter load      share of full load                    15%, 40%
+placed timing           5% of the period, before routing      -37.0 ps
+scan chains             ceil(11,377 / 15) on ``clk``          759 longest
+placed cells            twice the plan's 72,000               144,000
+======================  ====================================  ================
+
+The margins of the routed layout are those of release 1.3's flow: hold
+is repaired to 6 ps at FF, and setup to 5 ps at SS.
+
+14.8 RTL freeze
+---------------
+
+Release 1.4's RTL is frozen at commit ea69d4a, whose synthesis gives
+57,812 cells (57,797 as sign-off counts them), 11,470 flops and 27,803 um2 with the macros, with the
+outline of section 14.4 (core 308.88 x 154.44 um, die 313.20 x
+158.76 um, 49,723.6 um2). A later RTL change of release 1.4 needs a
+reason from a report, a review or a failing test.

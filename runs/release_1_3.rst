@@ -700,9 +700,12 @@ The following stays open or was not checked.
   the half period of 333.3 ps, as release 1.1's ran at 740 ps for 740.7.
   The bench is locked.
 * The port comparison's planted fault (``s_axis_tready`` rising one
-  cycle late after each reset) passes every run of the locked bench;
-  only the comparison catches it. It is listed for the next bench
-  release.
+  cycle late after each reset) passes every run of the locked bench, and
+  only the comparison catches it. The fault is within the specification
+  (section 4, resets), which lets every port accept transfers again
+  within 4 cycles of its clock after its reset, so no bench run can
+  fail on it. The port comparison is the check that holds a release's
+  port events to release 1.1's, cycle by cycle.
 * Hold at FF is +6.1 ps at sign-off, at the flow's repair margin of
   6 ps, and ``lite_clk`` against ``clk`` is 18.2 ps of 20 ps. A top's
   flat timing can read hold a few ps worse than the block alone.
