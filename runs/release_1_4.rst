@@ -185,7 +185,14 @@ Release 1.4's own mutant and coverage checks stop before they start,
 since each needs every bench run to pass. The configuration
 signoff/cpich_meas_1_4_draws.toml takes the same RTL with the other ten
 runs and stands in. Its draws are in the record *Mutant draws of
-release 1.4*. Its coverage check (``--only coverage``, 324 s) gave
+release 1.4*: the draw that a whole sign-off run makes (r14-s1, 28 of 30
+and 17 of 20) and the unseen seeds 11 (27 of 30, 19 of 20) and 12 (26 of
+30, at the bar, and 19 of 20), every one at or over both bars. Each of
+the 14 survivors has an answer there. Two of them (s1 98, s11 111) fail
+only the resets or capture_irq run, which the stand-in leaves out, and
+three are gaps of the whole bench (s11 7 and s12 19, values that no run
+reaches, and s12 29, seen at another start), listed for the next bench
+release. Its coverage check (``--only coverage``, 324 s) gave
 1,123 of 1,125 lines (99.8%) and 472 of 473 branches (99.8%), so the
 target of 100% is not met on ten runs. The two lines not reached mark a window
 access that a lite reset cuts while the engine holds the memory
@@ -310,6 +317,9 @@ The following stays open or was not checked.
   start. The stand-ins on ten runs leave the mark of a window access cut
   by a lite reset (2 lines, 1 branch) uncovered, and no draw runs the two
   runs.
+* Mutant survivors s11 7, s12 19 and s12 29 are gaps of the locked
+  bench, and seven survivors that change no port rest on reasoning (no
+  proof); r14-s12 meets the all-modules bar with no margin.
 * Full load is 53.65 mW against the goal of 54.0 mW, 0.35 mW of margin,
   and 4.5 mW over the account, all of it in the sweeper's row and read
   paths. Closure looks at the lanes' placement before any repair.
