@@ -107,6 +107,22 @@ one is release 1.1's ``scope_points.txt``, which the ECO scope check
 writes and which no layout target makes. Release 1.4's build in the
 clone equals run 47's, 42 of 42 files.
 
+Run 50: whole sign-off with the record
+--------------------------------------
+
+Commit 3efa162, with the gate-level and coverage rows in
+signoff/pending, ``signoff run signoff/cpich_meas_1_4.toml --record
+--out build/signoff-1_4-full`` on run 47's build, 1,621 s beside a CI
+run, exit 0::
+
+    SIGNOFF OPEN cpich_meas_1_4 (not signed off): 24 passed; open: bench,
+    coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+Every figure equals run 48's, and release 1.4's row of 18 figures went
+into runs/signoff.csv. Everything that is not passed is listed, and
+every listed item comes from the two bench runs.
+
 2 Figures
 =========
 
@@ -293,7 +309,31 @@ runs) and release 1.4's port comparison with its fault. Only ``make
 signoff`` runs release 1.4's GDS, views and their read-back, its own
 power, scan and SLVT checks, its whole sign-off with the IR, DRC, LVS,
 mutant and gate-level checks, and the sign-off power check of the three
-loads. CI's times are in section 8.
+loads.
+
+``.ci/run`` on commit 3efa162, in a clean clone with an empty HOME and
+an empty build folder, beside run 50's whole sign-off (the machine's load
+near 28 on 15 cores), passed 25 of 25 parts in 1,443 s, under 30 minutes
+with 6 minutes to spare. The table below gives the parts of each lane.
+
+=======================  =====  ============================  =====
+Part                     Time   Part                          Time
+=======================  =====  ============================  =====
+ci-flow                  448 s  signoff-function              624 s
+early                    249 s  signoff-eco1-function         48 s
+ci-eco                   352 s  signoff-1_3-function          92 s
+ci-r13                   912 s  signoff-1_4-function          40 s
+ci-r14                   514 s  port-compare, its fault       52 s, 57 s
+pin-order-fault          1 s    port-compare-1_4, its fault   64 s, 64 s
+power-gate               333 s  model-test, cases-check       10 s, 4 s
+power-gate-fault         327 s  mutant-proof-check            13 s
+random-start             315 s  whatif-fault                  1 s
+all                      1,443 s
+=======================  =====  ============================  =====
+
+The later releases' lane (``ci-r13``, ``ci-r14``, ``pin-order-fault``)
+is the longest at 1,427 s, so a further flow needs a lane of its own or
+a smaller one.
 
 7 RTL freeze
 ============
@@ -324,8 +364,6 @@ The following stays open or was not checked.
   and 4.5 mW over the account, all of it in the sweeper's row and read
   paths. Closure looks at the lanes' placement before any repair.
 * Hold is +5.6 ps at FF at sign-off, at the flow's margin.
-* The record row of release 1.4 is written by a whole sign-off run with
-  ``--record``.
 * The memory figures are estimates on the memories' typical-only model.
 * The die area joins the locked limits at the freeze, so the sign-off
   command does not yet hold release 1.4 to its outline; the project's

@@ -65,6 +65,7 @@ Run    Lanes    Flow     Stage         WNS      TNS    Hold    Overflow  DRC    
 47     6        ea69d4a  routing       +24.9    0      +6.5    0         0      10,624    65,823  release_1_4.rst
 48     6        ea69d4a  sign-off      +31.7    0      +5.6    0         0      10,623    65,823  release_1_4.rst
 49     10, 6    54916d9  rebuild       ..       ..     ..      0         0      ..        ..      release_1_4.rst
+50     6        3efa162  sign-off      +31.7    0      +5.6    0         0      10,623    65,823  release_1_4.rst
 =====  =======  =======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
 
 Run 1 is before the row-read selects were copied per slice. Runs 3 to 6
