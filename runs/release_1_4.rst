@@ -103,8 +103,9 @@ gds views``, ``make eco1-layout``, ``make r12-layout`` and ``make
 r13-layout`` at 8 threads (1,626 s), then ``make r14-layout``.
 ``scripts/compare_builds.py`` against run 45's build gave 157 of 158
 stage files equal, GDS and views included, and 0 differing. The missing
-one is release 1.1's ``scope_points.txt``, which the ECO scope check
-writes and which no layout target makes. Release 1.4's build in the
+one was release 1.1's ``scope_points.txt``, which the ECO scope check
+writes and no layout target makes. ``make eco1-scope`` in the clone then
+wrote it, and the comparison gave 158 of 158 equal. Release 1.4's build in the
 clone equals run 47's, 42 of 42 files.
 
 Run 50: whole sign-off with the record
