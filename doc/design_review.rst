@@ -547,9 +547,9 @@ L1     high      Scaling only the lanes by 6/10 gave about    The account scales
                                                                                                       11.11% sign-off,
                                                                                                       11.0% own)
 L2     medium    The only idle figure under the bound at      The first pass measures idle from       run 48's idle,
-                 740.7 ps came from release 1.2's flow,       release 1.3's flow, priced from run     5.96 mW against the
-                 while the pass starts from release 1.3's,    36's breakdown.                         account's 5.9 mW
-                 tuned at 666.6 ps.
+                 740.7 ps came from release 1.2's flow,       release 1.3's flow, priced from         5.96 mW against the
+                 while the pass starts from release 1.3's,    release 1.2's breakdown (run 45, the    account's 5.9 mW
+                 tuned at 666.6 ps.                           layout of run 36).
 L3     low       Removing four lanes removes about 3,340      The account and the trial synthesis     own gated-share check
                  gated flops while the ungated sequencing     count the share.                        on run 47's netlist
                  stays, so the 90% share is not obvious.                                              (98.6%)
