@@ -7,7 +7,8 @@
 # because the resets and capture_irq runs fail at six lanes without a mutant
 # (signoff/pending). This configuration draws from the same RTL with the
 # other ten runs, and stands in for that check until the bench is released
-# again. Its design file differs from release 1.4's by those two runs alone.
+# again. Its design file is release 1.4's without those two runs, written
+# by make draws-design and checked by make cases-check.
 include = "signoff/cpich_meas_1_4.limits.toml"
 name = "cpich_meas_1_4_draws"
 design = "design_1_4_draws.json"
