@@ -129,10 +129,12 @@ RTL_READY := $(R13_SRC)/applied
 endif
 
 # Release 1.4 reads its own settings, outline and constraints, and runs its
-# own copy of every stage script and of each script that reads them.
+# own copy of every stage script and of each script that reads them. Its
+# settings and tree stage source release 1.2's repair settings and scan
+# order, which stand in its stamps beside its own files.
 R14_FLOW := flow/release_1_4
 ifdef R14_BUILD
-SETUP    += $(R14_FLOW)/setup.tcl $(R14_FLOW)/settings.tcl
+SETUP    += $(R14_FLOW)/setup.tcl $(R14_FLOW)/settings.tcl $(R12_FLOW)/settings.tcl $(R12_FLOW)/scan_order.tcl
 PNR_RUN  := $(PNR_RUN_1_4)
 PNR_TOOL_FILES   := $(PNR_TOOL_FILES_1_4)
 SYNTH_RUN        := $(SYNTH_RUN_1_4)

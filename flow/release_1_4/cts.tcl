@@ -150,7 +150,7 @@ clock_report [file join $report_dir 4_cts_tree.txt]
 #------------------------------------------------------------------------------
 # Scan order
 #------------------------------------------------------------------------------
-source [file join $release_dir scan_order.tcl]
+source [file join $flow_dir release_1_2 scan_order.tcl]
 
 
 #------------------------------------------------------------------------------

@@ -21,21 +21,8 @@ set core_height          154.44
 set pin_depth            0.084
 
 #------------------------------------------------------------------------------
-# Clock trees
+# Clock trees and repair margins
 #------------------------------------------------------------------------------
-# Scan chains are put in order by clock arrival after the tree, in windows
-# of this width along each chain.
-set scan_order_window 20.0
-
-# The kit's delay cells pad hold, in place of chains of small buffers.
-set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-                      HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-
-#------------------------------------------------------------------------------
-# Repair margins
-#------------------------------------------------------------------------------
-# A shift path between flops of one clock net meets hold by about 9 ps at
-# the fast corner. The released margins of 15 and 10 ps padded thousands of
-# them; the routed repair still aims at 5 ps.
-set cts_hold_margin       6
-set route_hold_margin     6
+# Release 1.2's scan order window, hold delay cells and margins, as
+# release 1.3 takes them
+source [file join $flow_dir release_1_2 settings.tcl]
