@@ -335,7 +335,9 @@ all                      1,443 s
 A second ``.ci/run``, on commit 1f1fa38 (the last change to the make
 file, adding the draw design file's check to ``cases-check``) alone in
 a clean clone, passed 25 of 25 parts in 1,023 s (``ci-r13`` 612 s,
-``ci-r14`` 401 s).
+``ci-r14`` 401 s). A third, on commit dab433a after release 1.4 took
+release 1.2's scan order and repair settings in place of its copies,
+passed 25 of 25 alone in 911 s (``ci-r14`` 350 s).
 
 The later releases' lane (``ci-r13``, ``ci-r14``, ``pin-order-fault``)
 is the longest at 1,427 s, so a further flow needs a lane of its own or
