@@ -1,5 +1,4 @@
 # cpich_meas_1_4: limits of the six-lane derivative, from the specification
-# the outline joins these as a goal at the derivative's RTL freeze
 kind = "block"
 kit = "asap7"
 # ceiling: twice the planned 72,000 placed cells at six lanes
@@ -67,3 +66,8 @@ load_ff = 5.0
 figure = "latency_slack_cycles"
 value = "176 * bench_sweeps + 1024 - bench_max_latency_cycles"
 min = 0
+
+# outline fixed at RTL freeze: core 308.88 x 154.44 um at 60% utilization, die 313.20 x 158.76 um
+[[goal]]
+figure = "die_area_um2"
+max = 49724
