@@ -45,9 +45,11 @@ CELL_MODELS    := $(FINAL_DIR)/cells.v
 # Models of kit cells in the testbench give way to the generated ones.
 NETLIST_MODELS = $(filter-out %_ASAP7_75t_L.sv %_ASAP7_75t_R.sv %_ASAP7_75t_SL.sv,$(BENCH_MODELS))
 
-FINAL_RUN = LAYOUT_DEF=$(LAYOUT_DEF) NETLIST=$(FINAL_NETLIST) PARASITICS=$(FINAL_SPEF) \
-            $(CHECK_PNR) scripts/final_netlist.tcl
-$(CHECK_STAMPS)/final_netlist: $(LAYOUT_DEF) scripts/final_netlist.tcl $(SETUP) FORCE
+# A placed layout takes a script of its own, without extraction.
+FINAL_TCL ?= scripts/final_netlist.tcl
+FINAL_RUN  = LAYOUT_DEF=$(LAYOUT_DEF) NETLIST=$(FINAL_NETLIST) PARASITICS=$(FINAL_SPEF) \
+             $(CHECK_PNR) $(FINAL_TCL)
+$(CHECK_STAMPS)/final_netlist: $(LAYOUT_DEF) $(FINAL_TCL) $(SETUP) FORCE
 	+$(call write_stamp,$(FINAL_RUN))
 
 $(FINAL_NETLIST) $(FINAL_SPEF) &: $(CHECK_STAMPS)/final_netlist
