@@ -156,7 +156,7 @@ MEMORY_PATHS_TCL := $(call stage_script,memory_paths)
 READBACK_LIBERTY_TCL := $(call stage_script,readback_liberty)
 POWER_TCL     := $(if $(R14_BUILD),$(R14_FLOW)/power.tcl,$(if $(R13_BUILD),$(R13_FLOW)/power.tcl,scripts/power.tcl))
 FLOORPLAN_PINS := $(if $(R12_BUILD)$(R13_BUILD),$(R12_FLOW)/pins.tcl)$(if $(R14_BUILD),$(R14_FLOW)/pins.tcl \
-                  $(R14_FLOW)/pin_order.txt)
+                  $(R14_FLOW)/pin_order.txt $(R14_FLOW)/unit_regions.tcl)
 SDC    := constraints/$(SDC_NAME)_func.sdc constraints/$(SDC_NAME)_shift.sdc
 
 # Bench, model and the project's own checks
@@ -1175,6 +1175,17 @@ r14-route: $(R14_SRC)/applied
 
 r14-layout: $(R14_SRC)/applied
 	$(MAKE) BUILD_DIR=$(R14_DIR) gds views
+
+# Power by unit of the placed layout at full load, from the workload run on
+# its netlist. The clocks are ideal, so the tree's power is left out.
+R14_PLACE_DEF    ?= $(R14_DIR)/3_place.def
+R14_PLACE_CHECKS ?= $(R14_DIR)/place_checks
+.PHONY: r14-place-power
+r14-place-power: $(R14_SRC)/applied
+	$(MAKE) BUILD_DIR=$(R14_DIR) CHECKS_DIR=$(R14_PLACE_CHECKS) LAYOUT_DEF=$(R14_PLACE_DEF) \
+	    FINAL_TCL=$(R14_FLOW)/place_netlist.tcl POWER_TCL=$(R14_FLOW)/power_place.tcl \
+	    BREAKDOWN_RUN=workload power_breakdown
+	cat $(R14_PLACE_CHECKS)/power/workload_breakdown.rst
 
 # Every own check on release 1.4's layout. A failing one does not hide the
 # ones after it.

@@ -125,6 +125,13 @@ source [file join $flow_dir scan_swap.tcl]
 source [file join $flow_dir pdn.tcl]
 
 #------------------------------------------------------------------------------
+# Units along the data flow
+#------------------------------------------------------------------------------
+# The regions are drawn after the scan swap, so that they count the scan
+# flops' area.
+source [file join $release_dir unit_regions.tcl]
+
+#------------------------------------------------------------------------------
 # Results
 #------------------------------------------------------------------------------
 report_design_area

@@ -32,6 +32,13 @@ source [file join $flow_dir scan_stitch.tcl]
 global_placement -incremental -timing_driven -routability_driven \
     -density $place_density -random_seed $place_seed -keep_resize_below_overflow 0
 
+# The unit regions guide global placement only. They are dropped before
+# the repairs, because a new buffer joins no group and would be legalised
+# out of every region, far from its net.
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
 # scan_en is let free while ports and nets are repaired, so that its port
 # gets a buffer and the enable a tree to every flop and gate. It is held at
 # 0 again for the setup repair, as the enable is static in functional mode.
