@@ -105,24 +105,25 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
     set name [$inst getName]
-    if {[dict exists $cell_unit $name]} {
-        set unit [dict get $cell_unit $name]
-        if {[lsearch -glob $regional $unit] < 0 && ![string match {g_lane*} $unit]} {
-            set free_area [expr {$free_area + [cell_area [list $inst]]}]
-        }
-    } else {
+    if {![dict exists $cell_unit $name] || ![string match {g_lane*} [dict get $cell_unit $name]]
+        && [lsearch -exact $regional [dict get $cell_unit $name]] < 0} {
         set free_area [expr {$free_area + [cell_area [list $inst]]}]
     }
 }
 set region_top [expr {$core_top - $free_area / ($core_width * $edge_region_fill)}]
-puts [format "regions: free cells %.1f um2, strip from %.3f um" $free_area $region_top]
 set band_height [expr {$region_top - $band_low}]
 
-# Ingress and egress stand on their pins, each as wide as its cells need
-# at the edge fill.
-set ingress_width [expr {[cell_area [unit_cells u_ingress]] / ($band_height * $edge_region_fill)}]
+# The ingress stands on the west pins over the first pair, which it
+# writes first. A strip as narrow as its cells need put every ingress
+# register on the tree's farthest sinks, whose clock lags the input ports'
+# reference at FF, and each sample input then carried hold delay cells
+# that took its setup slack at SS. The egress stands on the east pins,
+# as wide as its cells need at the edge fill.
+set first_pair    [list [dict get $buffer_macros 0] [dict get $buffer_macros 6]]
+set ingress_right [tcl::mathfunc::max {*}[lmap inst $first_pair {
+    ord::dbu_to_microns [[$inst getBBox] xMax]
+}]]
 set egress_width  [expr {[cell_area [unit_cells u_egress]] / ($band_height * $edge_region_fill)}]
-set ingress_right [expr {$core_left + $ingress_width}]
 set egress_left   [expr {$core_right - $egress_width}]
 
 # The lanes, the sweeper that feeds them and the sample buffer's own logic
