@@ -96,21 +96,14 @@ proc unit_region {name patterns boxes} {
 set band_low    $macro_top
 set band_height [expr {$core_top - $band_low}]
 
-# Cells of no region (the AXI4-Lite registers under their north pins, the
-# resets and the top's own logic) take a strip along the north edge, as
-# deep as they need at the edge fill.
-set regional {u_ingress g_lane* u_sweeper u_sample_buffer u_estimator u_cell_filter u_egress}
-set free_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
-    set name [$inst getName]
-    if {![dict exists $cell_unit $name] || ![string match {g_lane*} [dict get $cell_unit $name]]
-        && [lsearch -exact $regional [dict get $cell_unit $name]] < 0} {
-        set free_area [expr {$free_area + [cell_area [list $inst]]}]
-    }
-}
-set region_top [expr {$core_top - $free_area / ($core_width * $edge_region_fill)}]
+# The AXI4-Lite registers take a strip along the north edge east of clk,
+# under their pins, as deep as they need at the edge fill. Left free, they
+# spread to the north-west corner, the tree's latest sinks at FF, and one
+# of them headed a scan chain behind four hold delay cells.
+set clock_pin  [[[$block findBTerm clk] getBPins] getBBox]
+set strip_left [ord::dbu_to_microns [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]]
+set lite_area  [cell_area [unit_cells u_lite_regs]]
+set region_top [expr {$core_top - $lite_area / (($core_right - $strip_left) * $edge_region_fill)}]
 set band_height [expr {$region_top - $band_low}]
 
 # The ingress stands on the west pins over the first pair, which it
@@ -130,11 +123,14 @@ set egress_left   [expr {$core_right - $egress_width}]
 # share the band over the buffer's pairs. The estimator and the cell
 # filter fill the gap and the band over the memory column.
 unit_region ingress_region {u_ingress} \
-    [list [list $core_left $band_low $ingress_right $region_top]]
+    [list [list $core_left $band_low $ingress_right $core_top]]
 unit_region lane_region {g_lane* u_sweeper u_sample_buffer} \
-    [list [list $ingress_right $band_low $bank_right $region_top]]
+    [list [list $ingress_right $band_low $strip_left $core_top] \
+          [list $strip_left $band_low $bank_right $region_top]]
 unit_region result_region {u_estimator u_cell_filter} \
     [list [list [expr {$bank_right + $macro_halo_x}] $core_bottom [expr {$column_x - $macro_halo_x}] $band_low] \
           [list $bank_right $band_low $egress_left $region_top]]
 unit_region egress_region {u_egress} \
     [list [list $egress_left $band_low $core_right $region_top]]
+unit_region lite_region {u_lite_regs} \
+    [list [list $strip_left $region_top $core_right $core_top]]
