@@ -14,8 +14,8 @@
 set core_width           308.88
 set core_height          154.44
 
-# The ingress and egress regions on the west and east pins are as wide as
-# their cells need at this fill.
+# The egress and AXI4-Lite regions are as large as their cells need at
+# this fill.
 set edge_region_fill     0.40
 
 #------------------------------------------------------------------------------

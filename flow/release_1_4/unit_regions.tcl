@@ -93,8 +93,7 @@ proc unit_region {name patterns boxes} {
     foreach box $boxes { puts [format "regions: %-14s box %.3f %.3f %.3f %.3f" $name {*}$box] }
 }
 
-set band_low    $macro_top
-set band_height [expr {$core_top - $band_low}]
+set band_low $macro_top
 
 # The AXI4-Lite registers take a strip along the north edge east of clk,
 # under their pins, as deep as they need at the edge fill. Left free, they
