@@ -534,7 +534,8 @@ S5     medium    A goal of 84.8 mW leaves about 1.3 mW for    Every candidate is
 The plan of release 1.4 was reviewed before the first change. Each
 finding came with a failing case, and the table below names the run or
 check that covers it. The runs are in the record of release 1.4 in
-runs/.
+runs/. Finding L6 comes from run 47's power breakdown by unit, after the
+first pass.
 
 =====  ========  ===========================================  ======================================  =====================
 ID     Severity  Failing case                                 Fix                                     Covered by
@@ -560,4 +561,11 @@ L4     medium    A port-activity dump from the ten-lane       Release 1.4's sett
 L5     medium    A fourth flow and runs 65% longer can push   CI takes release 1.4's flow through     ``.ci/run`` times in
                  CI past 30 minutes beside a sign-off.        detailed routing, with each part's      release 1.4's record,
                                                               depth and time measured.                section 6
+L6     high      Run 47's sweeper drew 14.79 mW against the   Each unit keeps a region along the      ``make
+                 account's 10.02 mW: unguided, the lanes      data flow during global placement,      r14-place-power`` on
+                 spread east and down the gap, and the row    from the outline, the memories' edges   runs 47 and 51 to 53;
+                 registers followed them to x = 194.9 um.     and ``clk`` (specification, section     the own power check
+                                                              14.5).                                  at three loads (run
+                                                                                                      54, 49.91 mW at full
+                                                                                                      load)
 =====  ========  ===========================================  ======================================  =====================

@@ -982,6 +982,56 @@ logic band above the row (154.44 - 84.00 um)     70.44 um
 soft keep-out along the row's top                4.32 um
 ===============================================  ===========
 
+The floorplan check holds each pair back to back and the column on the
+results memory's pin channel, so the gap can stand only west of the
+pairs or between the pairs and the column. It stands between the pairs
+and the column, on the data flow's way from the lanes to the results
+memory and the IIR state. Its rows (about 2,200 um2 within the macro
+halos) hold the estimator, next to the memories that it and the cell
+filter write, and the lanes keep the band over the pairs. West of the
+pairs it would sit under the ingress, whose cells take 310 um2.
+
+Global placement keeps each unit in a region that follows the data flow
+from the west pins to the east pins. Every edge of a region is taken
+from the core, from the placed edges of the memories (found by name in
+the database) or from the ``clk`` pin, and the regions of the egress and
+of the AXI4-Lite registers are as large as their cells need at a fill of
+40%. The regions are inclusive, so other cells may stand in them, and
+they are dropped after global placement, so that every repair and clock
+buffer stands where its net needs it. A cell with a flat name from
+synthesis belongs to the unit of the nearest named register or memory
+that it drives, as in the power breakdown. The table below gives the
+regions of run 53.
+
+=============  =======================================  ====================  ===================
+Region         Units                                    x                     y
+=============  =======================================  ====================  ===================
+ingress        ``u_ingress``                            core edge to the      band to the core
+                                                        first pair's east     top
+                                                        edge, 2.16 to
+                                                        41.65 um
+lanes          ``g_lane[*]``, ``u_sweeper``,            first pair's east     band to the core
+               ``u_sample_buffer``                      edge to ``clk``,      top, and to
+                                                        and on to the last    149.69 um east of
+                                                        pair's east edge,     ``clk``
+                                                        239.09 um
+results        ``u_estimator``, ``u_cell_filter``       the gap within the    core edge to the
+                                                        halos, 242.33 to      row's top, 86.16 um
+                                                        268.31 um, and the
+                                                        band from 239.09 to   band to 149.69 um
+                                                        303.37 um
+egress         ``u_egress``                             303.37 um to the      band to 149.69 um
+                                                        core edge
+AXI4-Lite      ``u_lite_regs``                          ``clk`` (156.59 um)   149.69 um to the
+                                                        to the core edge      core top
+=============  =======================================  ====================  ===================
+
+The band starts at the row's top (86.16 um). The ingress takes the whole
+band over the first pair, which leaves most of it empty: narrowed to
+its cells' need, it put every ingress register on the west edge, whose
+clock lags the input ports' reference at FF, and the sample inputs took
+hold delay cells that cost their setup slack (run 51).
+
 Every pin keeps release 1.1's layer, shape and edge and its place in the
 order along that edge (flow/release_1_4/pin_order.txt, written by ``make
 pin-order``). The pins of each edge are spread evenly over its stretch,

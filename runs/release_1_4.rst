@@ -13,8 +13,9 @@ settings, floorplan and stage copies, at 740.7 ps (specification,
 section 14). The account came first (*Release 1.4 account, six lanes at
 740.7 ps*), and the full-load goal of 54.0 mW and the idle design target
 of 6.4 mW were set from it before the first routed run. This record
-covers the first full pass and the RTL freeze. Closure to SIGNOFF PASS,
-the views and the release follow.
+covers the first full pass, the RTL freeze and the floorplan by data
+flow (section 8). Closure to SIGNOFF PASS, the views and the release
+follow.
 
 Slack is the flow's own unless named, setup at SS and hold at FF, in
 ps. Cells are placed standard cells without taps and fill, as the stage
@@ -258,44 +259,49 @@ hold is the same AXI4-Lite input as in functional mode.
 5 Placement by unit
 ===================
 
-The placement picture (doc/placement_1_4.png) was drawn from run 47's
+The placement picture (doc/placement_1_4.png) is drawn from run 54's
 final DEF and netlist by ``make BUILD_DIR=build/cpich_meas_1_4
-placement-picture PLACEMENT_TITLE='cpich_meas release 1.4, run 47'``,
+placement-picture PLACEMENT_TITLE='cpich_meas release 1.4, run 54'``,
 with each lane in a colour of its own, and the routed picture
 (doc/layout_1_4.png) by ``make BUILD_DIR=build/cpich_meas_1_4
-picture``. The table below gives the placed cells of each unit, its
-memories and the mean position of each lane's registers.
+picture``. Run 47's pictures were drawn the same way. The table below
+gives the placed cells of each unit, its memories and the mean position
+of each lane's registers, in run 47 and in run 54.
 
-=====================  =======  ========  ====================
-Unit                   Cells    Memories  Registers at (x, y)
-=====================  =======  ========  ====================
-g_lane[0]              6,062    0         (221.9, 117.1) um
-g_lane[1]              5,794    0         (226.8, 84.1) um
-g_lane[2]              5,937    0         (144.0, 127.0) um
-g_lane[3]              5,553    0         (203.1, 141.9) um
-g_lane[4]              5,441    0         (163.8, 141.8) um
-g_lane[5]              5,486    0         (135.0, 110.7) um
-u_sweeper              8,376    1         ..
-u_estimator            7,608    1         ..
-u_cell_filter          7,134    1         ..
-u_ingress              2,282    0         ..
-u_sample_buffer        2,146    12        ..
-u_egress               1,082    0         ..
-u_lite_regs            2,842    0         ..
-resets                 8        0         ..
-clock tree, shared     72       0         ..
-total                  65,823   15
-=====================  =======  ========  ====================
+=====================  =======  =======  ========  ==============  ==============
+Unit                   Run 47   Run 54   Memories  Registers,      Registers,
+                                                   run 47 (um)     run 54 (um)
+=====================  =======  =======  ========  ==============  ==============
+g_lane[0]              6,062    5,967    0         (221.9, 117.1)  (192.5, 100.7)
+g_lane[1]              5,794    5,722    0         (226.8, 84.1)   (127.4, 142.5)
+g_lane[2]              5,937    6,172    0         (144.0, 127.0)  (80.3, 111.1)
+g_lane[3]              5,553    5,636    0         (203.1, 141.9)  (99.3, 136.9)
+g_lane[4]              5,441    5,457    0         (163.8, 141.8)  (197.2, 122.4)
+g_lane[5]              5,486    5,459    0         (135.0, 110.7)  (174.8, 138.6)
+u_sweeper              8,376    7,060    1         ..              ..
+u_estimator            7,608    7,694    1         ..              ..
+u_cell_filter          7,134    7,249    1         ..              ..
+u_ingress              2,282    2,108    0         ..              ..
+u_sample_buffer        2,146    2,499    12        ..              ..
+u_egress               1,082    1,105    0         ..              ..
+u_lite_regs            2,842    2,969    0         ..              ..
+resets                 8        7        0         ..              ..
+clock tree, shared     72       63       0         ..              ..
+total                  65,823   65,167   15
+=====================  =======  =======  ========  ==============  ==============
 
-The lanes fill the middle of the band, lanes 2 and 5 to the west, lane 4
-in the middle and lanes 0 and 3 to the east, and lane 1 runs down into
-the gap between the sample buffer's sixth pair (macros 5 and 11) and the column of the
-finger table and the IIR state. The estimator lies at the west end of
-the band over the first pairs, with the ingress below it on the west
-pins, and the cell filter at the east end beside the results memory and
-the east pins. The sweeper's cells run in strands along the top of the
-memory row, on the read path, and through the lanes, which are the row
-trees.
+In run 47 the lanes filled the middle of the band, and lane 1 ran down
+into the gap between the sample buffer's sixth pair (macros 5 and 11)
+and the column of the finger table and the IIR state. The estimator lay
+at the west end of the band over the first pairs, with the ingress
+below it on the west pins, and the cell filter at the east end beside
+the results memory and the east pins. In run 54 the six lanes lie in
+one band over the pairs from x = 41.6 to 239.1 um, lanes 2 and 3 to the
+west, 1 and 5 in the middle and 0 and 4 to the east, around the
+sweeper's row registers at a mean of (116.3, 108.1) um. The ingress
+stands on the west pins over the first pair, the estimator fills the
+gap, the cell filter the band over the column, the egress a strip on
+the east pins and the AXI4-Lite registers a strip under their pins.
 
 6 Continuous integration
 ========================
@@ -353,7 +359,218 @@ synthesis gave 57,812 cells (57,797 as sign-off counts them), 11,470 flops and 2
 later RTL change of release 1.4 needs a reason from a report, a review
 or a failing test.
 
-8 Open and not checked
+8 Floorplan by data flow
+========================
+
+Run 47 left the units where global placement put them, and the sweeper
+drew 4.8 mW more than the account. Runs 51 to 53 keep each unit in a
+region along the data flow during global placement (specification,
+section 14.5), and each was judged on its placement before it was
+routed, by the full-load power of each unit, the placed timing at SS and
+the congestion report of the placement. The placed power comes from
+``make r14-place-power``: the workload test runs in the simulator on the
+netlist written from the placed layout, and the power analysis
+(flow/release_1_4/power_place.tcl) takes placement parasitics and ideal
+clocks, so the clock tree's own power is left out. Run 47's placement,
+measured the same way, is the baseline. Each run's commit holds its
+scripts, and its stage files are kept in a folder of their own in the
+build.
+
+Run 51: regions sized by their cells (commit 2063eee)
+-----------------------------------------------------
+
+The ingress and the egress took strips on their pins as wide as their
+cells need at a fill of 40%, the lanes, the sweeper and the sample
+buffer's logic the band over the pairs, and the estimator and the cell
+filter the gap and the band over the column. A first try whose regions
+covered the whole band stopped at once, since the cells of no region
+had only the macro halos left::
+
+    [ERROR GPL-0301] Utilization 137.299 % exceeds 100% in region top-level.
+
+A strip along the north edge, as deep as those cells need, gave them
+room. The regions are dropped after the timing-driven global placement,
+since a repair buffer joins no group and would be legalised out of every
+region. The sweeper fell from 11.33 to 7.77 mW placed and the overflow
+from 1,747 to 502 tracks. Routed, the setup slack was +0.6 ps, and the
+repair stage brought it to +6.1 ps. The worst paths were all sample
+inputs into the ingress::
+
+    370.0  648.7 v input external delay
+     26.5  676.2 v input25973/Y (HB1xp67_ASAP7_75t_L)
+    106.0  782.2 v hold33486/Y (HB4xp67_ASAP7_75t_R)
+     80.5  862.7 v hold38052/Y (HB3xp67_ASAP7_75t_R)
+     35.2  897.9 v hold38443/Y (HB1xp67_ASAP7_75t_R)
+     35.1  933.0 v hold38920/Y (HB1xp67_ASAP7_75t_R)
+                   9.3   slack (MET)
+
+Every ingress register stood on the west edge (mean x = 8.1 um), where
+the tree's branch is latest at FF: 183.5 ps at ``u_ingress.data_q[2]``
+against the input ports' reference of 160.0 ps. The hold repair padded
+each of the 72 sample inputs, the routed layout held 1,785 hold cells
+against run 47's 1,394, and ``s_axis_tdata[2]`` kept 69.4 ps of hold
+slack at FF that cost its setup at SS. The fix gives the ingress the
+whole band over the first pair.
+
+Run 52: ingress over the first pair (commit 05e5b6f)
+----------------------------------------------------
+
+The ingress registers moved to a mean x of 28.7 um, and no sample input
+stayed among the worst paths. Routed, the setup slack was +13.6 ps on
+one path only, ``scan_in[0]`` to the head of chain 0,
+``u_lite_regs.table_stage[13]``,  behind four hold cells (250 ps at SS,
+59.9 ps of hold slack at FF). Every other path had +25.3 ps or more. That
+register stood at (2.27, 153.90) um, in the north-west corner of the
+strip, and 173 of the 708 AXI4-Lite registers stood west of x = 150 um,
+far from their pins east of ``clk``. At idle the AXI4-Lite registers
+drew 0.54 mW against run 47's 0.30 mW, most of it in their clock
+branches. The fix gives the AXI4-Lite registers a region of their own
+under their pins, east of ``clk``, and the lanes' band reaches the north
+edge west of it.
+
+Run 53: AXI4-Lite registers under their pins (commit 17ea88d)
+-------------------------------------------------------------
+
+Run 53 met every target and is the committed floorplan. The table below
+gives the placed power of each unit at full load in mW, from ``make
+r14-place-power``.
+
+====================  ======  ======  ======  ======
+Unit                  Run 47  Run 51  Run 52  Run 53
+====================  ======  ======  ======  ======
+``g_lane[*]``         29.30   29.59   29.16   29.24
+``u_sweeper``         11.33   7.77    7.51    7.60
+``u_estimator``       1.60    1.62    1.63    1.63
+``u_cell_filter``     0.84    0.83    0.83    0.83
+``u_ingress``         0.39    0.35    0.37    0.36
+``u_sample_buffer``   0.37    0.41    0.40    0.37
+``u_lite_regs``       0.17    0.22    0.27    0.17
+``u_egress``          0.08    0.08    0.08    0.08
+total                 44.08   40.86   40.25   40.29
+====================  ======  ======  ======  ======
+
+The table below gives the placed figures of each run: timing at SS,
+the global router's overflow and the entries of the congestion report
+(reports/3_place_congestion.rpt), each from the placement stage.
+
+=========================  =========  =========  =========  =========
+Figure                     Run 47     Run 51     Run 52     Run 53
+=========================  =========  =========  =========  =========
+setup WNS, TNS             +22.5, 0   +3.9, 0    +18.5, 0   +17.9, 0
+after repair_design        -1,293.9   -427.6     -348.4     -336.9
+overflow, tracks           1,747      502        747        495
+congestion entries         1,430      427        601        428
+die above 100%             2.9%       2.2%       2.8%       2.5%
+wire length                1.036 m    1.101 m    1.082 m    1.023 m
+cells, buffers             62,946,    62,499,    62,557,    61,458,
+                           3,411      3,209      3,211      2,836
+SLVT cells                 11.4%      6.0%       9.1%       6.3%
+=========================  =========  =========  =========  =========
+
+The placed slack of run 53 is 4.6 ps under run 47's. Both are the end of
+the placement's setup repair, which stops once every path meets: run 47
+started it from -1,293.9 ps on the sweeper's rows and ended with more
+SLVT cells and more slack, run 53 from -336.9 ps. Its worst placed path
+is a lane's chip accumulate (``g_lane[0].u_lane.quad_q[0][2][10]``), the
+path class that release 1.1 closed on. Both congestion maps keep the
+hot line along the top of the memory row, where the read and write data
+leave the pin channels. Run 47's worst spot was at the east end of the
+pairs, where lane 1 ran down the gap, and run 53's is over the fourth
+pair, in the lanes' band.
+
+The table below sets run 53's routed figures beside run 47's. The power
+figures are the project's own, from ``make r14-checks`` in run 54.
+
+===================================  ================  ================
+Figure                               Run 47            Run 53
+===================================  ================  ================
+setup, hold                          +24.9, +6.5 ps    +28.3, +9.3 ps
+overflow, router markers, unrouted   0, 0, 0           0, 0, 0
+full-load cell power                 54.57 mW          49.91 mW
+quarter-load cell power, ratio       18.70 mW, 34.3%   17.45 mW, 35.0%
+idle cell power, ratio               6.01 mW, 11.0%    5.90 mW, 11.8%
+SLVT cells, flops behind gates       16.2%, 98.6%      10.9%, 98.6%
+placed standard cells                65,823            65,167
+standard-cell area                   10,624 um2        10,510 um2
+===================================  ================  ================
+
+The table below gives the routed power of each unit from the project's
+power runs, in mW.
+
+====================  ============  ============  ============  ============
+Unit                  Full, run 47  Full, run 53  Idle, run 47  Idle, run 53
+====================  ============  ============  ============  ============
+``g_lane[*]``         33.34         33.38         0.18          0.13
+``u_sweeper``         14.79         9.93          0.66          0.47
+``u_estimator``       2.33          2.33          0.08          0.08
+``u_cell_filter``     1.43          1.49          0.08          0.12
+clock tree, shared    0.93          0.82          0.93          0.82
+``u_ingress``         0.46          0.43          2.26          2.11
+``u_sample_buffer``   0.77          0.81          1.37          1.51
+``u_lite_regs``       0.34          0.48          0.30          0.44
+``u_egress``          0.17          0.24          0.15          0.21
+total                 54.57         49.91         6.01          5.90
+====================  ============  ============  ============  ============
+
+The sweeper's 4.86 mW saving is the whole gain, and the sweeper now
+draws less than the account's 10.02 mW. Its row registers stand at a
+mean of (116.3, 108.1) um, at the middle of the pairs, against
+(196.7, 95.2) um in run 47, and the six lanes lie around them over the
+pairs. The AXI4-Lite registers and the egress draw a little more in
+their long strips, mostly in their clock branches.
+
+Run 54: the committed floorplan from an empty build
+---------------------------------------------------
+
+``make r14-layout`` in an empty build folder at commit 17ea88d and 8
+threads (309 s), then ``make r14-checks`` at commit 493bc23, whose tidied
+scripts redid every stage. Both final DEFs equal run 53's byte for
+byte. The first ``make r14-checks`` ran out of disk in the
+power runs, which cut the workload dump short, so the power check was
+run again on a new dump with ``make BUILD_DIR=build/cpich_meas_1_4
+checks``. The table below gives each check's verdict.
+
+======================  ==================================================
+Check                   Verdict
+======================  ==================================================
+check                   pass: outline, memories, keep-outs, taps, scan
+                        chains and the pin order of every edge
+check-route             pass: 0 markers, 0 unrouted nets, setup +28.3 ps,
+                        hold +9.3 ps
+check-clocks            pass: skew within ``clk`` 36.8 ps, insertion
+                        283.4 ps (``clk``) and 273.0 ps (``lite_clk``),
+                        ``lite_clk`` against ``clk`` 7.2 ps
+equivalence             pass: equivalent to release 1.4's RTL
+checks                  pass: SLVT 10.9%, 11,310 of 11,470 flops (98.6%)
+                        behind clock gates, scan shift through all 16
+                        chains, and the power ratios below
+views-check             pass: 0 misses
+memory-paths            setup +70.9 ps from and +42.6 ps to the memories,
+                        hold +169.3 ps and +25.1 ps
+bench-random-start      fail on resets and capture_irq alone, from the
+                        random and the all-ones start; the other ten runs
+                        pass from both
+xcheck                  pass
+======================  ==================================================
+
+The own power check gave::
+
+    workload        49.91      58.57  run test=workload on the netlist of build/cpich_meas_1_4/6_final.def
+    quarter         17.45      57.05  run test=quarter on the netlist of build/cpich_meas_1_4/6_final.def
+    idle             5.90      56.79  run test=idle on the netlist of build/cpich_meas_1_4/6_final.def
+    power_ratios: quarter / workload = 35.0%, at most 40%: PASS
+    power_ratios: idle / workload = 11.8%, at most 15%: PASS
+
+``signoff run signoff/cpich_meas_1_4.toml --only slack,electrical --out
+build/so14-run54`` on run 54's layout (290 s) passed both groups, with
+setup +36.3 ps at SS on ``g_lane[4].u_lane.prev_z_q_q[13]`` and hold
++9.1 ps at FF on a scan link in the egress (run 48: +31.7 ps and
++5.6 ps). Against run 47, the memory paths gained 16.5 ps of setup from
+the memories and lost 6.4 ps of setup into them (``u_estimator`` into
+the results memory), and every electrical limit holds with no pin
+over.
+
+9 Open and not checked
 ======================
 
 The following stays open or was not checked.
@@ -368,10 +585,22 @@ The following stays open or was not checked.
 * Mutant survivors s11 7, s12 19 and s12 29 are gaps of the locked
   bench, and seven survivors that change no port rest on reasoning (no
   proof); r14-s12 meets the all-modules bar with no margin.
-* Full load is 53.65 mW against the goal of 54.0 mW, 0.35 mW of margin,
-  and 4.5 mW over the account, all of it in the sweeper's row and read
-  paths. Closure looks at the lanes' placement before any repair.
-* Hold is +5.6 ps at FF at sign-off, at the flow's margin.
+* Run 54's full load is 49.91 mW by the project's own check, 4.1 mW
+  under the goal. Neither the sign-off power check (``make
+  power-signoff``) nor a whole sign-off has run on run 54's layout, so
+  section 2 still gives run 47's sign-off figures (run 48).
+* Run 53's placed setup slack, +17.9 ps, is 4.6 ps under run 47's,
+  though its routed slack is 3.4 ps over it (section 8).
+* Hold is +9.1 ps at FF at sign-off on run 54's layout, 3 ps over the
+  flow's margin, on a scan link.
+* The ingress's region over the first pair is 11% full, so most of the
+  band's west end holds few cells. The AXI4-Lite registers and the
+  egress, in strips along the north and east edges, draw 0.21 mW more at
+  full load and 0.20 mW more at idle than in run 47, mostly in their
+  clock branches.
+* The placed power is priced on placement parasitics with ideal clocks,
+  so it ranks placements, and only the routed power counts against the
+  limits.
 * The memory figures are estimates on the memories' typical-only model.
 * The die area joins the locked limits at the freeze, so the sign-off
   command does not yet hold release 1.4 to its outline; the project's

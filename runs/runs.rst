@@ -66,6 +66,10 @@ Run    Lanes    Flow     Stage         WNS      TNS    Hold    Overflow  DRC    
 48     6        ea69d4a  sign-off      +31.7    0      +5.6    0         0      10,623    65,823  release_1_4.rst
 49     10, 6    54916d9  rebuild       ..       ..     ..      0         0      ..        ..      release_1_4.rst
 50     6        3efa162  sign-off      +31.7    0      +5.6    0         0      10,623    65,823  release_1_4.rst
+51     6        2063eee  routing       +6.1     0      +12.8   0         0      10,661    66,615  release_1_4.rst
+52     6        05e5b6f  routing       +13.6    0      +8.2    0         0      10,658    65,323  release_1_4.rst
+53     6        17ea88d  routing       +28.3    0      +9.3    0         0      10,510    65,167  release_1_4.rst
+54     6        493bc23  routing       +28.3    0      +9.3    0         0      10,510    65,167  release_1_4.rst
 =====  =======  =======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
 
 Run 1 is before the row-read selects were copied per slice. Runs 3 to 6
@@ -123,3 +127,8 @@ from a clean checkout, whose row gives release 1.3's figures (its
 databases of releases 1.0 to 1.2 equal run 38's byte for byte, and
 release 1.3's equals run 44's), and run 46 release 1.3's release run on
 its build.
+Runs 51 to 54 are release 1.4's floorplan by data flow. Runs 51 to 53
+each took one set of unit regions through detailed routing, and run 51's
+row is after the repair stage. Run 54 is the committed floorplan, run
+53's scripts, built from an empty build folder by ``make r14-layout``,
+with ``make r14-checks`` on it.
