@@ -195,6 +195,8 @@ the 768 read-data bits from the sample buffer's memories run farther.
 The ingress lever saved 0.70 mW in idle and the read-data lever
 0.31 mW at the project's start. Both levers take full load down, and
 neither adds power to it.
+The floorplan of runs 51 to 54 (section 8) brings the sweeper to
+9.93 mW and full load to 49.91 mW.
 
 3 Mutant draws and coverage
 ===========================
