@@ -409,7 +409,8 @@ inputs into the ingress::
 Every ingress register stood on the west edge (mean x = 8.1 um), where
 the tree's branch is latest at FF: 183.5 ps at ``u_ingress.data_q[2]``
 against the input ports' reference of 160.0 ps. The hold repair padded
-each of the 72 sample inputs, the routed layout held 1,785 hold cells
+the sample inputs, which took 72 of the 400 worst setup ends, the
+routed layout held 1,785 hold cells
 against run 47's 1,394, and ``s_axis_tdata[2]`` kept 69.4 ps of hold
 slack at FF that cost its setup at SS. The fix gives the ingress the
 whole band over the first pair.
@@ -420,7 +421,7 @@ Run 52: ingress over the first pair (commit 05e5b6f)
 The ingress registers moved to a mean x of 28.7 um, and no sample input
 stayed among the worst paths. Routed, the setup slack was +13.6 ps on
 one path only, ``scan_in[0]`` to the head of chain 0,
-``u_lite_regs.table_stage[13]``,  behind four hold cells (250 ps at SS,
+``u_lite_regs.table_stage[13]``, behind four hold cells (250 ps at SS,
 59.9 ps of hold slack at FF). Every other path had +25.3 ps or more. That
 register stood at (2.27, 153.90) um, in the north-west corner of the
 strip, and 173 of the 708 AXI4-Lite registers stood west of x = 150 um,
@@ -572,6 +573,17 @@ the memories and lost 6.4 ps of setup into them (``u_estimator`` into
 the results memory), and every electrical limit holds with no pin
 over.
 
+The sign-off power check of the three loads, the runs of ``make
+BUILD_DIR=build/cpich_meas_1_4 power-signoff`` one after another at
+``-j 3``, gave::
+
+    power_ratios: workload at 48.97 mW, at most 54.00 mW: PASS
+    power_ratios: idle at 5.86 mW, at most 6.40 mW: PASS
+    power_ratios: quarter / workload = 35.12%, at most 40%: PASS
+    power_ratios: idle / workload = 11.97%, at most 15%: PASS
+
+The macros drew 23.14 mW at full load (run 48: 22.66 mW).
+
 9 Open and not checked
 ======================
 
@@ -587,10 +599,11 @@ The following stays open or was not checked.
 * Mutant survivors s11 7, s12 19 and s12 29 are gaps of the locked
   bench, and seven survivors that change no port rest on reasoning (no
   proof); r14-s12 meets the all-modules bar with no margin.
-* Run 54's full load is 49.91 mW by the project's own check, 4.1 mW
-  under the goal. Neither the sign-off power check (``make
-  power-signoff``) nor a whole sign-off has run on run 54's layout, so
-  section 2 still gives run 47's sign-off figures (run 48).
+* Run 54's full load is 48.97 mW at sign-off and 49.91 mW by the
+  project's own check, 5.0 mW under the goal. No whole sign-off has run
+  on run 54's layout (only its slack, electrical and power groups), so
+  section 2 still gives run 48's figures of run 47's layout, and the
+  IR, DRC and LVS checks of the new layout are open.
 * Run 53's placed setup slack, +17.9 ps, is 4.6 ps under run 47's,
   though its routed slack is 3.4 ps over it (section 8).
 * Hold is +9.1 ps at FF at sign-off on run 54's layout, 3 ps over the
