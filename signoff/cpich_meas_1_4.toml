@@ -94,6 +94,31 @@ value = "power_mw - macro_power_mw"
 max = 54.0
 
 # ----------------------------------------------------------------------------
+# Release views
+# ----------------------------------------------------------------------------
+# Release 1.4's LEF and Liberty are committed beside those of the earlier
+# releases; make r14-views rebuilds them.
+[[rebuilt]]
+committed = "views/cpich_meas_1_4.lef"
+built = "build/cpich_meas_1_4/views/cpich_meas.lef"
+
+[[rebuilt]]
+committed = "views/cpich_meas_1_4_ss.lib"
+built = "build/cpich_meas_1_4/views/cpich_meas_ss.lib"
+
+[[rebuilt]]
+committed = "views/cpich_meas_1_4_ff.lib"
+built = "build/cpich_meas_1_4/views/cpich_meas_ff.lib"
+
+[[rebuilt]]
+committed = "views/cpich_meas_1_4_shift_ss.lib"
+built = "build/cpich_meas_1_4/views/cpich_meas_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/cpich_meas_1_4_shift_ff.lib"
+built = "build/cpich_meas_1_4/views/cpich_meas_shift_ff.lib"
+
+# ----------------------------------------------------------------------------
 # Faults of the project's own checks on release 1.4
 # ----------------------------------------------------------------------------
 # Release 1.4 stitches its chains again after the tree, so the chain check
