@@ -1156,7 +1156,7 @@ endif
 R14_STAMPS  := $(R14_DIR)/stamps
 R14_PATCHES := $(ECO_PATCHES) eco/rtl_1_4.patch
 
-.PHONY: r14-src r14-route r14-layout r14-checks
+.PHONY: r14-src r14-route r14-layout r14-views r14-checks
 $(R14_STAMPS)/src: $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' | sort) $(R14_PATCHES) FORCE
 	+$(call write_stamp,cp -r $(ECO_COPIED); patch -p1 $(R14_PATCHES))
 
@@ -1175,6 +1175,9 @@ r14-route: $(R14_SRC)/applied
 
 r14-layout: $(R14_SRC)/applied
 	$(MAKE) BUILD_DIR=$(R14_DIR) gds views
+
+r14-views: r14-layout
+	$(MAKE) BUILD_DIR=$(R14_DIR) VIEW_NAME=$(DESIGN)_1_4 release-views
 
 # Power by unit of the placed layout at full load, from the workload run on
 # its netlist. The clocks are ideal, so the tree's power is left out.
