@@ -1190,6 +1190,19 @@ r14-place-power: $(R14_SRC)/applied
 	    BREAKDOWN_RUN=workload power_breakdown
 	cat $(R14_PLACE_CHECKS)/power/workload_breakdown.rst
 
+# Worst setup and hold slack at each interface's ports, at SS and FF in
+# both modes, for the integration notes
+.PHONY: r14-port-slack
+r14-port-slack: r14-layout
+	status=0; \
+	for mode in func shift; do for corner in ss ff; do \
+	    report=$(R14_DIR)/checks/port_slack_$${mode}_$$corner.txt; mkdir -p $(R14_DIR)/checks; \
+	    BUILD_DIR=$(R14_DIR) SLACK_CORNER=$$corner SLACK_MODE=$$mode SLACK_REPORT=$$report \
+	        $(CHECK_PNR) $(R14_FLOW)/port_slack.tcl > $$report.log 2>&1 || { tail -5 $$report.log; status=1; }; \
+	    echo "--- $$mode $$corner"; cat $$report || status=1; \
+	done; done; \
+	exit $$status
+
 # Every own check on release 1.4's layout. A failing one does not hide the
 # ones after it.
 R14_CHECKS := check check-route check-clocks equivalence checks views-check memory-paths bench-random-start xcheck
