@@ -575,6 +575,32 @@ def large_iir_init(rng):
 
 
 #------------------------------------------------------------------------------
+# Symbol steps
+#------------------------------------------------------------------------------
+# Q amplitude of the pilot in each symbol, with I held at 40
+STEPS_Q = [78, 6, 72, 14, 80, 2, 66, 20, 76, 10, 70]
+
+
+def steps_jobs(rng):
+    # The pilot's Q amplitude jumps from symbol to symbol, so that an aligned
+    # finger's Q component steps by 900 to 1,250 between symbols and its
+    # partial difference energy passes 2^22, while the coherent sum stays
+    # far above the noise bias. I and Q add up to 120, inside full scale.
+    pilot = Cell(0, 16 * 131, LARGE_TIMING, [], 1.0)
+    chip = np.arange(model.CAPTURE_CHIPS)
+    chips = frame_code(pilot.code)[(LARGE_TIMING + chip) % model.FRAME_CHIPS]
+    level = np.array(STEPS_Q)[chip // model.SYMBOL_CHIPS]
+    samples = quarter_turn_samples(chips * (40 + 1j * level))
+
+    fingers = large_fingers(rng, pilot, [160, 24])
+    fingers += unaligned_fingers(rng, pilot, [3, 4, 5], 24)
+    order = rng.permutation(len(fingers))
+    shifts = [SHIFT_PATTERN[cell % 16] for cell in range(model.CELLS)]
+    return [Job(large_table(rng, [fingers[k] for k in order]),
+                config_words(LARGE_CARRIER, shifts), model.pack_capture(samples))]
+
+
+#------------------------------------------------------------------------------
 # Case list
 #------------------------------------------------------------------------------
 def full_jobs(rng):
@@ -620,6 +646,7 @@ CASES = [
     ("collide",   107, collide_jobs,  zero_memory),
     ("resets",    108, resets_jobs,   zero_memory),
     ("large",     109, large_jobs,    large_iir_init),
+    ("steps",     110, steps_jobs,    zero_memory),
 ]
 
 
