@@ -1151,10 +1151,10 @@ endif
 # Release 1.4: release 1.1's function with six lanes
 #------------------------------------------------------------------------------
 # Release 1.4 runs the stage rules above on its own folder, from release
-# 1.1's patched copy with release 1.4's RTL patch on top, on its own
-# outline and pins.
+# 1.1's patched copy with release 1.4's RTL and bench patches on top, on
+# its own outline and pins.
 R14_STAMPS  := $(R14_DIR)/stamps
-R14_PATCHES := $(ECO_PATCHES) eco/rtl_1_4.patch
+R14_PATCHES := $(ECO_PATCHES) eco/rtl_1_4.patch eco/tests_1_4.patch
 
 .PHONY: r14-src r14-route r14-layout r14-views r14-checks
 $(R14_STAMPS)/src: $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' | sort) $(R14_PATCHES) FORCE

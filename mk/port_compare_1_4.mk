@@ -6,19 +6,21 @@
 # LANES set to 6 and on release 1.4's, at 740.7 ps, with the block's ports
 # dumped over the whole run, and each pair of dumps must be equal event by
 # event. The six-lane copy is release 1.4's patch cut down to its first
-# file, the package, which sets LANES alone.
+# file, the package, which sets LANES alone, with release 1.4's bench
+# patch, so that both sides run the same bench.
 PORT_COMPARE_1_4_DIR := build/port_compare_1_4
 SIX_LANES_DIR        := $(R14_DIR)/six_lanes
 SIX_LANES_SRC        := $(SIX_LANES_DIR)/src
 
 .PHONY: port-compare-1_4 port-compare-1_4-fault six-lanes-src
 six-lanes-src: $(SIX_LANES_SRC)/applied
-$(SIX_LANES_SRC)/applied: $(ECO_SRC)/applied eco/rtl_1_4.patch
+$(SIX_LANES_SRC)/applied: $(ECO_SRC)/applied eco/rtl_1_4.patch eco/tests_1_4.patch
 	rm -rf $(SIX_LANES_SRC)
 	mkdir -p $(SIX_LANES_DIR)
 	cp -r $(ECO_SRC) $(SIX_LANES_SRC)
 	python3 scripts/patch_files.py --patch eco/rtl_1_4.patch --only rtl/cpich_pkg.sv > $(SIX_LANES_DIR)/lanes.patch
 	patch -p1 -s -d $(SIX_LANES_SRC) < $(SIX_LANES_DIR)/lanes.patch
+	patch -p1 -s -d $(SIX_LANES_SRC) < eco/tests_1_4.patch
 	grep -q 'localparam int LANES *= 6;' $(SIX_LANES_SRC)/rtl/cpich_pkg.sv
 	cp $(ECO_SRC)/applied $@
 
