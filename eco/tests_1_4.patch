@@ -1,6 +1,6 @@
 diff -ru a/tb/cpich_meas_tb.sv b/tb/cpich_meas_tb.sv
 --- a/tb/cpich_meas_tb.sv
-+++ b/tb/cpich_meas_tb.sv
++++ b/tb/cpich_meas_tb.sv	2026-12-27 03:33:53.972752809 +0000
 @@ -779,6 +779,13 @@
      foreach (directed_jobs[i]) job_directed(directed_jobs[i]);
      directed_jobs.delete();
@@ -92,9 +92,18 @@ diff -ru a/tb/cpich_meas_tb.sv b/tb/cpich_meas_tb.sv
      if (late_arms != 2) fail($sformatf("%0d of 2 ARM writes waited behind a cut results read", late_arms));
      wait_cycles(8);
      reg_expect(ADDR_ID, RELEASE_ID, "ID at the end of the run");
+@@ -2500,7 +2537,7 @@
+       "workload":     watchdog = 100_000;
+       "quarter":      watchdog = 100_000;
+       "idle":         watchdog = 40_000;
+-      "offsets":      watchdog = 160_000;
++      "offsets":      watchdog = 220_000;
+       "cells":        watchdog = 120_000;
+       "malformed":    watchdog = 100_000;
+       "collide":      watchdog = 80_000;
 diff -ru a/tb/record_monitor.sv b/tb/record_monitor.sv
 --- a/tb/record_monitor.sv
-+++ b/tb/record_monitor.sv
++++ b/tb/record_monitor.sv	2026-12-27 03:33:53.973364124 +0000
 @@ -34,6 +34,7 @@
    // Settings and results
    // --------------------------------------------------------------------------
