@@ -578,14 +578,14 @@ def large_iir_init(rng):
 # Symbol steps
 #------------------------------------------------------------------------------
 # Q amplitude of the pilot in each symbol, with I held at 40
-STEPS_Q = [78, 6, 72, 14, 80, 2, 66, 20, 76, 10, 70]
+STEPS_Q = [80, 6, 85, -80, 20, -85, 60, -10, 84, 12, -70]
 
 
 def steps_jobs(rng):
     # The pilot's Q amplitude jumps from symbol to symbol, so that an aligned
-    # finger's Q component steps by 900 to 1,250 between symbols and its
+    # finger's Q component steps by 870 to 2,250 between symbols and its
     # partial difference energy passes 2^22, while the coherent sum stays
-    # far above the noise bias. I and Q add up to 120, inside full scale.
+    # above the noise bias. I and Q add up to 125 at most, inside full scale.
     pilot = Cell(0, 16 * 131, LARGE_TIMING, [], 1.0)
     chip = np.arange(model.CAPTURE_CHIPS)
     chips = frame_code(pilot.code)[(LARGE_TIMING + chip) % model.FRAME_CHIPS]
