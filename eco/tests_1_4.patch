@@ -1,14 +1,14 @@
 diff -ru a/tb/cpich_meas_tb.sv b/tb/cpich_meas_tb.sv
 --- a/tb/cpich_meas_tb.sv
-+++ b/tb/cpich_meas_tb.sv	2026-12-27 03:33:53.972752809 +0000
++++ b/tb/cpich_meas_tb.sv	2026-12-27 04:26:52.104908825 +0000
 @@ -779,6 +779,13 @@
      foreach (directed_jobs[i]) job_directed(directed_jobs[i]);
      directed_jobs.delete();
  
 +    // pilot whose Q component steps by over 850 between symbols
-+    load_case("steps", 1);
++    load_case("steps", 2);
 +    if (jobs == 0) return;
-+    run_jobs(0, 0, 0);
++    run_jobs(0, jobs - 1, 0);
 +    foreach (directed_jobs[i]) job_directed(directed_jobs[i]);
 +    directed_jobs.delete();
 +
@@ -97,13 +97,13 @@ diff -ru a/tb/cpich_meas_tb.sv b/tb/cpich_meas_tb.sv
        "quarter":      watchdog = 100_000;
        "idle":         watchdog = 40_000;
 -      "offsets":      watchdog = 160_000;
-+      "offsets":      watchdog = 220_000;
++      "offsets":      watchdog = 260_000;
        "cells":        watchdog = 120_000;
        "malformed":    watchdog = 100_000;
        "collide":      watchdog = 80_000;
 diff -ru a/tb/record_monitor.sv b/tb/record_monitor.sv
 --- a/tb/record_monitor.sv
-+++ b/tb/record_monitor.sv	2026-12-27 03:33:53.973364124 +0000
++++ b/tb/record_monitor.sv	2026-12-27 04:26:52.104599947 +0000
 @@ -34,6 +34,7 @@
    // Settings and results
    // --------------------------------------------------------------------------

@@ -577,8 +577,13 @@ def large_iir_init(rng):
 #------------------------------------------------------------------------------
 # Symbol steps
 #------------------------------------------------------------------------------
-# Q amplitude of the pilot in each symbol, with I held at 40
-STEPS_Q = [80, 6, 85, -80, 20, -85, 60, -10, 84, 12, -70]
+# Q amplitude of the pilot in each symbol of each job, with I held at 40.
+# Job 1's jumps leave a lane's partial difference energy with bit 22 set at
+# one read and clear at the next, where job 0's pattern of reads does not.
+STEPS_Q = [
+    [80, 6, 85, -80, 20, -85, 60, -10, 84, 12, -70],
+    [64, 71, -85, 0, 55, -63, 51, -65, -5, 54, -34],
+]
 
 
 def steps_jobs(rng):
@@ -589,15 +594,17 @@ def steps_jobs(rng):
     pilot = Cell(0, 16 * 131, LARGE_TIMING, [], 1.0)
     chip = np.arange(model.CAPTURE_CHIPS)
     chips = frame_code(pilot.code)[(LARGE_TIMING + chip) % model.FRAME_CHIPS]
-    level = np.array(STEPS_Q)[chip // model.SYMBOL_CHIPS]
-    samples = quarter_turn_samples(chips * (40 + 1j * level))
-
-    fingers = large_fingers(rng, pilot, [160, 24])
-    fingers += unaligned_fingers(rng, pilot, [3, 4, 5], 24)
-    order = rng.permutation(len(fingers))
     shifts = [SHIFT_PATTERN[cell % 16] for cell in range(model.CELLS)]
-    return [Job(large_table(rng, [fingers[k] for k in order]),
-                config_words(LARGE_CARRIER, shifts), model.pack_capture(samples))]
+    jobs = []
+    for levels in STEPS_Q:
+        level = np.array(levels)[chip // model.SYMBOL_CHIPS]
+        samples = quarter_turn_samples(chips * (40 + 1j * level))
+        fingers = large_fingers(rng, pilot, [160, 24])
+        fingers += unaligned_fingers(rng, pilot, [3, 4, 5], 24)
+        order = rng.permutation(len(fingers))
+        jobs.append(Job(large_table(rng, [fingers[k] for k in order]),
+                        config_words(LARGE_CARRIER, shifts), model.pack_capture(samples)))
+    return jobs
 
 
 #------------------------------------------------------------------------------
