@@ -917,10 +917,8 @@ six lanes at 740.7 ps*, section 4), because at six lanes full load falls
 by a third while idle power stays where it was, and the idle ratio is the
 binding target. Neither lever moves an event at a port: the twelve bench
 runs on release 1.1's RTL with six lanes and on release 1.4's RTL give
-equal port dumps, event by event (``make port-compare-1_4``). The resets
-and capture_irq runs fail in both copies with the same verdict, because
-they assume a results stretch of 13 cycles or more, where six lanes give
-12, and they are listed as open.
+equal port dumps, event by event (``make port-compare-1_4``), with
+release 1.4's bench patch on both sides (section 14.9).
 
 =====================  ===============================================  ===================
 Unit                   Change                                           Reason
@@ -1101,3 +1099,56 @@ Release 1.4's RTL is frozen at commit ea69d4a, whose synthesis gives
 outline of section 14.4 (core 308.88 x 154.44 um, die 313.20 x
 158.76 um, 49,723.6 um2). A later RTL change of release 1.4 needs a
 reason from a report, a review or a failing test.
+
+14.9 Bench patch
+----------------
+
+Release 1.4's bench is release 1.1's, with release 1.4's bench patch
+(eco/tests_1_4.patch) on top, which the build and the six-lane copy of
+the port comparison both apply. It keeps every run's rule and assertion
+and leaves the workload, quarter and idle runs as they were, so their
+port dumps and FIGURE lines equal those of the locked bench.
+
+The resets and capture_irq runs check that an access taken at once after
+a lite reset that cut a results read waits for that read, and they see
+the wait as an access one ``lite_clk`` cycle longer than the quickest.
+The estimator holds the results memory for 2 x ``LANES`` cycles of each
+sweep. Because ``lite_rst_n`` lasts at least 4 ``lite_clk`` cycles and
+the cut read must reach the ``clk`` side before the reset is sampled, the
+access behind it reaches the ``clk`` side 13 cycles after the read's
+request at the earliest. A wait of one ``clk`` cycle ends between
+``lite_clk`` edges and does not lengthen the access, so the wait shows
+only where the stretch reaches past that point by a whole ``lite_clk``
+cycle. The bench derives this from ``LANES`` in the package and starts
+the job that holds the memory at the ``lite_clk`` phase at which the
+wait shows. The resets run drops its waiting capture with a core reset
+and sends it again after ARM at that phase, and the capture_irq run
+gives its second ARM behind a cut read the other phase only where both
+phases show the wait. The table below gives the outcome at each legal
+lane count.
+
+=====  ===========  ======================  ===================================
+Lanes  Stretch      capture_irq phases      Wait behind a cut read
+=====  ===========  ======================  ===================================
+4      8 cycles     0 and 2                 none possible, both runs fail
+6      12 cycles    0 and 2                 seen at phase 0
+8      16 cycles    0 and 1                 seen at both phases
+10     20 cycles    0 and 1                 seen at both phases
+=====  ===========  ======================  ===================================
+
+The patch also adds three stimuli for mutant survivors of release 1.4's
+draws that no run reached, given in the table below.
+
+============  ========================================================  ==============
+Run           Addition                                                  Survivors
+============  ========================================================  ==============
+offsets       the steps case, two jobs whose pilot changes its Q         s11 7, s12 19
+              amplitude from symbol to symbol, so that aligned
+              fingers step the Q component by up to 2,243 and
+              partial difference energies cross bit 22 between
+              reads; the run's watchdog is 260,000 cycles
+cells         ``tready`` low for one cycle after record 500 of each     s12 29
+              job, so that the newest Ec/Io quotient waits an odd
+              number of cycles for the first cell record
+============  ========================================================  ==============
+
