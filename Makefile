@@ -653,8 +653,7 @@ ci-flow: $(MACRO_LIBS)
 model-test:
 	python3 -m pytest -q model
 
-# The committed cases, code constants and release 1.4's draw design file
-# equal what their generators write.
+# The committed cases and code constants equal what their generators write.
 # The mutants and the power-run gate have generators of their own, and the
 # finder's planted register and the faults of the path classifier, the port
 # comparison, the pin order and the bench at every lane count are written
@@ -663,15 +662,6 @@ cases-check:
 	python3 scripts/gen_code_pkg.py --check
 	rm -rf build/cases && python3 model/gen_cases.py --out build/cases
 	diff -r -x mutants -x power_gate -x finder -x path_classes -x port_compare -x pin_order -x bench_lanes build/cases tests/cases
-	$(DRAWS_DESIGN) --check
-
-# Release 1.4's draw configuration reads release 1.4's design file less the
-# two bench runs that fail at six lanes.
-DRAWS_DESIGN = python3 scripts/draws_design.py --design design_1_4.json --leave-out +test=resets +test=capture_irq \
-               --output design_1_4_draws.json
-.PHONY: draws-design
-draws-design:
-	$(DRAWS_DESIGN)
 
 # Design, bench, coverage and mutants on the RTL
 signoff-function: $(MACRO_LIBS)

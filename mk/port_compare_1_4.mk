@@ -30,8 +30,7 @@ port_compare_1_4 = status=0; \
 	        PORT_COMPARE_RUNS=$(R14_SRC)/tb/runs.txt BENCH_ROOT=$${side\#*:} PORT_OUT=$(1)/$${side%%:*} || status=1; \
 	done; \
 	python3 scripts/port_compare.py --runs $(R14_SRC)/tb/runs.txt --first $(1)/release_1_1_six_lanes \
-	    --second $(1)/release_1_4 --first-label "release 1.1, six lanes" --second-label "release 1.4" \
-	    --pending signoff/pending --pending-prefix $(DESIGN)_1_4:bench:run/test= || status=$$?; \
+	    --second $(1)/release_1_4 --first-label "release 1.1, six lanes" --second-label "release 1.4" || status=$$?; \
 	exit $$status
 
 port-compare-1_4: $(SIX_LANES_SRC)/applied $(R14_SRC)/applied
