@@ -217,7 +217,9 @@ release. Its coverage check (``--only coverage``, 324 s) gave
 target of 100% is not met on ten runs. The two lines not reached mark a window
 access that a lite reset cuts while the engine holds the memory
 (``window_abandoned`` in ``lite_regs``, the branch at line 404 of the
-patched copy), which only the resets and capture_irq runs drive.
+patched copy), which only the resets and capture_irq runs drive. With
+the bench patch, release 1.4's own coverage and mutant checks replace
+the stand-in (section 8).
 
 4 Worst paths at sign-off
 =========================
@@ -584,21 +586,117 @@ BUILD_DIR=build/cpich_meas_1_4 power-signoff`` one after another at
 
 The macros drew 23.14 mW at full load (run 48: 22.66 mW).
 
-9 Open and not checked
-======================
+9 Bench patch
+=============
+
+The locked bench's resets and capture_irq runs failed at six lanes
+because they see a write or an ARM behind a cut results read wait only
+as an access one ``lite_clk`` cycle longer, which needs a results
+stretch of 13 cycles or more (account, section 1). Release 1.4's bench
+patch (specification, section 14.9) starts the job that holds the
+memory at the ``lite_clk`` phase at which a stretch of 2 x ``LANES``
+cycles shows the wait, and adds the steps case to the offsets run and a
+one-cycle stall to the cells run for three survivors of the stand-in's
+draws. The runs below were made on commit 59ce4c1, each sign-off run
+with its own folder and -j 3, beside layout and power runs of another
+build on the same machine. ``make bench-lanes`` and its fault ran on
+commit db7add6, whose resets and capture_irq runs are those of 59ce4c1
+(the later commit adds a second steps job to the offsets run alone).
+
+===================================================  =======  ===========================================
+Command                                              Time     Verdict
+===================================================  =======  ===========================================
+``signoff run ... --only lock,design,bench``         60 s     PARTIAL, lock, design and bench pass,
+                                                              bench 16 of 16 items
+``signoff run ... --only coverage``                  62 s     1,125 of 1,125 lines, 473 of 473 branches
+``signoff run ... --only gatesim``                   1,784 s  24 of 24 items, every run on both
+                                                              netlists from three random starts and all
+                                                              ones
+``signoff run ... --only mutants``, five draws       382 to   every draw at or over both bars (record
+                                                     479 s    *Mutant draws of release 1.4*)
+``make bench-lanes``                                 721 s    FAIL at 4 lanes, pass at 6, 8 and 10
+``make bench-lanes-fault``                           516 s    caught, 6 of 6 runs fail at 4, 6 and 10
+                                                              lanes
+``make port-compare-1_4``                            65 s     PASS, 12 of 12 EQUAL, 24 of 24 runs pass
+``make port-compare-1_4-fault``                      67 s     moved event caught, 12 DIFF
+``make cases-check``, ``signoff lock``               4 s      pass, LOCK PASS
+===================================================  =======  ===========================================
+
+The sign-off checks printed these lines, the mutants line being draw
+s1's::
+
+    PASS  bench        16 of 16 items passed, 58 s
+    PASS  coverage     3 of 3 items passed, 62 s
+    PASS  gatesim      24 of 24 items passed, 1782 s
+    PASS  mutants      2 of 2 items passed, 380 s
+
+The workload, quarter and idle runs were dumped at their ports in the
+simulator on release 1.4's RTL with the locked bench and with the patch
+(``make port-dumps`` with PORT_COMPARE_RUNS holding the three runs,
+BENCH_ROOT a saved copy of build/cpich_meas_1_4/src before the patch and
+the patched copy after it), and ``scripts/port_compare.py`` compared the
+two sets::
+
+    EQUAL    workload  35 ports, 628427 events equal
+    EQUAL    quarter   35 ports, 590926 events equal
+    EQUAL    idle      35 ports, 299982 events equal
+    port_compare: PASS, 3 runs: 3 EQUAL, 0 LISTED, 0 DIFF, 0 MISSING, 0 FAIL, 6 of 6 bench runs with BENCH PASS
+
+Their FIGURE lines are equal too (7, 7 and 5 lines, compared with
+``diff``), and the sign-off bench prints the same figures as run 48
+(``bench_latency_cycles=15773``).
+
+At each lane count the resets run reports how many of its 19 cut reads
+held a write back. The table below gives them with the two runs'
+verdicts from ``make bench-lanes``.
+
+=====  ==================  ===========  ===========
+Lanes  Writes that waited  resets       capture_irq
+=====  ==================  ===========  ===========
+4      0 of 19             fail         fail
+6      1 of 19             pass         pass
+8      3 of 19             pass         pass
+10     5 of 19             pass         pass
+=====  ==================  ===========  ===========
+
+At four lanes the stretch is 8 cycles, shorter than the 13 cycles after
+which an access behind the cut read reaches the ``clk`` side, so no
+access can wait and no stimulus of a legal lite reset makes one wait.
+The runs keep their assertion and fail there with "no write after a cut
+results read waited for that read". The table below sets the figures of
+release 1.4's configuration before and after the patch.
+
+====================  =================================  =================================
+Check                 Locked bench (runs 48 and 50)      Bench patch
+====================  =================================  =================================
+bench                 10 of 12 runs                      12 of 12 runs
+coverage              stops; 1,123 of 1,125 lines and    1,125 of 1,125 lines, 473 of 473
+                      472 of 473 branches on ten runs    branches
+gate-level runs       20 of 24 items                     24 of 24 items
+mutants               stops; 28/30 and 17/20 on ten      28/30 and 18/20 (signed-off draw)
+                      runs (signed-off draw)
+port comparison       10 EQUAL, 2 LISTED                 12 EQUAL
+====================  =================================  =================================
+
+10 Open and not checked
+=======================
 
 The following stays open or was not checked.
 
-* The resets and capture_irq runs fail at six lanes on the bench's
-  assumption of a results stretch of 13 cycles or more, on the RTL, on
-  both netlists and from every start. The bench is locked, so they are
-  listed, and with them the mutant and coverage checks, which cannot
-  start. The stand-ins on ten runs leave the mark of a window access cut
-  by a lite reset (2 lines, 1 branch) uncovered, and no draw runs the two
-  runs.
-* Mutant survivors s11 7, s12 19 and s12 29 are gaps of the locked
-  bench, and seven survivors that change no port rest on reasoning (no
-  proof); r14-s12 meets the all-modules bar with no margin.
+* The resets and capture_irq runs of the bench patch fail at four
+  lanes, where the results stretch of 8 cycles can hold no access behind
+  a cut read, so ``make bench-lanes`` fails there. At six lanes the wait
+  shows at one ``lite_clk`` phase of the job's start only, so
+  capture_irq's two ARM writes behind a cut read both take that phase,
+  and an ARM performed between ``lite_clk`` edges is reached only at 8
+  and 10 lanes. The other ten runs were not run with the patch at 4 or
+  8 lanes. With the locked bench at four lanes, idle, offsets and cells
+  overran their watchdogs in a scratch run.
+* The answers by reasoning to the mutant survivors (record *Mutant
+  draws of release 1.4*, section 4) were not checked with a port monitor
+  or a proof in this configuration.
+* ``make bench-lanes`` and its fault ran on commit db7add6 and were not
+  repeated on 59ce4c1, whose resets and capture_irq runs are the same.
 * Run 54's full load is 48.97 mW at sign-off and 49.91 mW by the
   project's own check, 5.0 mW under the goal. No whole sign-off has run
   on run 54's layout (only its slack, electrical and power groups), so
