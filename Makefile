@@ -698,9 +698,10 @@ signoff-1_3-function: $(R13_SRC)/applied $(MACRO_LIBS)
 	signoff run signoff/$(DESIGN)_1_3.toml --only design,bench $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
 	    --out build/signoff-1_3-function
 
-# Design and bench of release 1.4's configuration, at six lanes
+# Design, bench, coverage and mutants of release 1.4's configuration, at
+# six lanes, with release 1.4's bench patch
 signoff-1_4-function: $(R14_SRC)/applied $(MACRO_LIBS)
-	signoff run signoff/$(DESIGN)_1_4.toml --only design,bench $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+	signoff run signoff/$(DESIGN)_1_4.toml --only design,bench,coverage,mutants $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
 	    --out build/signoff-1_4-function
 
 # Release 1.4 at full size through detailed routing, with the checks of its
@@ -740,11 +741,11 @@ ci-r12: $(MACRO_LIBS)
 	signoff run signoff/$(DESIGN)_1_2.toml --early $(R12_DIR)/3_place.def --out build/signoff-early-1_2
 	@cat $(R12_DIR)/stage_times.txt
 
-# CI runs in four lanes side by side: release 1.0's flow with its early
-# sign-off and then the ECO, release 1.3's flow and then release 1.4's with
-# its pin-order fault, the function groups of sign-off with the port
-# comparisons of releases 1.3 and 1.4, and the bench runs (the power-run
-# gate and the random starts). Release 1.2's layout is left to make
+# CI runs in five lanes side by side: release 1.0's flow with its early
+# sign-off and then the ECO, release 1.3's flow, release 1.4's flow with its
+# pin-order fault and its function groups, the function groups of sign-off
+# with the port comparisons of releases 1.3 and 1.4, and the bench runs (the
+# power-run gate and the random starts). Release 1.2's layout is left to make
 # signoff, which rebuilds it byte for byte: with the later releases' flows
 # beside it, CI would run past 30 minutes beside a sign-off run. Releases
 # 1.3 and 1.4 read release 1.1's pins from committed tables, so they need
@@ -760,16 +761,18 @@ CI_FLOW_THREADS   ?= 4
 CI_CHECK_THREADS  ?= 3
 CI_FLOW_LANE      := THREADS=$(CI_FLOW_THREADS) CHECK_CPUS=0-3 CHECK_JOBS=4
 CI_LATER_LANE     := THREADS=$(CI_FLOW_THREADS) CHECK_CPUS=4-7 CHECK_JOBS=4
+CI_R14_LANE       := THREADS=$(CI_FLOW_THREADS) SIGNOFF_JOBS=$(CI_CHECK_THREADS) CHECK_CPUS=4-7 CHECK_JOBS=4
 CI_FUNCTION_LANE  := SIGNOFF_JOBS=$(CI_CHECK_THREADS) CHECK_CPUS=11-13 CHECK_JOBS=3
 CI_BENCH_LANE     := SIM_JOBS=$(CI_CHECK_THREADS) CHECK_CPUS=8-10 CHECK_JOBS=3
 CI_FLOW_PARTS     := ci-flow early ci-eco
-CI_LATER_PARTS    := ci-r13 ci-r14 pin-order-fault
+CI_LATER_PARTS    := ci-r13
+CI_R14_PARTS      := ci-r14 pin-order-fault signoff-1_4-function
 CI_FUNCTION_PARTS := signoff-function model-test cases-check signoff-eco1-function signoff-1_3-function \
-                     signoff-1_4-function mutant-proof-check whatif-fault port-compare port-compare-fault \
+                     mutant-proof-check whatif-fault port-compare port-compare-fault \
                      port-compare-1_4 port-compare-1_4-fault
 CI_BENCH_PARTS    := power-gate power-gate-fault random-start
-CI_PARTS          := synth eco1-src r13-src r14-src $(CI_FLOW_PARTS) $(CI_LATER_PARTS) $(CI_FUNCTION_PARTS) \
-                     $(CI_BENCH_PARTS)
+CI_PARTS          := synth eco1-src r13-src r14-src $(CI_FLOW_PARTS) $(CI_LATER_PARTS) $(CI_R14_PARTS) \
+                     $(CI_FUNCTION_PARTS) $(CI_BENCH_PARTS)
 
 ci_part = { start=$$(date +%s); $(MAKE) $(2) $(1) > $(CI_LOGS)/$(1).log 2>&1; part_status=$$?; \
 	printf '%-22s %6d s  exit %d\n' $(1) $$(( $$(date +%s) - start )) $$part_status | tee -a $(CI_TIMES); \
@@ -785,11 +788,14 @@ ci: $(MACRO_LIBS)
 	    || { cat $(CI_LOGS)/*.log; exit 1; }; \
 	( $(foreach part,$(CI_FLOW_PARTS),$(call ci_part,$(part),$(CI_FLOW_LANE)) && ) true ) & flow=$$!; \
 	( $(foreach part,$(CI_LATER_PARTS),$(call ci_part,$(part),$(CI_LATER_LANE)) && ) true ) & later=$$!; \
+	( failed=0; $(call ci_part,ci-r14,$(CI_R14_LANE)) && $(call ci_part,pin-order-fault,$(CI_R14_LANE)) || failed=1; \
+	  $(call ci_part,signoff-1_4-function,$(CI_R14_LANE)) || failed=1; exit $$failed ) & release_1_4=$$!; \
 	( failed=0; $(foreach part,$(CI_FUNCTION_PARTS),$(call ci_part,$(part),$(CI_FUNCTION_LANE)) || failed=1; ) \
 	  exit $$failed ) & functions=$$!; \
 	( failed=0; $(foreach part,$(CI_BENCH_PARTS),$(call ci_part,$(part),$(CI_BENCH_LANE)) || failed=1; ) \
 	  exit $$failed ) & benches=$$!; \
-	wait $$flow || status=1; wait $$later || status=1; wait $$functions || status=1; wait $$benches || status=1; \
+	wait $$flow || status=1; wait $$later || status=1; wait $$release_1_4 || status=1; \
+	wait $$functions || status=1; wait $$benches || status=1; \
 	for part in $(CI_PARTS); do \
 	    echo "=== $$part"; cat $(CI_LOGS)/$$part.log 2>/dev/null || echo "$$part: not run"; \
 	done; \
