@@ -571,7 +571,10 @@ L6     high      Run 47's sweeper drew 14.79 mW against the   Each unit keeps a 
 L7     high      The locked bench's resets and capture_irq    Release 1.4's bench patch starts the    bench of
                  runs fail at six lanes: they see a wait      job that holds the memory at the        ``cpich_meas_1_4``;
                  behind a cut results read only as a longer   phase that the stretch of 2 x           ``make bench-lanes``
-                 access, which needs a results stretch of     ``LANES`` cycles lets the wait show     (4 to 10 lanes) and
-                 13 cycles or more, and six lanes give 12.    at (specification, section 14.9).       ``make
+                 access, which needs a results stretch of     ``LANES`` cycles lets the wait show     (passes at 6, 8 and
+                 13 cycles or more, and six lanes give 12.    at (specification, section 14.9).       10 lanes, fails at 4,
+                                                                                                      where no access can
+                                                                                                      wait, listed) and
+                                                                                                      ``make
                                                                                                       bench-lanes-fault``
 =====  ========  ===========================================  ======================================  =====================
