@@ -23,6 +23,9 @@ top's floorplan and routing stay. The top must take again every other
 view of release 1.2: its GDS, its Liberty views (the arcs' figures
 changed), its netlist, its SPEF and its SDC views, and the scan chain
 table of section 6, whose lengths and polarities changed.
+Release 1.3, a speed grade on release 1.1's outline, and release 1.4,
+a six-lane derivative on an outline and pin positions of its own, are
+described in sections 8 and 9.
 
 The hand-off views are built by ``make views`` from release 1.0's
 routed database, by ``make eco1-views`` from release 1.1's and by
