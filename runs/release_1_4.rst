@@ -353,6 +353,37 @@ The later releases' lane (``ci-r13``, ``ci-r14``, ``pin-order-fault``)
 is the longest at 1,427 s, so a further flow needs a lane of its own or
 a smaller one.
 
+CI now gives release 1.4 a lane of its own (``ci-r14``,
+``pin-order-fault``, then ``signoff-1_4-function``, which adds the
+coverage and mutant groups on the patched bench), and release 1.3's flow
+keeps the later releases' lane alone. ``.ci/run`` on commit 63237da, in
+a clean clone with an empty HOME and an empty build folder, beside run
+55's whole sign-off of release 1.0 (load 17 to 21 on 15 cores), passed 25
+of 25 parts in 1,268 s, under 30 minutes with 8.9 minutes to spare. The
+table below gives each lane's parts in order.
+
+==================  ============================================  =======
+Lane                Parts and times                               Total
+==================  ============================================  =======
+release 1.0, ECO    ci-flow 331 s, early 241 s, ci-eco 502 s      1,074 s
+release 1.3         ci-r13 925 s                                  925 s
+release 1.4         ci-r14 572 s, pin-order-fault 2 s,            1,255 s
+                    signoff-1_4-function 681 s
+function            signoff-function 572 s, model-test 12 s,      1,114 s
+                    cases-check 6 s, signoff-eco1-function 67 s,
+                    signoff-1_3-function 121 s,
+                    mutant-proof-check 18 s, whatif-fault 2 s,
+                    port-compare 82 s and its fault 70 s,
+                    port-compare-1_4 88 s and its fault 76 s
+bench               power-gate 320 s, power-gate-fault 310 s,     1,071 s
+                    random-start 441 s
+==================  ============================================  =======
+
+The synthesis of release 1.0 and the patched copies took 13 s before
+the lanes. ``make bench-lanes`` (721 s, and failing at four lanes as
+listed) and its fault are not CI parts, since the bench lane would then
+pass 30 minutes beside a sign-off run.
+
 7 RTL freeze
 ============
 
