@@ -694,7 +694,11 @@ At four lanes the stretch is 8 cycles, shorter than the 13 cycles after
 which an access behind the cut read reaches the ``clk`` side, so no
 access can wait and no stimulus of a legal lite reset makes one wait.
 The runs keep their assertion and fail there with "no write after a cut
-results read waited for that read". The table below sets the figures of
+results read waited for that read". Both targets ran again on the merged
+commit 7aa3ef5, beside run 55: ``make bench-lanes`` in 864 s with the
+same verdicts (FAIL at 4 lanes, both runs passing at 6, 8 and 10), and
+``make bench-lanes-fault`` in 575 s, "early access caught, 6 of 6 runs
+fail". The table below sets the figures of
 release 1.4's configuration before and after the patch.
 
 ====================  =================================  =================================
@@ -726,8 +730,6 @@ The following stays open or was not checked.
 * The answers by reasoning to the mutant survivors (record *Mutant
   draws of release 1.4*, section 4) were not checked with a port monitor
   or a proof in this configuration.
-* ``make bench-lanes`` and its fault ran on commit db7add6 and were not
-  repeated on 59ce4c1, whose resets and capture_irq runs are the same.
 * Run 54's full load is 48.97 mW at sign-off and 49.91 mW by the
   project's own check, 5.0 mW under the goal. No whole sign-off has run
   on run 54's layout (only its slack, electrical and power groups), so
