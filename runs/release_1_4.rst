@@ -694,7 +694,10 @@ At four lanes the stretch is 8 cycles, shorter than the 13 cycles after
 which an access behind the cut read reaches the ``clk`` side, so no
 access can wait and no stimulus of a legal lite reset makes one wait.
 The runs keep their assertion and fail there with "no write after a cut
-results read waited for that read". Both targets ran again on the merged
+results read waited for that read". They fail in the same way with the
+planted early access, so at four lanes the fault target shows nothing
+about the fault, and only the 4 runs at 6 and 10 lanes show it caught.
+Both targets ran again on the merged
 commit 7aa3ef5, beside run 55: ``make bench-lanes`` in 864 s with the
 same verdicts (FAIL at 4 lanes, both runs passing at 6, 8 and 10), and
 ``make bench-lanes-fault`` in 575 s, "early access caught, 6 of 6 runs
