@@ -716,8 +716,54 @@ mutants               stops; 28/30 and 17/20 on ten      28/30 and 18/20 (signed
 port comparison       10 EQUAL, 2 LISTED                 12 EQUAL
 ====================  =================================  =================================
 
-10 Open and not checked
-=======================
+10 Sign-off of the data-flow layout
+===================================
+
+Run 54's layout was signed off in parts before the whole run, each part
+in its own folder. ``signoff run signoff/cpich_meas_1_4.toml --only
+ir,drc,lvs -j 3 --out build/so14-ir`` on commit 5b6fb09's rebuild, whose
+final DEF equals run 54's, passed all three groups::
+
+    PASS  lvs          7 of 7 items passed, 235 s
+    PASS  ir           2 of 2 items passed, 1045 s
+    PASS  drc          3 of 3 items passed, 1848 s
+
+The static drop was 1.36% on VDD and 0.97% on VSS (run 48: 1.31%).
+``make BUILD_DIR=build/cpich_meas_1_4 bench-four-state`` on the patched
+bench passed all twelve runs in the four-state simulator, and ``make
+r14-port-slack`` gave the worst slack at each interface's ports for the
+integration notes (section 9.2 there).
+
+The worst paths of the layout at sign-off are given in the table below,
+setup at SS and hold at FF in each mode, from run 54's slack group.
+
+=====  =====  ===========  ===============================================================  ========
+Mode   Check  Slack        Path                                                             Group
+=====  =====  ===========  ===============================================================  ========
+func   setup  +36.3 ps     ``g_lane[4].u_lane.y_state_q[1]`` to ``prev_z_q_q[13]``           clk
+func   hold   +9.1 ps      ``u_egress.m_axis_tdata[11]`` to ``slot_data[17]/SI``            clk
+func   hold   +10.7 ps     ``s_axil_awaddr[9]`` to ``u_lite_regs.request_address[9]``       lite_clk
+shift  setup  +2,164.3 ps  ``m_axis_tready`` to ``u_egress.slot_high[0]``                    clk
+shift  hold   +9.1 ps      ``u_egress.m_axis_tdata[11]`` to ``slot_data[17]/SI``            clk
+=====  =====  ===========  ===============================================================  ========
+
+The worst setup path is a lane's scrambling-code generator: a state bit
+of the y sequence through ten levels of XOR and AND-OR logic into the
+next code word's register, 624 ps of logic from a register behind two
+clock gates. It is single-cycle by architecture. The chip accumulate of
+run 48 (+31.7 ps) now keeps +36.8 ps, since the lanes sit in one band
+over the pairs. Next step: none for closure; the code generator is the
+first path to watch if repairs are cut for power.
+
+The worst hold path is a scan link in the egress, from a result register
+to the scan input of its neighbour in the chain, held at FF by one
+buffer and 14.9 ps of pessimism removal. The AXI4-Lite inputs follow at
++10.7 ps (run 48: +5.6 ps), and the integration notes state the clock
+arrival that they assume. In shift mode every setup path has over 2 ns
+at 5 ns, and the worst hold is the same scan link.
+
+11 Open and not checked
+========================
 
 The following stays open or was not checked.
 
@@ -733,11 +779,8 @@ The following stays open or was not checked.
 * The answers by reasoning to the mutant survivors (record *Mutant
   draws of release 1.4*, section 4) were not checked with a port monitor
   or a proof in this configuration.
-* Run 54's full load is 48.97 mW at sign-off and 49.91 mW by the
-  project's own check, 5.0 mW under the goal. No whole sign-off has run
-  on run 54's layout (only its slack, electrical and power groups), so
-  section 2 still gives run 48's figures of run 47's layout, and the
-  IR, DRC and LVS checks of the new layout are open.
+* Section 2 gives run 48's figures of run 47's layout, and section 10
+  and the README those of the data-flow layout.
 * Run 53's placed setup slack, +17.9 ps, is 4.6 ps under run 47's,
   though its routed slack is 3.4 ps over it (section 8).
 * Hold is +9.1 ps at FF at sign-off on run 54's layout, 3 ps over the
