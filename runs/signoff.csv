@@ -56,20 +56,20 @@ cpich_meas_1_4,bench_latency_cycles,15773
 cpich_meas_1_4,bench_sweeps,86
 cpich_meas_1_4,bench_window_from_ns,22793
 cpich_meas_1_4,bench_window_to_ns,34465
-cpich_meas_1_4,cell_area_um2,10623.5
-cpich_meas_1_4,cell_power_mw,53.6487
+cpich_meas_1_4,cell_area_um2,10509.9
+cpich_meas_1_4,cell_power_mw,48.9745
 cpich_meas_1_4,core_area_um2,47703.4
 cpich_meas_1_4,die_area_um2,49723.6
 cpich_meas_1_4,excepted_endpoints,0
 cpich_meas_1_4,exceptions,2
-cpich_meas_1_4,hold_slack_ns,0.005643
-cpich_meas_1_4,latency_slack_cycles,387
+cpich_meas_1_4,hold_slack_ns,0.009105
+cpich_meas_1_4,latency_slack_cycles,386
 cpich_meas_1_4,period_ns,0.7407
-cpich_meas_1_4,power_mw,76.3071
-cpich_meas_1_4,setup_slack_ns,0.031715
+cpich_meas_1_4,power_mw,72.1161
+cpich_meas_1_4,setup_slack_ns,0.036332
 cpich_meas_1_4,synth_cells,57797
 cpich_meas_1_4,timed_endpoints,52960
-cpich_meas_1_4,wire_length_um,907344
+cpich_meas_1_4,wire_length_um,889780
 cpich_meas_eco1,bench_latency_cycles,9801
 cpich_meas_eco1,bench_sweeps,52
 cpich_meas_eco1,bench_window_from_ns,18369
