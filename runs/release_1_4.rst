@@ -762,6 +762,67 @@ buffer and 14.9 ps of pessimism removal. The AXI4-Lite inputs follow at
 arrival that they assume. In shift mode every setup path has over 2 ns
 at 5 ns, and the worst hold is the same scan link.
 
+Run 55: release of all five configurations
+------------------------------------------
+
+``make signoff SIGNOFF_ARGS_1_4=--record`` on commit 98a8cd7, in a clean
+clone with an empty build folder at 8 threads, took 16,268 s and ended
+with exit 0, CI running beside it for its first half hour. The table
+below gives each configuration's verdict.
+
+=================  ================================================  ==========
+Configuration      Sign-off verdict                                  Own checks
+=================  ================================================  ==========
+cpich_meas         SIGNOFF PASS, 31 passed                           pass
+cpich_meas_eco1    SIGNOFF PASS, 32 passed                           pass
+cpich_meas_1_2     SIGNOFF OPEN, 30 passed, goals open (listed)      pass
+cpich_meas_1_3     SIGNOFF PASS, 31 passed                           pass
+cpich_meas_1_4     SIGNOFF PASS, 29 passed                           pass
+=================  ================================================  ==========
+
+Release 1.4's sign-off printed::
+
+    PASS  slack        36 of 36 items passed, 350 s
+    PASS  power        4 of 4 items passed, 944 s
+    PASS  mutants      2 of 2 items passed, 1113 s
+    PASS  drc          3 of 3 items passed, 1122 s
+    PASS  gatesim      24 of 24 items passed, 1147 s
+    PASS  ir           2 of 2 items passed, 1157 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cpich_meas_1_4: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures equal those of section 10 and of run 54's own checks:
+setup +36.3 ps, hold +9.1 ps, cell power 48.97 mW at full load, IR drop
+1.36% and 0.97%, mutants 28 of 30 and 18 of 20 (the draw of the record
+*Mutant draws of release 1.4*), coverage and bench as in section 9, and
+a latency slack of 386 cycles of 16,160. The sign-off power check of
+the three loads gave 48.97 mW, 35.12% and 11.97% (idle 5.86 mW against
+the 6.4 mW target), and the own power check 49.91 mW, 35.0% and 11.8%.
+``scripts/compare_builds.py`` against run 45's build found releases 1.0
+to 1.3 equal byte for byte (158 of 158 stage files), and release 1.4's
+stage files equal run 54's (42 of 42).
+
+Run 56: release run on run 55's build
+-------------------------------------
+
+``signoff run signoff/cpich_meas_1_4.toml --release --out
+build/signoff-1_4-release`` on run 55's build (1,439 s) passed every
+group but the planted faults, whose project copies could not be made
+because the disk was full::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  record       20 of 20 items passed, 0 s
+    ERROR faults       0 of 3 items passed, 4 s
+            error late_clock_leaf: the project could not be copied: [Errno 28] No space left on device
+    SIGNOFF FAIL cpich_meas_1_4 (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+The cause is the machine's disk, not the design: run 55's build took 57
+GB, and the helpers' and earlier builds the rest. Their folders were
+removed (33 GB free), and the same command ran again as run 57.
+
+Run 57 is that release run again on the same build.
+
 11 Open and not checked
 ========================
 

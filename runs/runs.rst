@@ -70,6 +70,9 @@ Run    Lanes    Flow     Stage         WNS      TNS    Hold    Overflow  DRC    
 52     6        05e5b6f  routing       +13.6    0      +8.2    0         0      10,658    65,323  release_1_4.rst
 53     6        17ea88d  routing       +28.3    0      +9.3    0         0      10,510    65,167  release_1_4.rst
 54     6        493bc23  routing       +28.3    0      +9.3    0         0      10,510    65,167  release_1_4.rst
+55     6        98a8cd7  sign-off      +36.3    0      +9.1    0         0      10,510    65,167  release_1_4.rst
+56     6        98a8cd7  release       +36.3    0      +9.1    0         0      10,510    65,167  release_1_4.rst
+57     6        98a8cd7  release       +36.3    0      +9.1    0         0      10,510    65,167  release_1_4.rst
 =====  =======  =======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
 
 Run 1 is before the row-read selects were copied per slice. Runs 3 to 6
@@ -131,4 +134,9 @@ Runs 51 to 54 are release 1.4's floorplan by data flow. Runs 51 to 53
 each took one set of unit regions through detailed routing, and run 51's
 row is after the repair stage. Run 54 is the committed floorplan, run
 53's scripts, built from an empty build folder by ``make r14-layout``,
-with ``make r14-checks`` on it.
+with ``make r14-checks`` on it. Run 55 is the whole sign-off of all five
+configurations from a clean checkout, whose row gives release 1.4's
+figures (its databases of releases 1.0 to 1.3 equal run 45's byte for
+byte, and release 1.4's equal run 54's), run 56 release 1.4's
+release run on its build, which failed on a full disk, and run 57 the
+same run again.
