@@ -821,7 +821,17 @@ The cause is the machine's disk, not the design: run 55's build took 57
 GB, and the helpers' and earlier builds the rest. Their folders were
 removed (33 GB free), and the same command ran again as run 57.
 
-Run 57 is that release run again on the same build.
+Run 57: release run again
+-------------------------
+
+The same command on the same build, with 33 GB free, passed (1,333 s)::
+
+    PASS  faults       3 of 3 items passed, 24 s
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cpich_meas_1_4: 31 passed; not applicable: frozen, antenna, levels
+
+Release 1.4 is commit 98a8cd7.
 
 11 Open and not checked
 ========================
