@@ -40,7 +40,6 @@ BENCH_ROOT   := $(ECO_SRC)
 CHECKS_DIR   := $(ECO_DIR)/checks
 SIGNOFF_NAME := $(DESIGN)_eco1
 SIGNOFF_OUT  := build/signoff-eco1
-CLOCK_STAGE  := 6_final
 VIEW_TARGET  := make eco1-views
 else ifeq ($(BUILD_DIR),$(R12_DIR))
 R12_BUILD    := 1
@@ -51,7 +50,6 @@ BENCH_DIR    := $(R12_DIR)/tb
 CHECKS_DIR   := $(R12_DIR)/checks
 SIGNOFF_NAME := $(DESIGN)_1_2
 SIGNOFF_OUT  := build/signoff-1_2
-CLOCK_STAGE  := 5_route
 # Release 1.2's goals of power and SLVT cells against release 1.1's figures
 POWER_BOUNDS   := --max-mw workload=72.5 idle=8.97 quarter=25.95 --pending-prefix checks_1_2:power_bound
 SLVT_MAX_COUNT := 19944
@@ -65,7 +63,6 @@ BENCH_PERIOD := 0.6666
 CHECKS_DIR   := $(R13_DIR)/checks
 SIGNOFF_NAME := $(DESIGN)_1_3
 SIGNOFF_OUT  := build/signoff-1_3
-CLOCK_STAGE  := 5_route
 SDC_NAME     := $(DESIGN)_1_3
 # Release 1.3's full-load power goal, from its account
 POWER_BOUNDS := --max-mw workload=90.0 --pending-prefix checks_1_3:power_bound
@@ -80,7 +77,6 @@ BENCH_DIR    := $(R14_DIR)/tb
 CHECKS_DIR   := $(R14_DIR)/checks
 SIGNOFF_NAME := $(DESIGN)_1_4
 SIGNOFF_OUT  := build/signoff-1_4
-CLOCK_STAGE  := 5_route
 SDC_NAME     := $(DESIGN)_1_4
 # Release 1.4's full-load goal and idle design target, from its account
 POWER_BOUNDS := --max-mw workload=54.0 idle=6.4 --pending-prefix checks_1_4:power_bound
@@ -92,7 +88,6 @@ PLACEMENT_PICTURE := doc/placement_1_4.png
 else
 SIGNOFF_NAME := $(DESIGN)
 SIGNOFF_OUT  := build/signoff
-CLOCK_STAGE  := 5_route
 endif
 RTL_DIR   ?= rtl
 SDC_NAME  ?= $(DESIGN)
@@ -222,9 +217,10 @@ $(STAMPS)/route: $(BUILD_DIR)/4_cts.def $(SETUP) $(SDC) $(ROUTE_TCL) flow/clock_
 $(BUILD_DIR)/2_floorplan.def: $(BUILD_DIR)/2_floorplan.odb
 $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
 $(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/4_cts.odb
-$(addprefix $(BUILD_DIR)/,5_route.spef reports/5_route_summary.txt): $(BUILD_DIR)/5_route.odb
+$(addprefix $(BUILD_DIR)/,5_route.spef reports/5_route_summary.txt reports/5_route_clock.txt): $(BUILD_DIR)/5_route.odb
 endif
-$(addprefix $(BUILD_DIR)/,6_final.odb 6_final.v 6_final.spef reports/6_final_summary.txt): $(BUILD_DIR)/6_final.def
+$(addprefix $(BUILD_DIR)/,6_final.odb 6_final.v 6_final.spef reports/6_final_summary.txt reports/6_final_clock.txt): \
+    $(BUILD_DIR)/6_final.def
 
 # A stage's wall time goes to stage_times.txt, and its log to the build folder.
 timed = mkdir -p $(BUILD_DIR); start=$$(date +%s); \
@@ -267,7 +263,8 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 # The route writes its DEF and netlist with the database, whose sum stands
 # for them.
 ROUTE_MET = python3 flow/check_route.py --summary $(BUILD_DIR)/reports/5_route_summary.txt --no-pending --margin-ps 3
-$(STAMPS)/eco: $(addprefix $(BUILD_DIR)/,5_route.odb 5_route.spef reports/5_route_summary.txt) flow/check_route.py \
+$(STAMPS)/eco: $(addprefix $(BUILD_DIR)/,5_route.odb 5_route.spef reports/5_route_summary.txt reports/5_route_clock.txt) \
+               flow/check_route.py \
                $(ECO_TCL) flow/clock_report.tcl $(SETUP) $(SDC) $(PNR_TOOL_FILES) FORCE
 	+$(call write_stamp,$(ROUTE_MET) $(PNR_RUN))
 
@@ -279,6 +276,7 @@ $(BUILD_DIR)/6_final.def: $(STAMPS)/eco
 	if $(ROUTE_MET); then \
 	    for suffix in odb def v spef; do cp $(BUILD_DIR)/5_route.$$suffix $(BUILD_DIR)/6_final.$$suffix; done; \
 	    cp $(BUILD_DIR)/reports/5_route_summary.txt $(BUILD_DIR)/reports/6_final_summary.txt; \
+	    cp $(BUILD_DIR)/reports/5_route_clock.txt $(BUILD_DIR)/reports/6_final_clock.txt; \
 	else \
 	    $(call timed,eco,$(PNR_RUN) $(ECO_TCL),6_eco.log); \
 	fi
@@ -525,9 +523,10 @@ endif
 check-route: $(BUILD_DIR)/6_final.def
 	python3 flow/check_route.py --summary $(BUILD_DIR)/reports/6_final_summary.txt
 
-# Clock-tree skew, insertion and balance at SS against the plan's targets
+# Clock-tree skew, insertion and balance at SS of the final layout against
+# the plan's targets
 check-clocks: $(BUILD_DIR)/6_final.def
-	python3 flow/check_clocks.py $(BUILD_DIR)/reports/$(CLOCK_STAGE)_clock.txt
+	python3 flow/check_clocks.py $(BUILD_DIR)/reports/6_final_clock.txt
 
 # The last netlist against the RTL, with scan held off
 equivalence: $(BUILD_DIR)/6_final.def

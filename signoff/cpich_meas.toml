@@ -137,14 +137,19 @@ needs = ["build/cpich_meas/2_floorplan.odb", "build/cpich_meas/2_floorplan.def",
 
 [[fault]]
 name = "late_clock_leaf"
-build = "python3 tests/faults/late_clock_leaf.py --report build/cpich_meas/reports/5_route_clock.txt --clock clk --delay-ps 30"
+build = "python3 tests/faults/late_clock_leaf.py --report build/cpich_meas/reports/6_final_clock.txt --clock clk --delay-ps 30"
 command = "make check-clocks"
 says = "FAIL  skew within clk"
 release = true
 needs = ["build/cpich_meas/2_floorplan.odb", "build/cpich_meas/2_floorplan.def",
          "build/cpich_meas/3_place.odb", "build/cpich_meas/3_place.def",
          "build/cpich_meas/4_cts.odb", "build/cpich_meas/4_cts.def",
-         "build/cpich_meas/5_route.odb", "build/cpich_meas/5_route.spef"]
+         "build/cpich_meas/5_route.odb", "build/cpich_meas/5_route.spef",
+         "build/cpich_meas/5_route.v", "build/cpich_meas/5_route.def",
+         "build/cpich_meas/reports/5_route_summary.txt", "build/cpich_meas/reports/5_route_clock.txt",
+         "build/cpich_meas/6_final.odb", "build/cpich_meas/6_final.def",
+         "build/cpich_meas/6_final.v", "build/cpich_meas/6_final.spef",
+         "build/cpich_meas/reports/6_final_summary.txt", "build/cpich_meas/reports/6_final_clock.txt"]
 
 # Every RVT buffer and inverter of the routed layout becomes SLVT, as a
 # repair without its dont-use list would leave them.

@@ -148,7 +148,7 @@ needs = ["build/cpich_meas_1_4/6_final.def"]
 
 [[fault]]
 name = "late_clock_leaf"
-build = "python3 tests/faults/late_clock_leaf.py --report build/cpich_meas_1_4/reports/5_route_clock.txt --clock clk --delay-ps 30"
+build = "python3 tests/faults/late_clock_leaf.py --report build/cpich_meas_1_4/reports/6_final_clock.txt --clock clk --delay-ps 30"
 command = "make BUILD_DIR=build/cpich_meas_1_4 check-clocks"
 says = "FAIL  skew within clk"
 release = true
@@ -160,4 +160,5 @@ needs = ["build/cpich_meas_1_4/1_synth.v", "build/cpich_meas_1_4/power_test/work
          "build/cpich_meas_1_4/5_route.v", "build/cpich_meas_1_4/5_route.def",
          "build/cpich_meas_1_4/reports/5_route_summary.txt", "build/cpich_meas_1_4/reports/5_route_clock.txt",
          "build/cpich_meas_1_4/6_final.odb", "build/cpich_meas_1_4/6_final.def",
-         "build/cpich_meas_1_4/6_final.v", "build/cpich_meas_1_4/6_final.spef"]
+         "build/cpich_meas_1_4/6_final.v", "build/cpich_meas_1_4/6_final.spef",
+         "build/cpich_meas_1_4/reports/6_final_summary.txt", "build/cpich_meas_1_4/reports/6_final_clock.txt"]
