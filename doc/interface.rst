@@ -112,25 +112,30 @@ Bits       Field        Meaning
 The slave takes one access at a time. A write is taken when both
 ``s_axil_awvalid`` and ``s_axil_wvalid`` are high, and both readys then
 rise together for one cycle. When a read and a write are offered at
-once, which goes first is not specified. Address bits 1:0 are ignored.
-A write must have every bit of ``s_axil_wstrb`` set; any other write is
-ignored and answers SLVERR. A read of an unmapped address returns 0 and
-SLVERR, and a write to one is ignored and answers SLVERR. A write to a
-read-only register or to the results window is ignored and answers
-OKAY. The protection inputs are ignored.
+once, which goes first is not specified. Address bits 1:0 and the
+protection inputs are ignored. A read of an unmapped address returns 0
+and SLVERR, and a write to one is ignored and answers SLVERR. A write to
+a read-only register or to the results window is ignored and answers
+OKAY. A write without every bit of ``s_axil_wstrb`` set is ignored and
+answers SLVERR at every address, read-only ones included.
 
 The registers and memory windows lie in the ``clk`` domain. Each access
 is passed across to it, performed there, and answered on the
-``lite_clk`` side. An access counts as overtaken by ``rst_n`` when the
-``clk`` edge that would perform it (for a window read, the edge that
-takes the data from the memory) comes after the ``clk`` edge that first
-samples ``rst_n`` low. Such an access completes with SLVERR and read
-data 0 and its write is not performed, because from the ``clk`` edge
-after the sampling edge the register file performs no write and starts
-no memory access. A window write is performed at its grant, which can
-fall between ``lite_clk`` edges, so it can be overtaken by a sampling
-edge in the same ``lite_clk`` cycle as its grant. Both resets are
-described in the specification, section 4.
+``lite_clk`` side. A register access is performed at the second ``clk``
+edge after the ``lite_clk`` edge that accepts it, and a window access is
+then granted within 64 ``clk`` cycles. The response rises at the first
+``lite_clk`` edge after the ``clk`` edge that performs the access (for a
+window read, the edge that takes the data from the memory). An access
+counts as overtaken by ``rst_n`` when the ``clk`` edge that would
+perform it (for a window read, the edge that takes the data from the
+memory) comes after the ``clk`` edge that first samples ``rst_n`` low.
+Such an access completes with SLVERR and read data 0 and its write is
+not performed, because from the ``clk`` edge after the sampling edge the
+register file performs no write and starts no memory access. A window
+write is performed at its grant, which can fall between ``lite_clk``
+edges, so it can be overtaken by a sampling edge in the same
+``lite_clk`` cycle as its grant. Both resets are described in the
+specification, section 4.
 
 4.2 Register map
 ----------------
@@ -181,7 +186,8 @@ Offset   Name         Access  Reset      Contents
 BUSY is high from a job's start to the acceptance of its last record.
 ARMED is CONTROL.ARM. CAPTURE_READY is high while the ingress holds a
 capture's last beat (beat 2,815), from the ``clk`` cycle after beat 2,814
-is counted to the cycle in which beat 2,815 is counted. TABLE_FREE is set
+is counted to the cycle in which beat 2,815 is counted. An early
+``s_axis_tlast`` on beat 2,814 raises no CAPTURE_READY. TABLE_FREE is set
 when no finger-table read remains for the running job. JOB_DONE is set
 when a job's last record is accepted. CAPTURE_ERROR is set when a
 malformed capture is discarded. ``irq`` is high while any STATUS bit from
@@ -207,8 +213,8 @@ The staging registers are cleared by ``rst_n`` only.
 
 The engine's own accesses to a memory take precedence over the window,
 and a window access waits for a free cycle. The engine never holds a
-memory for more than 64 cycles in a row, so a window access completes
-within 64 ``clk`` cycles of reaching the ``clk`` domain.
+memory for more than 64 cycles in a row, which bounds the wait for the
+grant of section 4.1.
 
 4.4 Requests that meet
 ----------------------
@@ -222,9 +228,10 @@ Case                                      Outcome
 finger table write during a job           The sweeper reads each entry of an enabled
                                           finger once for each antenna, in table order.
                                           A write of an entry that is still to be read
-                                          may or may not be seen by that read. After
-                                          TABLE_FREE every write is safe for the running
-                                          job.
+                                          may or may not be seen by that read. Each
+                                          path's record, N_i and S_i take the CELL of
+                                          that path's own read. After TABLE_FREE every
+                                          write is safe for the running job.
 ENABLE, CARRIER or SHIFT change during    Used from the next job start only, because the
 a job                                     job runs on copies.
 ARM during a job                          Arms the next job. ARM is cleared when that

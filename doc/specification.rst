@@ -127,8 +127,10 @@ accepted, once the last power sums are complete. Beat 2,815 is held in
 this way even when it turns out to lack ``s_axis_tlast``, because the
 ready output is a register and cannot depend on the beat it takes. For
 the same reason beat 2,814 can wait one cycle when the job cannot start
-yet, which does not change the latency. A capture that arrives while a job runs therefore
-streams into the free bank, and only its last beat waits.
+yet, which does not change the latency. The beat after an early
+``s_axis_tlast`` on beat 2,814 can likewise wait one cycle. A capture
+that arrives while a job runs therefore streams into the free bank, and
+only its last beat waits.
 
 At the start the engine copies the enable register, CARRIER and the
 SHIFT registers into job registers. The sweeper, estimator, cell filter
@@ -178,7 +180,9 @@ updated on every write of an entry's upper word. The sweeper packs the
 fingers from the job's copy of that register and reads the macro only
 for enabled fingers, twice in a job (once for each antenna). The
 TABLE_FREE status bit is set when no table read remains for the running
-job, which is at the job start when no finger is enabled.
+job. With n enabled fingers, TABLE_FREE is set during sweep
+S_A + ceil(n / L) - 2, before the sweep that processes antenna 1's last
+enabled finger begins, and at the job start where n = 0.
 
 3.4 Scrambling code
 -------------------
@@ -348,13 +352,18 @@ Reset            Minimum length   What it does alone
 
 The minimum length of ``rst_n`` covers the entry register, two gate
 levels, the flop's own edge and at least one ``lite_clk`` edge after the
-entry register, so that the AXI4-Lite side sees it. From the second
-cycle in which ``rst_n`` is asserted until it is released,
-``s_axis_tready`` and ``m_axis_tvalid`` are low, and ``s_axil_awready``,
+entry register, so that the AXI4-Lite side sees it.
+
+``s_axis_tready`` and ``m_axis_tvalid`` are low at every ``clk`` edge
+after the one that first samples ``rst_n`` low, up to and including the
+one that first samples it high, and ``s_axil_awready``,
 ``s_axil_wready`` and ``s_axil_arready`` are low from the first
-``lite_clk`` edge after that. While ``lite_rst_n`` is
-asserted, every AXI4-Lite output is low. Every port accepts transfers
-again within 4 cycles of its clock after its reset is released.
+``lite_clk`` edge after the edge that first samples ``rst_n`` low.
+Every AXI4-Lite output is low from the ``lite_clk`` edge after the one
+that first samples ``lite_rst_n`` low up to the edge after the one that
+first samples it high. Every port accepts transfers again within 4
+cycles of its clock after the release of each reset that holds it, the
+AXI4-Lite port after ``rst_n`` included.
 
 5 Clocking
 ==========
@@ -419,17 +428,22 @@ documents mark it so. No port's path passes a memory.
 =======
 
 Three testbench runs give the activity for the power figures, which
-count standard cells only.
+count standard cells only. Each run prints its power window, and the
+table below gives the traffic and the window of each. The measured job
+of the full and quarter loads is the second of the run's three jobs.
 
-=============  =========================================================
-Run            Traffic
-=============  =========================================================
-full load      256 enabled fingers on both antennas, with the next
-               capture streaming into the other bank
-quarter load   64 enabled fingers at scattered table positions, with
-               the same capture traffic
-idle           a capture streaming in, with no sweep
-=============  =========================================================
+============  ============  ================================  ==================================
+Load          Run           Traffic                           Power window
+============  ============  ================================  ==================================
+full          ``workload``  256 enabled fingers on both       from the acceptance of the
+                            antennas, with the next capture   measured job's held last beat to
+                            streaming into the other bank     the acceptance of its last record
+quarter       ``quarter``   64 enabled fingers at scattered   as for full load
+                            table positions, with the same
+                            capture traffic
+idle          ``idle``      a capture streaming in, with no   from the capture's first beat to
+                            sweep                             the acceptance of beat 2,814
+============  ============  ================================  ==================================
 
 Idle power must be at most 15% and quarter-load power at most 40% of
 full-load power. Because enabled fingers are packed, quarter load runs

@@ -65,9 +65,8 @@ reason = "scan flops are swapped in after the floorplan, the chains are stitched
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# The window is the one that the workload run prints and that the
-# project's own power figures cover: from the first capture beat of the
-# measured job to its last result record.
+# Each run is measured over the power window that it prints, as the
+# project's own power figures are (specification, section 7).
 [power]
 mode = "func"
 workload = "test=$power_run"
