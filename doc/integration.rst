@@ -116,7 +116,7 @@ two clock pins itself, at each corner.
 
 The clock trees of the two clocks are balanced to each other inside the
 block. Their insertion delays at SS stand in the table below, from the
-routed layout of the release.
+final layout of the release.
 
 ==================  ================  ===============================
 Clock               Insertion (SS)    Skew (SS)
@@ -333,7 +333,7 @@ items below.
 The clocks of release 1.3 are given in the table below. ``lite_clk``
 must still be ``clk`` divided by 2 from one source, with rising edges
 aligned and the same 15 ps of skew between the two pins at most. The
-insertion delays are those of the routed layout at SS (run 42).
+insertion delays are those of the final layout at SS (run 42).
 
 ==============  ===========  ================  ===============================
 Clock           Period       Insertion (SS)    Skew (SS)
@@ -502,7 +502,7 @@ follow these positions, since every pin moved with the outline.
 The clocks, budgets, drive and load are those of sections 3 and 4:
 ``clk`` at 740.7 ps, ``lite_clk`` at exactly twice that and aligned to
 it, and the same 15 ps of skew at most between the two pins. The table
-below gives the insertion delays of the routed layout at SS from the
+below gives the insertion delays of the final layout at SS from the
 project's clock check.
 
 ==============  ===========  ================  ===============================

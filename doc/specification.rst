@@ -359,11 +359,14 @@ after the one that first samples ``rst_n`` low, up to and including the
 one that first samples it high, and ``s_axil_awready``,
 ``s_axil_wready`` and ``s_axil_arready`` are low from the first
 ``lite_clk`` edge after the edge that first samples ``rst_n`` low.
-Every AXI4-Lite output is low from the ``lite_clk`` edge after the one
-that first samples ``lite_rst_n`` low up to the edge after the one that
-first samples it high. Every port accepts transfers again within 4
-cycles of its clock after the release of each reset that holds it, the
-AXI4-Lite port after ``rst_n`` included.
+Releases 1.0, 1.1 and 1.2 keep their frozen layouts and the older
+behaviour, in which a beat and a record can still be transferred at the
+``clk`` edge after the one that first samples ``rst_n`` low. Every
+AXI4-Lite output is low from the ``lite_clk`` edge after the one that
+first samples ``lite_rst_n`` low up to the edge after the one that first
+samples it high. Every port accepts transfers again within 4 cycles of
+its clock after the release of each reset that holds it, the AXI4-Lite
+port after ``rst_n`` included.
 
 5 Clocking
 ==========
@@ -390,7 +393,8 @@ the broadcast registers are stopped.
 
 The clock-tree targets at SS are a skew within ``clk`` under 40 ps, an
 insertion delay under 350 ps, and ``clk`` against ``lite_clk`` insertion
-within 20 ps.
+within 20 ps. They are measured on the clock report of the final layout
+in every release.
 
 6 Floorplan
 ===========
@@ -787,14 +791,14 @@ layout.
 Release 1.3 is a 1.5 GHz speed grade of release 1.1's function and a
 drop-in for the top. The die, core, pin shapes, pin edges and pin order
 and the LEF abstract are release 1.1's. Every port keeps release 1.1's
-behaviour cycle by cycle, so the firmware's timeline, the bench and the
-latency bound in cycles stay as released. The configuration is
-``cpich_meas_1_3``, built in build/cpich_meas_1_3 from release 1.1's
-patched copy of the RTL with release 1.3's own patch on top
-(eco/rtl_1_3.patch), with its own constraints
-(constraints/cpich_meas_1_3_func.sdc and _shift.sdc), settings and stage
-copies (flow/release_1_3/, taken from release 1.2's). Releases 1.0, 1.1
-and 1.2 keep their flow inputs.
+behaviour cycle by cycle, with the one exception of section 13.3, so the
+firmware's timeline, the bench and the latency bound in cycles stay as
+released. The configuration is ``cpich_meas_1_3``, built in
+build/cpich_meas_1_3 from release 1.1's patched copy of the RTL with
+release 1.3's own patch on top (eco/rtl_1_3.patch), with its own
+constraints (constraints/cpich_meas_1_3_func.sdc and _shift.sdc),
+settings and stage copies (flow/release_1_3/, taken from release 1.2's).
+Releases 1.0, 1.1 and 1.2 keep their flow inputs.
 
 13.2 Clocks
 -----------
@@ -833,10 +837,16 @@ a row bit reaching all ten lanes across the core missed the 666.6 ps
 clock on its wire (rows to lanes, -12.5 ps after repair in the trial of
 the unchanged RTL at 666.6 ps). It adds 1,024 flops, and it moves no
 event at any port, because the copies hold the same value in every
-cycle. The twelve bench runs on release 1.1's and release 1.3's RTL at
-one period give equal port dumps, event by event, by ``make
-port-compare``. No other candidate of the account was taken, and none
-that would add a cycle to a path to the ports.
+cycle. No other candidate of the account was taken, and none that would
+add a cycle to a path to the ports. The twelve bench runs on release
+1.1's and release 1.3's RTL at one period give equal port dumps, event
+by event, by ``make port-compare``, with one exception. In the ``clk``
+cycle that starts at the edge that first samples ``rst_n`` low,
+``s_axis_tready`` and ``m_axis_tvalid`` may be low in release 1.3 where
+release 1.1 shows them high (section 4). The comparison accepts this
+difference and no other, and leaves out the run ``reset_traffic`` of the
+bench patches of releases 1.3 and 1.4, which checks it and is not in
+release 1.1's run list.
 
 13.4 Scan chains
 ----------------
@@ -928,11 +938,12 @@ scan shift      5 ns         200 MHz        22 ps, 8 ps
 Release 1.4's patch makes three changes, given in the table below. The
 two levers come from release 1.4's account (runs, *Release 1.4 account,
 six lanes at 740.7 ps*, section 4), because at six lanes full load falls
-by a third while idle power stays where it was, and the idle ratio is the
-binding target. Neither lever moves an event at a port: the twelve bench
-runs on release 1.1's RTL with six lanes and on release 1.4's RTL give
-equal port dumps, event by event (``make port-compare-1_4``), with
-release 1.4's bench patch on both sides (section 14.9).
+by a third while idle power stays where it was, and the idle ratio is
+the binding target. Neither lever moves an event at a port. The twelve
+bench runs on release 1.1's RTL with six lanes and on release 1.4's RTL,
+with release 1.4's bench patch on both sides (section 14.9), give equal
+port dumps, event by event (``make port-compare-1_4``), with the
+exception and the run left out that section 13.3 gives for release 1.3.
 
 =====================  ===============================================  ===================
 Unit                   Change                                           Reason
