@@ -320,12 +320,13 @@ breakdown.
 8 Release 1.3
 =============
 
-Release 1.3 is release 1.1's function at 1.5 GHz (specification,
-section 13). It keeps the cell name, the outline, the pin shapes, edges
-and order and the LEF abstract of release 1.1, so the top's floorplan
-and routing stay, and every port behaves as in release 1.1 cycle by
-cycle. Its committed LEF equals release 1.1's but for the first line.
-The top must take again every other view: the GDS, the Liberty views
+Release 1.3 is release 1.1's function at 1.5 GHz (specification, section
+13). It keeps the cell name, the outline, the pin shapes, edges and
+order and the LEF abstract of release 1.1, so the top's floorplan and
+routing stay, and every port behaves as in release 1.1 cycle by cycle
+but for the reset edge of the specification's section 13.3. Its
+committed LEF equals release 1.1's but for the first line. The top must
+take again every other view: the GDS, the Liberty views
 (``cpich_meas_1_3`` prefix in views/, built by ``make r13-views``), the
 scan-inserted netlist, the SPEF, the SDC views of both modes, and the
 items below.
@@ -621,7 +622,11 @@ latency bound          10,176 cycles                        16,160 cycles (176 x
 scan chains            976 and 977 flops, 977 shifts        758 and 759 flops, 759 shifts
 full-load cell power   77.65 mW own, 76.33 mW sign-off      49.91 mW own, 48.97 mW sign-off
 views                  ``cpich_meas_eco1`` prefix           ``cpich_meas_1_4`` prefix
+``rst_n`` edge         as released                          ``s_axis_tready`` and
+                                                            ``m_axis_tvalid`` fall one ``clk``
+                                                            edge earlier (specification,
+                                                            section 4)
 =====================  ===================================  ===================================
 
-The clocks, budgets, register map, records and reset rules do not
+The clocks, budgets, register map, records and reset lengths do not
 change, so the top's constraints and software stay as for release 1.1.
