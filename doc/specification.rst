@@ -828,7 +828,7 @@ is rounded to 333 ps, so the bench's clock runs at 666 ps, as release
 13.3 RTL change
 ---------------
 
-Release 1.3 changes one thing in the RTL. The sweeper keeps two copies
+Release 1.3 changes two things in the RTL. The sweeper keeps two copies
 of its broadcast row registers (``row_cur`` and ``row_prev``, 512 bits
 each), both loaded in the same cycle from the same rotated row. Lanes 0
 to 4 read the first copy and lanes 5 to 9 the second. The change answers
@@ -838,9 +838,13 @@ clock on its wire (rows to lanes, -12.5 ps after repair in the trial of
 the unchanged RTL at 666.6 ps). It adds 1,024 flops, and it moves no
 event at any port, because the copies hold the same value in every
 cycle. No other candidate of the account was taken, and none that would
-add a cycle to a path to the ports. The twelve bench runs on release
-1.1's and release 1.3's RTL at one period give equal port dumps, event
-by event, by ``make port-compare``, with one exception. In the ``clk``
+add a cycle to a path to the ports. The second change is the reset edge
+of section 4: the ``s_axis_tready`` flop of ``u_ingress`` and the
+``m_axis_tvalid`` flop of ``u_egress`` are also cleared at the edge that
+first samples ``rst_n`` low, from the pin's own sample. The twelve
+bench runs on release 1.1's and release 1.3's RTL at one period give
+equal port dumps, event by event, by ``make port-compare``, with one
+exception. In the ``clk``
 cycle that starts at the edge that first samples ``rst_n`` low,
 ``s_axis_tready`` and ``m_axis_tvalid`` may be low in release 1.3 where
 release 1.1 shows them high (section 4). The comparison accepts this
@@ -935,7 +939,7 @@ scan shift      5 ns         200 MHz        22 ps, 8 ps
 14.3 RTL change
 ---------------
 
-Release 1.4's patch makes three changes, given in the table below. The
+Release 1.4's patch makes four changes, given in the table below. The
 two levers come from release 1.4's account (runs, *Release 1.4 account,
 six lanes at 740.7 ps*, section 4), because at six lanes full load falls
 by a third while idle power stays where it was, and the idle ratio is
@@ -959,6 +963,10 @@ package                ``LANES`` = 6, so 43 sweeps an antenna (86 a     the deri
                        a slot of its own until the word is written,
                        in place of a shift at every beat; the words
                        written are unchanged
+``u_ingress``,         the ``s_axis_tready`` and ``m_axis_tvalid``      reset edge
+``u_egress``           flops are also cleared at the edge that first    (section 4)
+                       samples ``rst_n`` low, from the pin's own
+                       sample
 =====================  ===============================================  ===================
 
 The sweeper takes the read data only in the cycle after a read, when a
