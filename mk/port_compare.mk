@@ -16,7 +16,7 @@ PORT_COMPARE_RUNS   := $(ECO_SRC)/tb/runs.txt
 # finish.
 PORT_DUMP_END_NS := 10000000
 
-.PHONY: port-compare port-compare-fault port-dumps
+.PHONY: port-compare port-compare-fault port-compare-cases port-dumps
 
 # Each copy's runs go up to four at a time, one simulator thread each. A
 # run that fails still leaves its log and exit status for the comparison.
@@ -52,6 +52,34 @@ port-compare-fault: $(ECO_SRC)/applied $(R13_SRC)/applied
 	    echo "port-compare-fault: moved event caught"; \
 	else \
 	    echo "port-compare-fault: FAIL, the comparison passed a copy with a moved event"; exit 1; \
+	fi
+
+#------------------------------------------------------------------------------
+# Cases of the reset edge
+#------------------------------------------------------------------------------
+# Hand-written dump pairs of one clk and rst_n timeline, each run with a
+# passing log, must give the committed output word for word.
+PORT_EDGE_CASES     := $(PORT_COMPARE_CASE)/reset_edge
+PORT_EDGE_CASES_DIR := build/port_compare_cases
+
+port-compare-cases:
+	rm -rf $(PORT_EDGE_CASES_DIR)
+	for side in first second; do \
+	    mkdir -p $(PORT_EDGE_CASES_DIR)/$$side; \
+	    cp $(PORT_EDGE_CASES)/$$side/*_ports.vcd $(PORT_EDGE_CASES_DIR)/$$side/; \
+	    for name in $$(sed -n 's/^+test=//p' $(PORT_EDGE_CASES)/runs.txt); do \
+	        echo "BENCH PASS" > $(PORT_EDGE_CASES_DIR)/$$side/$$name.log; \
+	        echo 0 > $(PORT_EDGE_CASES_DIR)/$$side/$$name.exit; \
+	    done; \
+	done
+	@status=0; \
+	python3 scripts/port_compare.py --runs $(PORT_EDGE_CASES)/runs.txt --first $(PORT_EDGE_CASES_DIR)/first \
+	    --second $(PORT_EDGE_CASES_DIR)/second --reset-edge s_axis_tready m_axis_tvalid > $(PORT_EDGE_CASES_DIR)/compare.txt || status=$$?; \
+	cat $(PORT_EDGE_CASES_DIR)/compare.txt; \
+	if [ $$status -eq 1 ] && diff $(PORT_EDGE_CASES)/expected.txt $(PORT_EDGE_CASES_DIR)/compare.txt; then \
+	    echo "port-compare-cases: $$(grep -c . $(PORT_EDGE_CASES)/runs.txt) cases as expected"; \
+	else \
+	    echo "port-compare-cases: FAIL, exit $$status or the output above differs from the expected"; exit 1; \
 	fi
 
 #------------------------------------------------------------------------------

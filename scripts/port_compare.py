@@ -7,11 +7,29 @@
 port by port and event by event, and check that every run passed."""
 
 import argparse
+import bisect
 import pathlib
 import re
 import sys
+import textwrap
 
 UNITS = {"s": 10**15, "ms": 10**12, "us": 10**9, "ns": 10**6, "ps": 10**3, "fs": 1}
+
+VERDICTS = """verdicts:
+  EQUAL             dumps equal event by event and both runs passed
+  EQUAL-RESET-EDGE  equal but for differences that --reset-edge accepts,
+                    each listed with its port and time
+  LISTED            a listed run failed in both copies alike, dumps equal
+  DIFF              a difference outside any allowance, the first one given
+  MISSING           a dump is missing or unreadable
+  FAIL              dumps equal, but a run failed
+
+--reset-edge PORT accepts the second copy's PORT low where the first's is
+high, within the clock cycle that starts at the clock's rising edge that
+samples the reset low after the edge before it sampled it high. The reset
+is sampled as its value before the edge's time step. Where the reset
+changes in the same time step as a rising edge, that edge's sample is
+unknown, and neither it nor the edge after it can start such a cycle."""
 
 
 class DumpError(Exception):
@@ -117,31 +135,84 @@ def record(events, time, value):
         events.append((time, value))
 
 
-def first_difference(first, second):
-    """(time, port, first value, second value) of the earliest difference."""
-    found = None
-    for name in sorted(set(first) | set(second)):
-        if name not in first or name not in second:
-            return (0, name, "absent" if name not in first else "present",
-                    "absent" if name not in second else "present")
-        if first[name][0] != second[name][0]:
-            return (0, name, f"{first[name][0]} bits", f"{second[name][0]} bits")
-        events = (first[name][1], second[name][1])
-        for index in range(max(map(len, events))):
-            pair = [side[index] if index < len(side) else None for side in events]
-            if pair[0] == pair[1]:
-                continue
-            time = min(event[0] for event in pair if event)
-            values = [event[1] if event and event[0] == time else side[index - 1][1] if index else "none"
-                      for side, event in zip(events, pair)]
-            if found is None or (time, name) < found[:2]:
-                found = (time, name, *values)
-            break
+def stretches(first, second):
+    """(start, end, first value, second value) of each stretch in which two
+    event lists differ; end is None for a stretch that lasts to the end."""
+    times = sorted({time for time, _ in first} | {time for time, _ in second})
+    values = ["none", "none"]
+    cursors = [0, 0]
+    found = []
+    for index, time in enumerate(times):
+        for side, events in enumerate((first, second)):
+            if cursors[side] < len(events) and events[cursors[side]][0] == time:
+                values[side] = events[cursors[side]][1]
+                cursors[side] += 1
+        if values[0] != values[1]:
+            found.append((time, times[index + 1] if index + 1 < len(times) else None, *values))
     return found
 
 
+def reset_edge_cycles(ports, clock, reset):
+    """(start, end) of each clock cycle that starts at a rising edge that
+    samples the reset low after the edge before it sampled it high."""
+    for name in (clock, reset):
+        if name not in ports:
+            raise DumpError(f"no port {name} for the reset edge")
+    clock_events = ports[clock][1]
+    edges = [time for index, (time, value) in enumerate(clock_events)
+             if value == "1" and index and clock_events[index - 1][1] == "0"]
+
+    # Reset as each edge samples it, None where it changes at the edge itself
+    reset_events = ports[reset][1]
+    samples = []
+    cursor = 0
+    for edge in edges:
+        while cursor < len(reset_events) and reset_events[cursor][0] < edge:
+            cursor += 1
+        if cursor < len(reset_events) and reset_events[cursor][0] == edge:
+            samples.append(None)
+        else:
+            samples.append(reset_events[cursor - 1][1] if cursor else None)
+
+    return [(edges[index], edges[index + 1]) for index in range(1, len(edges) - 1)
+            if samples[index] == "0" and samples[index - 1] == "1"]
+
+
+def compare(first, second, reset_edge_ports=(), cycles=()):
+    """The earliest difference outside the allowance as (time, port, first
+    value, second value), or None, and the accepted differences as
+    (time, port), one for each port in each reset-edge cycle."""
+    found = None
+    accepted = set()
+    starts = [start for start, _ in cycles]
+    for name in sorted(set(first) | set(second)):
+        if name not in first or name not in second:
+            return (0, name, "absent" if name not in first else "present",
+                    "absent" if name not in second else "present"), []
+        if first[name][0] != second[name][0]:
+            return (0, name, f"{first[name][0]} bits", f"{second[name][0]} bits"), []
+        if first[name][1] == second[name][1]:
+            continue
+        for start, end, first_value, second_value in stretches(first[name][1], second[name][1]):
+            if name in reset_edge_ports and (first_value, second_value) == ("1", "0"):
+                index = bisect.bisect_right(starts, start) - 1
+                if index >= 0 and start < cycles[index][1]:
+                    accepted.add((cycles[index][0], name))
+                    if end is not None and end <= cycles[index][1]:
+                        continue
+                    # A stretch that outlasts the cycle differs from the cycle's end
+                    start = cycles[index][1]
+            if found is None or (start, name) < found[:2]:
+                found = (start, name, first_value, second_value)
+            break
+    if found:
+        accepted = {event for event in accepted if event[0] < found[0]}
+    return found, sorted(accepted)
+
+
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description=__doc__, epilog=VERDICTS,
+                                     formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--runs", required=True, help="run list of +test=NAME lines")
     parser.add_argument("--first", required=True, help="folder of the first copy's logs and dumps")
     parser.add_argument("--second", required=True, help="folder of the second copy's logs and dumps")
@@ -149,6 +220,10 @@ def main():
     parser.add_argument("--second-label", default="second")
     parser.add_argument("--pending", help="list of open items whose rows may name runs")
     parser.add_argument("--pending-prefix", help="key of a listed run, less the run's name")
+    parser.add_argument("--reset-edge", nargs="+", default=[], metavar="PORT",
+                        help="ports that the second copy may hold low one cycle early at a reset")
+    parser.add_argument("--clock", default="clk", help="clock port of the reset edge")
+    parser.add_argument("--reset", default="rst_n", help="active-low reset port of the reset edge")
     args = parser.parse_args()
 
     # A run that the list names may fail in both copies, with the same
@@ -167,7 +242,8 @@ def main():
         return 2
     sides = [(pathlib.Path(args.first), args.first_label), (pathlib.Path(args.second), args.second_label)]
     width = max(map(len, names))
-    counts = {"EQUAL": 0, "LISTED": 0, "DIFF": 0, "MISSING": 0, "FAIL": 0}
+    counts = {"EQUAL": 0, "EQUAL-RESET-EDGE": 0, "LISTED": 0, "DIFF": 0, "MISSING": 0, "FAIL": 0}
+    accepted_total = 0
     failed_runs = 0
     listed_runs = 0
 
@@ -189,28 +265,50 @@ def main():
             except (OSError, DumpError) as error:
                 notes.insert(0, f"{label} dump unreadable, {error}")
 
+        cycles = []
+        if len(dumps) == 2 and args.reset_edge:
+            try:
+                cycles = reset_edge_cycles(dumps[0], args.clock, args.reset)
+            except DumpError as error:
+                notes.insert(0, f"{sides[0][1]} dump unreadable, {error}")
+                dumps.pop()
+
+        accepted = []
         if len(dumps) < 2:
             state, text = "MISSING", ""
         else:
-            difference = first_difference(*dumps)
+            difference, accepted = compare(*dumps, args.reset_edge, cycles)
             if difference:
                 time, port, first, second = difference
                 state = "DIFF"
                 text = (f"{port} at {time / 1e6:.3f} ns, "
                         f"{sides[0][1]} {shown(first)}, {sides[1][1]} {shown(second)}")
             else:
-                state = "LISTED" if same_listed_miss else "FAIL" if notes else "EQUAL"
+                state = "LISTED" if same_listed_miss else "FAIL" if notes else \
+                        "EQUAL-RESET-EDGE" if accepted else "EQUAL"
                 if same_listed_miss:
                     listed_runs += 2
                 events = sum(len(events) for _, events in dumps[0].values())
                 text = f"{len(dumps[0])} ports, {events} events equal"
+            if accepted:
+                text += (f", {len(accepted)} accepted at reset edges before it" if difference
+                         else f" but for {len(accepted)} accepted at reset edges")
         counts[state] += 1
-        print(f"{state:<8} {name:<{width}}  " + "; ".join(filter(None, [text] + notes)))
+        accepted_total += len(accepted)
+        print(f"{state:<16} {name:<{width}}  " + "; ".join(filter(None, [text] + notes)))
 
-    passed = counts["EQUAL"] + counts["LISTED"] == len(names) and failed_runs == listed_runs
+        # Accepted differences by port, times in ns
+        for port in sorted({port for _, port in accepted}):
+            times = ", ".join(f"{time / 1e6:.3f}" for time, accepted_port in accepted if accepted_port == port)
+            print(textwrap.fill(f"{port} at {times} ns", width=100, initial_indent=" " * 17,
+                                subsequent_indent=" " * 19))
+
+    passed = (counts["EQUAL"] + counts["EQUAL-RESET-EDGE"] + counts["LISTED"] == len(names)
+              and failed_runs == listed_runs)
     print(f"port_compare: {'PASS' if passed else 'FAIL'}, {len(names)} runs: "
           + ", ".join(f"{count} {state}" for state, count in counts.items())
-          + f", {2 * len(names) - failed_runs} of {2 * len(names)} bench runs with BENCH PASS")
+          + f", {2 * len(names) - failed_runs} of {2 * len(names)} bench runs with BENCH PASS"
+          + (f", {accepted_total} differences accepted at reset edges" if args.reset_edge else ""))
     return 0 if passed else 1
 
 
