@@ -4,7 +4,8 @@
 
 # Every run of release 1.1's bench list goes on release 1.1's RTL and on
 # release 1.3's at release 1.3's period, with the block's ports dumped over
-# the whole run, and each pair of dumps must be equal event by event.
+# the whole run, and each pair of dumps must be equal event by event but
+# for the reset edge below.
 PORT_COMPARE_DIR    := build/port_compare
 PORT_COMPARE_CASE   := tests/cases/port_compare
 PORT_COMPARE_PERIOD := 0.6666
@@ -16,6 +17,12 @@ PORT_COMPARE_RUNS   := $(ECO_SRC)/tb/runs.txt
 # finish.
 PORT_DUMP_END_NS := 10000000
 
+# Releases 1.3 and 1.4 clear s_axis_tready and m_axis_tvalid at the clk
+# edge that first samples rst_n low, one edge before release 1.1 does. The
+# comparison accepts exactly that cycle on those two ports, with the later
+# copy low where release 1.1 is high, and lists each case it accepts.
+PORT_RESET_EDGE := --reset-edge s_axis_tready m_axis_tvalid
+
 .PHONY: port-compare port-compare-fault port-compare-cases port-dumps
 
 # Each copy's runs go up to four at a time, one simulator thread each. A
@@ -26,7 +33,7 @@ port_compare = status=0; \
 	        BENCH_ROOT=$${side\#*:} PORT_OUT=$(1)/$${side%%:*} || status=1; \
 	done; \
 	python3 scripts/port_compare.py --runs $(PORT_COMPARE_RUNS) --first $(1)/release_1_1 --second $(1)/release_1_3 \
-	    --first-label "release 1.1" --second-label "release 1.3" || status=$$?; \
+	    --first-label "release 1.1" --second-label "release 1.3" $(PORT_RESET_EDGE) || status=$$?; \
 	exit $$status
 
 port-compare: $(ECO_SRC)/applied $(R13_SRC)/applied
@@ -74,7 +81,7 @@ port-compare-cases:
 	done
 	@status=0; \
 	python3 scripts/port_compare.py --runs $(PORT_EDGE_CASES)/runs.txt --first $(PORT_EDGE_CASES_DIR)/first \
-	    --second $(PORT_EDGE_CASES_DIR)/second --reset-edge s_axis_tready m_axis_tvalid > $(PORT_EDGE_CASES_DIR)/compare.txt || status=$$?; \
+	    --second $(PORT_EDGE_CASES_DIR)/second $(PORT_RESET_EDGE) > $(PORT_EDGE_CASES_DIR)/compare.txt || status=$$?; \
 	cat $(PORT_EDGE_CASES_DIR)/compare.txt; \
 	if [ $$status -eq 1 ] && diff $(PORT_EDGE_CASES)/expected.txt $(PORT_EDGE_CASES_DIR)/compare.txt; then \
 	    echo "port-compare-cases: $$(grep -c . $(PORT_EDGE_CASES)/runs.txt) cases as expected"; \

@@ -5,9 +5,10 @@
 # Every run of release 1.1's bench list goes on release 1.1's RTL with only
 # LANES set to 6 and on release 1.4's, at 740.7 ps, with the block's ports
 # dumped over the whole run, and each pair of dumps must be equal event by
-# event. The six-lane copy is release 1.4's patch cut down to its first
-# file, the package, which sets LANES alone, with release 1.4's bench
-# patch, so that both sides run the same bench.
+# event but for the reset edge of port_compare.mk. The six-lane copy is
+# release 1.4's patch cut down to its first file, the package, which sets
+# LANES alone, with release 1.4's bench patch, so that both sides run the
+# same bench.
 PORT_COMPARE_1_4_DIR := build/port_compare_1_4
 SIX_LANES_DIR        := $(R14_DIR)/six_lanes
 SIX_LANES_SRC        := $(SIX_LANES_DIR)/src
@@ -24,13 +25,16 @@ $(SIX_LANES_SRC)/applied: $(ECO_SRC)/applied eco/rtl_1_4.patch eco/tests_1_4.pat
 	grep -q 'localparam int LANES *= 6;' $(SIX_LANES_SRC)/rtl/cpich_pkg.sv
 	cp $(ECO_SRC)/applied $@
 
+# Both sides run release 1.1's run list, because release 1.4's bench patch
+# may add runs that only a mended copy can pass.
 port_compare_1_4 = status=0; \
 	for side in release_1_1_six_lanes:$(SIX_LANES_SRC) release_1_4:$(2); do \
 	    $(MAKE) --no-print-directory -k -j $(PORT_COMPARE_JOBS) port-dumps CHECK_JOBS=1 PORT_COMPARE_PERIOD=0.7407 \
-	        PORT_COMPARE_RUNS=$(R14_SRC)/tb/runs.txt BENCH_ROOT=$${side\#*:} PORT_OUT=$(1)/$${side%%:*} || status=1; \
+	        BENCH_ROOT=$${side\#*:} PORT_OUT=$(1)/$${side%%:*} || status=1; \
 	done; \
-	python3 scripts/port_compare.py --runs $(R14_SRC)/tb/runs.txt --first $(1)/release_1_1_six_lanes \
-	    --second $(1)/release_1_4 --first-label "release 1.1, six lanes" --second-label "release 1.4" || status=$$?; \
+	python3 scripts/port_compare.py --runs $(PORT_COMPARE_RUNS) --first $(1)/release_1_1_six_lanes \
+	    --second $(1)/release_1_4 --first-label "release 1.1, six lanes" --second-label "release 1.4" \
+	    $(PORT_RESET_EDGE) || status=$$?; \
 	exit $$status
 
 port-compare-1_4: $(SIX_LANES_SRC)/applied $(R14_SRC)/applied
