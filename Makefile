@@ -768,7 +768,7 @@ CI_LATER_PARTS    := ci-r13
 CI_R14_PARTS      := ci-r14 pin-order-fault signoff-1_4-function
 CI_FUNCTION_PARTS := signoff-function model-test cases-check signoff-eco1-function signoff-1_3-function \
                      mutant-proof-check whatif-fault port-compare-cases port-compare port-compare-fault \
-                     port-compare-1_4 port-compare-1_4-fault
+                     port-compare-edge-fault port-compare-1_4 port-compare-1_4-fault port-compare-1_4-edge-fault
 CI_BENCH_PARTS    := power-gate power-gate-fault random-start
 CI_PARTS          := synth eco1-src r13-src r14-src $(CI_FLOW_PARTS) $(CI_LATER_PARTS) $(CI_R14_PARTS) \
                      $(CI_FUNCTION_PARTS) $(CI_BENCH_PARTS)

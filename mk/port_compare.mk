@@ -23,7 +23,7 @@ PORT_DUMP_END_NS := 10000000
 # copy low where release 1.1 is high, and lists each case it accepts.
 PORT_RESET_EDGE := --reset-edge s_axis_tready m_axis_tvalid
 
-.PHONY: port-compare port-compare-fault port-compare-cases port-dumps
+.PHONY: port-compare port-compare-fault port-compare-edge-fault port-compare-cases port-dumps
 
 # Each copy's runs go up to four at a time, one simulator thread each. A
 # run that fails still leaves its log and exit status for the comparison.
@@ -41,25 +41,38 @@ port-compare: $(ECO_SRC)/applied $(R13_SRC)/applied
 	@$(call port_compare,$(PORT_COMPARE_DIR),$(R13_SRC))
 
 #------------------------------------------------------------------------------
-# Fault
+# Faults
 #------------------------------------------------------------------------------
-# The comparison must report DIFF, and fail, on a scratch copy of release
-# 1.3 in which one port event comes a clk cycle late.
-PORT_FAULT_DIR := build/port_compare_fault
+# Each fault is a patch on a scratch copy of the later release, and the
+# comparison must report DIFF and fail on it. moved_event.patch makes
+# s_axis_tready rise one clk cycle late after each reset.
+# ready_before_edge.patch drops s_axis_tready with the rst_n pin, half a
+# cycle before the edge that samples it, outside the reset-edge cycle.
+# Called with the target, the folder, the release's copy, the patch, the
+# comparison and the fault's name.
+define port_fault
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -r $(3) $(2)/src
+	patch -p1 -s -d $(2)/src < $(PORT_COMPARE_CASE)/$(4)
+	@verdict=0; \
+	($(call $(5),$(2),$(2)/src)) > $(2)/compare.txt || verdict=$$?; \
+	cat $(2)/compare.txt; \
+	if [ $$verdict -ne 0 ] && grep -q '^DIFF ' $(2)/compare.txt; then \
+	    echo "$(1): $(6) caught"; \
+	else \
+	    echo "$(1): FAIL, the comparison passed a copy with $(6)"; exit 1; \
+	fi
+endef
+
+PORT_FAULT_DIR      := build/port_compare_fault
+PORT_EDGE_FAULT_DIR := build/port_compare_edge_fault
 
 port-compare-fault: $(ECO_SRC)/applied $(R13_SRC)/applied
-	rm -rf $(PORT_FAULT_DIR)
-	mkdir -p $(PORT_FAULT_DIR)
-	cp -r $(R13_SRC) $(PORT_FAULT_DIR)/src
-	patch -p1 -s -d $(PORT_FAULT_DIR)/src < $(PORT_COMPARE_CASE)/moved_event.patch
-	@verdict=0; \
-	($(call port_compare,$(PORT_FAULT_DIR),$(PORT_FAULT_DIR)/src)) > $(PORT_FAULT_DIR)/compare.txt || verdict=$$?; \
-	cat $(PORT_FAULT_DIR)/compare.txt; \
-	if [ $$verdict -ne 0 ] && grep -q '^DIFF ' $(PORT_FAULT_DIR)/compare.txt; then \
-	    echo "port-compare-fault: moved event caught"; \
-	else \
-	    echo "port-compare-fault: FAIL, the comparison passed a copy with a moved event"; exit 1; \
-	fi
+	$(call port_fault,$@,$(PORT_FAULT_DIR),$(R13_SRC),moved_event.patch,port_compare,a moved event)
+
+port-compare-edge-fault: $(ECO_SRC)/applied $(R13_SRC)/applied
+	$(call port_fault,$@,$(PORT_EDGE_FAULT_DIR),$(R13_SRC),ready_before_edge.patch,port_compare,an early fall)
 
 #------------------------------------------------------------------------------
 # Cases of the reset edge

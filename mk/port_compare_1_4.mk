@@ -13,7 +13,7 @@ PORT_COMPARE_1_4_DIR := build/port_compare_1_4
 SIX_LANES_DIR        := $(R14_DIR)/six_lanes
 SIX_LANES_SRC        := $(SIX_LANES_DIR)/src
 
-.PHONY: port-compare-1_4 port-compare-1_4-fault six-lanes-src
+.PHONY: port-compare-1_4 port-compare-1_4-fault port-compare-1_4-edge-fault six-lanes-src
 six-lanes-src: $(SIX_LANES_SRC)/applied
 $(SIX_LANES_SRC)/applied: $(ECO_SRC)/applied eco/rtl_1_4.patch eco/tests_1_4.patch
 	rm -rf $(SIX_LANES_SRC)
@@ -42,23 +42,14 @@ port-compare-1_4: $(SIX_LANES_SRC)/applied $(R14_SRC)/applied
 	@$(call port_compare_1_4,$(PORT_COMPARE_1_4_DIR),$(R14_SRC))
 
 #------------------------------------------------------------------------------
-# Fault
+# Faults
 #------------------------------------------------------------------------------
-# The comparison must report DIFF, and fail, on a scratch copy of release
-# 1.4 in which one port event comes a clk cycle late.
-PORT_FAULT_1_4_DIR := build/port_compare_1_4_fault
+# The faults of port_compare.mk on a scratch copy of release 1.4
+PORT_FAULT_1_4_DIR      := build/port_compare_1_4_fault
+PORT_EDGE_FAULT_1_4_DIR := build/port_compare_1_4_edge_fault
 
 port-compare-1_4-fault: $(SIX_LANES_SRC)/applied $(R14_SRC)/applied
-	rm -rf $(PORT_FAULT_1_4_DIR)
-	mkdir -p $(PORT_FAULT_1_4_DIR)
-	cp -r $(R14_SRC) $(PORT_FAULT_1_4_DIR)/src
-	patch -p1 -s -d $(PORT_FAULT_1_4_DIR)/src < $(PORT_COMPARE_CASE)/moved_event.patch
-	@verdict=0; \
-	($(call port_compare_1_4,$(PORT_FAULT_1_4_DIR),$(PORT_FAULT_1_4_DIR)/src)) > $(PORT_FAULT_1_4_DIR)/compare.txt \
-	    || verdict=$$?; \
-	cat $(PORT_FAULT_1_4_DIR)/compare.txt; \
-	if [ $$verdict -ne 0 ] && grep -q '^DIFF ' $(PORT_FAULT_1_4_DIR)/compare.txt; then \
-	    echo "port-compare-1_4-fault: moved event caught"; \
-	else \
-	    echo "port-compare-1_4-fault: FAIL, the comparison passed a copy with a moved event"; exit 1; \
-	fi
+	$(call port_fault,$@,$(PORT_FAULT_1_4_DIR),$(R14_SRC),moved_event.patch,port_compare_1_4,a moved event)
+
+port-compare-1_4-edge-fault: $(SIX_LANES_SRC)/applied $(R14_SRC)/applied
+	$(call port_fault,$@,$(PORT_EDGE_FAULT_1_4_DIR),$(R14_SRC),ready_before_edge.patch,port_compare_1_4,an early fall)
