@@ -25,11 +25,13 @@ VERDICTS = """verdicts:
   FAIL              dumps equal, but a run failed
 
 --reset-edge PORT accepts the second copy's PORT low where the first's is
-high, within the clock cycle that starts at the clock's rising edge that
-samples the reset low after the edge before it sampled it high. The reset
-is sampled as its value before the edge's time step. Where the reset
-changes in the same time step as a rising edge, that edge's sample is
-unknown, and neither it nor the edge after it can start such a cycle."""
+high or unknown, within the clock cycle that starts at the clock's rising
+edge that first samples the reset low: an edge that samples it low after
+the edge before it sampled it high, or the first edge of the dump if it
+samples the reset low. The reset is sampled as its value before the
+edge's time step. Where the reset changes in the same time step as a
+rising edge, that edge's sample is unknown, and neither it nor the edge
+after it can start such a cycle."""
 
 
 class DumpError(Exception):
@@ -154,7 +156,8 @@ def stretches(first, second):
 
 def reset_edge_cycles(ports, clock, reset):
     """(start, end) of each clock cycle that starts at a rising edge that
-    samples the reset low after the edge before it sampled it high."""
+    first samples the reset low, after an edge that sampled it high or as
+    the first edge of the dump."""
     for name in (clock, reset):
         if name not in ports:
             raise DumpError(f"no port {name} for the reset edge")
@@ -174,8 +177,8 @@ def reset_edge_cycles(ports, clock, reset):
         else:
             samples.append(reset_events[cursor - 1][1] if cursor else None)
 
-    return [(edges[index], edges[index + 1]) for index in range(1, len(edges) - 1)
-            if samples[index] == "0" and samples[index - 1] == "1"]
+    return [(edges[index], edges[index + 1]) for index in range(len(edges) - 1)
+            if samples[index] == "0" and (index == 0 or samples[index - 1] == "1")]
 
 
 def compare(first, second, reset_edge_ports=(), cycles=()):
@@ -194,7 +197,7 @@ def compare(first, second, reset_edge_ports=(), cycles=()):
         if first[name][1] == second[name][1]:
             continue
         for start, end, first_value, second_value in stretches(first[name][1], second[name][1]):
-            if name in reset_edge_ports and (first_value, second_value) == ("1", "0"):
+            if name in reset_edge_ports and first_value in ("1", "x") and second_value == "0":
                 index = bisect.bisect_right(starts, start) - 1
                 if index >= 0 and start < cycles[index][1]:
                     accepted.add((cycles[index][0], name))
