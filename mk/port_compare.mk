@@ -4,7 +4,8 @@
 
 # Every run of release 1.1's bench list goes on release 1.1's RTL and on
 # release 1.3's at release 1.3's period, with the block's ports dumped over
-# the whole run, and each pair of dumps must be equal event by event.
+# the whole run, and each pair of dumps must be equal event by event but
+# for the reset edge below.
 PORT_COMPARE_DIR    := build/port_compare
 PORT_COMPARE_CASE   := tests/cases/port_compare
 PORT_COMPARE_PERIOD := 0.6666
@@ -16,7 +17,14 @@ PORT_COMPARE_RUNS   := $(ECO_SRC)/tb/runs.txt
 # finish.
 PORT_DUMP_END_NS := 10000000
 
-.PHONY: port-compare port-compare-fault port-dumps
+# Releases 1.3 and 1.4 clear s_axis_tready and m_axis_tvalid at the clk
+# edge that first samples rst_n low, one edge before release 1.1 does. The
+# comparison accepts exactly that cycle on those two ports, with the later
+# copy low where release 1.1 is high or unknown (the first edge of a run
+# samples rst_n low), and lists each case it accepts.
+PORT_RESET_EDGE := --reset-edge s_axis_tready m_axis_tvalid
+
+.PHONY: port-compare port-compare-fault port-compare-edge-fault port-compare-cases port-dumps
 
 # Each copy's runs go up to four at a time, one simulator thread each. A
 # run that fails still leaves its log and exit status for the comparison.
@@ -26,7 +34,7 @@ port_compare = status=0; \
 	        BENCH_ROOT=$${side\#*:} PORT_OUT=$(1)/$${side%%:*} || status=1; \
 	done; \
 	python3 scripts/port_compare.py --runs $(PORT_COMPARE_RUNS) --first $(1)/release_1_1 --second $(1)/release_1_3 \
-	    --first-label "release 1.1" --second-label "release 1.3" || status=$$?; \
+	    --first-label "release 1.1" --second-label "release 1.3" $(PORT_RESET_EDGE) || status=$$?; \
 	exit $$status
 
 port-compare: $(ECO_SRC)/applied $(R13_SRC)/applied
@@ -34,24 +42,65 @@ port-compare: $(ECO_SRC)/applied $(R13_SRC)/applied
 	@$(call port_compare,$(PORT_COMPARE_DIR),$(R13_SRC))
 
 #------------------------------------------------------------------------------
-# Fault
+# Faults
 #------------------------------------------------------------------------------
-# The comparison must report DIFF, and fail, on a scratch copy of release
-# 1.3 in which one port event comes a clk cycle late.
-PORT_FAULT_DIR := build/port_compare_fault
+# Each fault is a patch on a scratch copy of the later release, and the
+# comparison must report DIFF and fail on it. moved_event.patch makes
+# s_axis_tready rise one clk cycle late after each reset.
+# ready_before_edge.patch drops s_axis_tready with the rst_n pin, half a
+# cycle before the edge that samples it, outside the reset-edge cycle.
+# Called with the target, the folder, the release's copy, the patch, the
+# comparison and the fault's name.
+define port_fault
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp -r $(3) $(2)/src
+	patch -p1 -s -d $(2)/src < $(PORT_COMPARE_CASE)/$(4)
+	@verdict=0; \
+	($(call $(5),$(2),$(2)/src)) > $(2)/compare.txt || verdict=$$?; \
+	cat $(2)/compare.txt; \
+	if [ $$verdict -ne 0 ] && grep -q '^DIFF ' $(2)/compare.txt; then \
+	    echo "$(1): $(6) caught"; \
+	else \
+	    echo "$(1): FAIL, the comparison passed a copy with $(6)"; exit 1; \
+	fi
+endef
+
+PORT_FAULT_DIR      := build/port_compare_fault
+PORT_EDGE_FAULT_DIR := build/port_compare_edge_fault
 
 port-compare-fault: $(ECO_SRC)/applied $(R13_SRC)/applied
-	rm -rf $(PORT_FAULT_DIR)
-	mkdir -p $(PORT_FAULT_DIR)
-	cp -r $(R13_SRC) $(PORT_FAULT_DIR)/src
-	patch -p1 -s -d $(PORT_FAULT_DIR)/src < $(PORT_COMPARE_CASE)/moved_event.patch
-	@verdict=0; \
-	($(call port_compare,$(PORT_FAULT_DIR),$(PORT_FAULT_DIR)/src)) > $(PORT_FAULT_DIR)/compare.txt || verdict=$$?; \
-	cat $(PORT_FAULT_DIR)/compare.txt; \
-	if [ $$verdict -ne 0 ] && grep -q '^DIFF ' $(PORT_FAULT_DIR)/compare.txt; then \
-	    echo "port-compare-fault: moved event caught"; \
+	$(call port_fault,$@,$(PORT_FAULT_DIR),$(R13_SRC),moved_event.patch,port_compare,a moved event)
+
+port-compare-edge-fault: $(ECO_SRC)/applied $(R13_SRC)/applied
+	$(call port_fault,$@,$(PORT_EDGE_FAULT_DIR),$(R13_SRC),ready_before_edge.patch,port_compare,an early fall)
+
+#------------------------------------------------------------------------------
+# Cases of the reset edge
+#------------------------------------------------------------------------------
+# Hand-written dump pairs of one clk and rst_n timeline, each run with a
+# passing log, must give the committed output word for word.
+PORT_EDGE_CASES     := $(PORT_COMPARE_CASE)/reset_edge
+PORT_EDGE_CASES_DIR := build/port_compare_cases
+
+port-compare-cases:
+	rm -rf $(PORT_EDGE_CASES_DIR)
+	for side in first second; do \
+	    mkdir -p $(PORT_EDGE_CASES_DIR)/$$side; \
+	    cp $(PORT_EDGE_CASES)/$$side/*_ports.vcd $(PORT_EDGE_CASES_DIR)/$$side/; \
+	    for name in $$(sed -n 's/^+test=//p' $(PORT_EDGE_CASES)/runs.txt); do \
+	        echo "BENCH PASS" > $(PORT_EDGE_CASES_DIR)/$$side/$$name.log; \
+	        echo 0 > $(PORT_EDGE_CASES_DIR)/$$side/$$name.exit; \
+	    done; \
+	done
+	@status=0; \
+	python3 scripts/port_compare.py --runs $(PORT_EDGE_CASES)/runs.txt --first $(PORT_EDGE_CASES_DIR)/first \
+	    --second $(PORT_EDGE_CASES_DIR)/second $(PORT_RESET_EDGE) > $(PORT_EDGE_CASES_DIR)/compare.txt || status=$$?; \
+	cat $(PORT_EDGE_CASES_DIR)/compare.txt; \
+	if [ $$status -eq 1 ] && diff $(PORT_EDGE_CASES)/expected.txt $(PORT_EDGE_CASES_DIR)/compare.txt; then \
+	    echo "port-compare-cases: $$(grep -c . $(PORT_EDGE_CASES)/runs.txt) cases as expected"; \
 	else \
-	    echo "port-compare-fault: FAIL, the comparison passed a copy with a moved event"; exit 1; \
+	    echo "port-compare-cases: FAIL, exit $$status or the output above differs from the expected"; exit 1; \
 	fi
 
 #------------------------------------------------------------------------------
