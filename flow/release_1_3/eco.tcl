@@ -32,6 +32,40 @@ puts [format "eco: before, setup WNS %.1f ps at ss, hold WNS %.1f ps at ff" \
 remove_fillers
 global_route -start_incremental
 repair_design_with_scan_enable -slew_margin $route_slew_margin
+
+# Hold cells that the tree stage puts on an input path can keep far more
+# hold slack at FF than the path has setup slack at SS once the tree is
+# routed, and setup repair never takes a hold cell out. On each input path
+# under the setup margin with eco_hold_surplus of hold slack, the smallest
+# hold cell behind the port's own buffer comes out. The hold repair below
+# pads the path again if that went too far.
+set surplus_cells {}
+foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $eco_setup_margin] {
+    set start [get_property $path_end startpoint]
+    set end   [get_property $path_end endpoint]
+    if {[llength [get_ports -quiet [get_full_name $start]]] == 0} { continue }
+    if {[get_property $end slack_min] < $eco_hold_surplus} { continue }
+    # The port's own buffer, the first cell after the port, stays.
+    set path_cells {}
+    foreach point [lrange [get_property $path_end points] 1 end] {
+        set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+        if {[lsearch -exact $path_cells $name] < 0} { lappend path_cells $name }
+    }
+    set hold_cells {}
+    foreach name [lrange $path_cells 1 end] {
+        set master [get_property [get_cells $name] ref_name]
+        if {[lsearch -exact $hold_delay_cells $master] >= 0} { lappend hold_cells [list $master $name] }
+    }
+    if {[llength $hold_cells]} {
+        lappend surplus_cells [lindex [lsort -index 0 $hold_cells] 0 1]
+    }
+}
+puts "eco: [llength $surplus_cells] surplus hold cells out: $surplus_cells"
+if {[llength $surplus_cells]} {
+    remove_buffers {*}$surplus_cells
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

@@ -21,3 +21,16 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 # them; the routed repair still aims at 5 ps.
 set cts_hold_margin       6
 set route_hold_margin     6
+
+#------------------------------------------------------------------------------
+# Routed repair
+#------------------------------------------------------------------------------
+# Sign-off reads the setup of the s_axis input paths up to 6 ps under the
+# flow: it counts their budget from a register clock pin that arrives 3 ps
+# later, and its extraction gives the input buffer and hold cells 3 ps more.
+# The routed repair therefore aims at 10 ps.
+set eco_setup_margin      10
+
+# An input path keeps at least this hold slack at FF for its smallest hold
+# cell to come out: HB1xp67 takes up to 30 ps there, which leaves 15 ps.
+set eco_hold_surplus      45
