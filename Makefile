@@ -1105,10 +1105,10 @@ endif
 # Release 1.3: release 1.1's function at 1.5 GHz
 #------------------------------------------------------------------------------
 # Release 1.3 runs the stage rules above on its own folder, from release
-# 1.1's patched copy with release 1.3's RTL patch on top. Its pins are
-# release 1.1's, from release 1.2's committed table.
+# 1.1's patched copy with release 1.3's RTL and bench patches on top. Its
+# pins are release 1.1's, from release 1.2's committed table.
 R13_STAMPS  := $(R13_DIR)/stamps
-R13_PATCHES := $(ECO_PATCHES) eco/rtl_1_3.patch
+R13_PATCHES := $(ECO_PATCHES) eco/rtl_1_3.patch eco/tests_1_3.patch
 
 .PHONY: r13-src r13-route r13-layout r13-views r13-checks
 $(R13_STAMPS)/src: $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' | sort) $(R13_PATCHES) FORCE
