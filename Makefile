@@ -655,12 +655,13 @@ model-test:
 # The committed cases and code constants equal what their generators write.
 # The mutants and the power-run gate have generators of their own, and the
 # finder's planted register and the faults of the path classifier, the port
-# comparison, the pin order and the bench at every lane count are written
-# by hand.
+# comparison, the pin order, the bench at every lane count and the stream
+# ports under rst_n are written by hand.
 cases-check:
 	python3 scripts/gen_code_pkg.py --check
 	rm -rf build/cases && python3 model/gen_cases.py --out build/cases
-	diff -r -x mutants -x power_gate -x finder -x path_classes -x port_compare -x pin_order -x bench_lanes build/cases tests/cases
+	diff -r -x mutants -x power_gate -x finder -x path_classes -x port_compare -x pin_order -x bench_lanes \
+	    -x reset_traffic build/cases tests/cases
 
 # Design, bench, coverage and mutants on the RTL
 signoff-function: $(MACRO_LIBS)
@@ -1210,10 +1211,12 @@ endif
 
 
 #------------------------------------------------------------------------------
-# Release 1.3's account, the port comparisons of releases 1.3 and 1.4, and
-# release 1.4's bench at every lane count
+# Release 1.3's account, the port comparisons of releases 1.3 and 1.4,
+# release 1.4's bench at every lane count, and the stream ports under rst_n
+# before and after their mend
 #------------------------------------------------------------------------------
 include mk/release_1_3_account.mk
 include mk/port_compare.mk
 include mk/port_compare_1_4.mk
 include mk/bench_lanes.mk
+include mk/reset_traffic.mk
