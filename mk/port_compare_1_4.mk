@@ -7,19 +7,25 @@
 # dumped over the whole run, and each pair of dumps must be equal event by
 # event. The six-lane copy is release 1.4's patch cut down to its first
 # file, the package, which sets LANES alone, with release 1.4's bench
-# patch, so that both sides run the same bench.
+# patch, so that both sides run the same bench. It also takes the mend of
+# s_axis_tready and m_axis_tvalid under rst_n, which release 1.4 carries,
+# as the reverse of the stream fault's patch. Without it release 1.1's
+# ports differ at the first edge of every core reset, and the bench's port
+# check fails the resets and reset_traffic runs.
 PORT_COMPARE_1_4_DIR := build/port_compare_1_4
 SIX_LANES_DIR        := $(R14_DIR)/six_lanes
 SIX_LANES_SRC        := $(SIX_LANES_DIR)/src
+STREAM_MEND_REVERSED := tests/cases/reset_traffic/unmended.patch
 
 .PHONY: port-compare-1_4 port-compare-1_4-fault six-lanes-src
 six-lanes-src: $(SIX_LANES_SRC)/applied
-$(SIX_LANES_SRC)/applied: $(ECO_SRC)/applied eco/rtl_1_4.patch eco/tests_1_4.patch
+$(SIX_LANES_SRC)/applied: $(ECO_SRC)/applied eco/rtl_1_4.patch eco/tests_1_4.patch $(STREAM_MEND_REVERSED)
 	rm -rf $(SIX_LANES_SRC)
 	mkdir -p $(SIX_LANES_DIR)
 	cp -r $(ECO_SRC) $(SIX_LANES_SRC)
 	python3 scripts/patch_files.py --patch eco/rtl_1_4.patch --only rtl/cpich_pkg.sv > $(SIX_LANES_DIR)/lanes.patch
 	patch -p1 -s -d $(SIX_LANES_SRC) < $(SIX_LANES_DIR)/lanes.patch
+	patch -R -p1 -s -d $(SIX_LANES_SRC) < $(STREAM_MEND_REVERSED)
 	patch -p1 -s -d $(SIX_LANES_SRC) < eco/tests_1_4.patch
 	grep -q 'localparam int LANES *= 6;' $(SIX_LANES_SRC)/rtl/cpich_pkg.sv
 	cp $(ECO_SRC)/applied $@
