@@ -621,7 +621,10 @@ AXI4-Lite protocol at every ``lite_clk`` edge: no ready rises before its
 valids, ``s_axil_awready`` equals ``s_axil_wready``, one access is open
 at a time, and a response holds while its ready is low. Once the first
 resets have acted, every run also checks that ``irq`` is low during
-``rst_n`` and during ``lite_rst_n`` (release 1.2.1).
+``rst_n`` and during ``lite_rst_n`` (release 1.2.1). The bench patches
+of releases 1.3 and 1.4 add the run ``reset_traffic`` and check in every
+run that no beat or record is transferred at a ``clk`` edge at which the
+core reset is applied (section 4), from the ports alone.
 
 =============  ============================================================  ================
 Run            Checks                                                        Sections
@@ -664,6 +667,10 @@ capture_irq    the capture-waiting interrupt, every row of the interface's   int
                table; an ARM write performed late behind a cut results
                read, on either ``lite_clk`` phase, with ``irq`` low from
                the cycle of its response (release 1.1.1)
+reset_traffic  ``rst_n`` asserted while a capture streams in and a job's     4
+               records leave, both at full rate and offered through the
+               reset, once at each ``lite_clk`` phase; a full job after
+               each release (releases 1.3 and 1.4)
 =============  ============================================================  ================
 
 11.2 Mutants
@@ -847,10 +854,11 @@ equal port dumps, event by event, by ``make port-compare``, with one
 exception. In the ``clk``
 cycle that starts at the edge that first samples ``rst_n`` low,
 ``s_axis_tready`` and ``m_axis_tvalid`` may be low in release 1.3 where
-release 1.1 shows them high (section 4). The comparison accepts this
-difference and no other, and leaves out the run ``reset_traffic`` of the
-bench patches of releases 1.3 and 1.4, which checks it and is not in
-release 1.1's run list.
+release 1.1 shows them high, or unknown at the first edge of a run
+(section 4). The comparison accepts this difference and no other, and
+lists each one it accepts. It runs release 1.1's run list, so the run
+``reset_traffic`` of release 1.3's bench patch, which checks the reset
+edge, is not compared.
 
 13.4 Scan chains
 ----------------
@@ -946,8 +954,10 @@ by a third while idle power stays where it was, and the idle ratio is
 the binding target. Neither lever moves an event at a port. The twelve
 bench runs on release 1.1's RTL with six lanes and on release 1.4's RTL,
 with release 1.4's bench patch on both sides (section 14.9), give equal
-port dumps, event by event (``make port-compare-1_4``), with the
-exception and the run left out that section 13.3 gives for release 1.3.
+port dumps, event by event (``make port-compare-1_4``). The six-lane
+copy of release 1.1 also carries the reset edge of section 4, because
+the bench patch checks it in every run, and the comparison runs release
+1.1's run list.
 
 =====================  ===============================================  ===================
 Unit                   Change                                           Reason
