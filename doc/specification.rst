@@ -1081,15 +1081,15 @@ band above the memory row up to the corner keep-out of 4.32 um, and
 north takes the whole edge, with ``clk`` at its centre and the pins on
 either side of it filling that half.
 
-=================  =====  ==================  =========
-Edge               Pins   Stretch             Pitch
-=================  =====  ==================  =========
-west (samples)     84     87.24 to 154.44 um  0.800 um
-east (results)     83     87.24 to 154.44 um  0.810 um
-north, west half   2      4.32 to 156.59 um   76.13 um
-north, ``clk``     1      156.59 um           ..
-north, east half   122    156.59 to 308.88 um 1.248 um
-=================  =====  ==================  =========
+=================  =====  ===================  =========
+Edge               Pins   Stretch              Pitch
+=================  =====  ===================  =========
+west (samples)     84     87.24 to 154.44 um   0.800 um
+east (results)     83     87.24 to 154.44 um   0.810 um
+north, west half   2      4.32 to 156.59 um    76.13 um
+north, ``clk``     1      156.59 um            ..
+north, east half   122    156.59 to 308.88 um  1.248 um
+=================  =====  ===================  =========
 
 14.6 Scan chains
 ----------------
