@@ -26,6 +26,18 @@ PORT_RESET_EDGE := --reset-edge s_axis_tready m_axis_tvalid
 
 .PHONY: port-compare port-compare-fault port-compare-edge-fault port-compare-cases port-dumps
 
+# Release 1.3's side is release 1.1's copy with release 1.3's RTL patch
+# alone, so that both sides run release 1.1's bench. Release 1.3's bench
+# patch adds processes, which moves the random stimulus of other runs.
+R13_COMPARE_SRC := $(R13_DIR)/compare/src
+
+$(R13_COMPARE_SRC)/applied: $(ECO_SRC)/applied eco/rtl_1_3.patch
+	rm -rf $(R13_COMPARE_SRC)
+	mkdir -p $(dir $(R13_COMPARE_SRC))
+	cp -r $(ECO_SRC) $(R13_COMPARE_SRC)
+	patch -p1 -s -d $(R13_COMPARE_SRC) < eco/rtl_1_3.patch
+	cp $(ECO_SRC)/applied $@
+
 # Each copy's runs go up to four at a time, one simulator thread each. A
 # run that fails still leaves its log and exit status for the comparison.
 port_compare = status=0; \
@@ -37,9 +49,9 @@ port_compare = status=0; \
 	    --first-label "release 1.1" --second-label "release 1.3" $(PORT_RESET_EDGE) || status=$$?; \
 	exit $$status
 
-port-compare: $(ECO_SRC)/applied $(R13_SRC)/applied
+port-compare: $(ECO_SRC)/applied $(R13_COMPARE_SRC)/applied
 	rm -rf $(PORT_COMPARE_DIR)
-	@$(call port_compare,$(PORT_COMPARE_DIR),$(R13_SRC))
+	@$(call port_compare,$(PORT_COMPARE_DIR),$(R13_COMPARE_SRC))
 
 #------------------------------------------------------------------------------
 # Faults
@@ -69,11 +81,11 @@ endef
 PORT_FAULT_DIR      := build/port_compare_fault
 PORT_EDGE_FAULT_DIR := build/port_compare_edge_fault
 
-port-compare-fault: $(ECO_SRC)/applied $(R13_SRC)/applied
-	$(call port_fault,$@,$(PORT_FAULT_DIR),$(R13_SRC),moved_event.patch,port_compare,a moved event)
+port-compare-fault: $(ECO_SRC)/applied $(R13_COMPARE_SRC)/applied
+	$(call port_fault,$@,$(PORT_FAULT_DIR),$(R13_COMPARE_SRC),moved_event.patch,port_compare,a moved event)
 
-port-compare-edge-fault: $(ECO_SRC)/applied $(R13_SRC)/applied
-	$(call port_fault,$@,$(PORT_EDGE_FAULT_DIR),$(R13_SRC),ready_before_edge.patch,port_compare,an early fall)
+port-compare-edge-fault: $(ECO_SRC)/applied $(R13_COMPARE_SRC)/applied
+	$(call port_fault,$@,$(PORT_EDGE_FAULT_DIR),$(R13_COMPARE_SRC),ready_before_edge.patch,port_compare,an early fall)
 
 #------------------------------------------------------------------------------
 # Cases of the reset edge
