@@ -856,9 +856,9 @@ cycle that starts at the edge that first samples ``rst_n`` low,
 ``s_axis_tready`` and ``m_axis_tvalid`` may be low in release 1.3 where
 release 1.1 shows them high, or unknown at the first edge of a run
 (section 4). The comparison accepts this difference and no other, and
-lists each one it accepts. It runs release 1.1's run list, so the run
-``reset_traffic`` of release 1.3's bench patch, which checks the reset
-edge, is not compared.
+lists each one it accepts. Both sides run release 1.1's bench, so the
+run ``reset_traffic`` of release 1.3's bench patch, which checks the
+reset edge, is not compared.
 
 13.4 Scan chains
 ----------------
