@@ -622,9 +622,11 @@ valids, ``s_axil_awready`` equals ``s_axil_wready``, one access is open
 at a time, and a response holds while its ready is low. Once the first
 resets have acted, every run also checks that ``irq`` is low during
 ``rst_n`` and during ``lite_rst_n`` (release 1.2.1). The bench patches
-of releases 1.3 and 1.4 add the run ``reset_traffic`` and check in every
-run that no beat or record is transferred at a ``clk`` edge at which the
-core reset is applied (section 4), from the ports alone.
+of releases 1.3 and 1.4 check in every run, from the ports alone, that
+no beat or record is transferred at a ``clk`` edge at which the core
+reset is applied (section 4), and end the xcheck run with resets in
+full-rate traffic. The sign-off command allows twelve runs at most, so
+that test joins an existing run.
 
 =============  ============================================================  ================
 Run            Checks                                                        Sections
@@ -662,15 +664,15 @@ registers      the register map, strobes, unmapped and read-only             int
                apart in either order, and the next write offered while a
                response is held (release 1.1.1); a lite reset alone while
                ``irq`` is high (release 1.2.1)
-xcheck         no unknown output after reset, in four states                 4
+xcheck         no unknown output after reset, in four states; then           4
+               ``rst_n`` asserted while a capture streams in and a job's
+               records leave, both at full rate and offered through the
+               reset, once at each ``lite_clk`` phase, and a full job after
+               each release (releases 1.3 and 1.4)
 capture_irq    the capture-waiting interrupt, every row of the interface's   interface 4.5
                table; an ARM write performed late behind a cut results
                read, on either ``lite_clk`` phase, with ``irq`` low from
                the cycle of its response (release 1.1.1)
-reset_traffic  ``rst_n`` asserted while a capture streams in and a job's     4
-               records leave, both at full rate and offered through the
-               reset, once at each ``lite_clk`` phase; a full job after
-               each release (releases 1.3 and 1.4)
 =============  ============================================================  ================
 
 11.2 Mutants
@@ -856,9 +858,8 @@ cycle that starts at the edge that first samples ``rst_n`` low,
 ``s_axis_tready`` and ``m_axis_tvalid`` may be low in release 1.3 where
 release 1.1 shows them high, or unknown at the first edge of a run
 (section 4). The comparison accepts this difference and no other, and
-lists each one it accepts. Both sides run release 1.1's bench, so the
-run ``reset_traffic`` of release 1.3's bench patch, which checks the
-reset edge, is not compared.
+lists each one it accepts. Both sides run release 1.1's bench, without
+release 1.3's bench patch, whose xcheck run checks the reset edge.
 
 13.4 Scan chains
 ----------------

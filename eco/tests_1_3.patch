@@ -20,7 +20,7 @@ diff -ru a/tb/cpich_meas_tb.sv b/tb/cpich_meas_tb.sv
 +  int   applied_edges  = 0;
 +
 +  // the streams at the last two edges before the core reset and under it,
-+  // for the reset_traffic run
++  // for the reset traffic of the xcheck run
 +  int   entry_phase    = -1;
 +  bit   entry_beats    [2];
 +  bit   entry_records  [2];
@@ -145,72 +145,23 @@ diff -ru a/tb/cpich_meas_tb.sv b/tb/cpich_meas_tb.sv
    // Four-state check of the outputs after reset
    // --------------------------------------------------------------------------
    task automatic test_xcheck();
-@@ -2497,18 +2627,19 @@
-     void'($value$plusargs("test=%s", test_name));
-     void'($value$plusargs("cases=%s", cases_dir));
-     case (test_name)
--      "workload":     watchdog = 100_000;
--      "quarter":      watchdog = 100_000;
--      "idle":         watchdog = 40_000;
--      "offsets":      watchdog = 160_000;
--      "cells":        watchdog = 120_000;
--      "malformed":    watchdog = 100_000;
--      "collide":      watchdog = 80_000;
--      "backpressure": watchdog = 120_000;
--      "resets":       watchdog = 200_000;
--      "registers":    watchdog = 60_000;
--      "capture_irq":  watchdog = 500_000;
--      default:        watchdog = 20_000;
-+      "workload":      watchdog = 100_000;
-+      "quarter":       watchdog = 100_000;
-+      "idle":          watchdog = 40_000;
-+      "offsets":       watchdog = 160_000;
-+      "cells":         watchdog = 120_000;
-+      "malformed":     watchdog = 100_000;
-+      "collide":       watchdog = 80_000;
-+      "backpressure":  watchdog = 120_000;
-+      "resets":        watchdog = 200_000;
-+      "registers":     watchdog = 60_000;
-+      "capture_irq":   watchdog = 500_000;
-+      "reset_traffic": watchdog = 160_000;
-+      default:         watchdog = 20_000;
+@@ -2508,6 +2638,7 @@
+       "resets":       watchdog = 200_000;
+       "registers":    watchdog = 60_000;
+       "capture_irq":  watchdog = 500_000;
++      "xcheck":       watchdog = 180_000;
+       default:        watchdog = 20_000;
      endcase
      void'($value$plusargs("watchdog=%d", watchdog));
-     repeat (watchdog) @(posedge clk);
-@@ -2519,19 +2650,20 @@
-   initial begin
-     bench_start();
-     case (test_name)
--      "workload":     test_workload();
--      "quarter":      test_quarter();
--      "idle":         test_idle();
--      "offsets":      test_offsets();
--      "cells":        test_cells();
--      "malformed":    test_malformed();
--      "collide":      test_collide();
--      "backpressure": test_backpressure();
--      "resets":       test_resets();
--      "registers":    test_registers();
--      "capture_irq":  test_capture_irq();
+@@ -2530,7 +2661,7 @@
+       "resets":       test_resets();
+       "registers":    test_registers();
+       "capture_irq":  test_capture_irq();
 -      "xcheck":       test_xcheck();
--      default:        fail($sformatf("no run named %s", test_name));
-+      "workload":      test_workload();
-+      "quarter":       test_quarter();
-+      "idle":          test_idle();
-+      "offsets":       test_offsets();
-+      "cells":         test_cells();
-+      "malformed":     test_malformed();
-+      "collide":       test_collide();
-+      "backpressure":  test_backpressure();
-+      "resets":        test_resets();
-+      "registers":     test_registers();
-+      "capture_irq":   test_capture_irq();
-+      "reset_traffic": test_reset_traffic();
-+      "xcheck":        test_xcheck();
-+      default:         fail($sformatf("no run named %s", test_name));
++      "xcheck":       begin test_xcheck(); test_reset_traffic(); end
+       default:        fail($sformatf("no run named %s", test_name));
      endcase
      if (jobs > 0 && planned_first >= 0) run_jobs(planned_first, planned_last, planned_overlap, planned_streaming);
-     if (window_job >= 0) begin
 diff -ru a/tb/sample_source.sv b/tb/sample_source.sv
 --- a/tb/sample_source.sv
 +++ b/tb/sample_source.sv
@@ -243,11 +194,3 @@ diff -ru a/tb/sample_source.sv b/tb/sample_source.sv
            @(negedge clk);
            tvalid = 1'b0;
            tlast  = 1'b0;
-diff -ru a/tb/runs.txt b/tb/runs.txt
---- a/tb/runs.txt
-+++ b/tb/runs.txt
-@@ -10,3 +10,4 @@
- +test=registers
- +test=capture_irq
- +test=xcheck
-++test=reset_traffic

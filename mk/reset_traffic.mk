@@ -2,15 +2,16 @@
 # reset_traffic.mk : stream transfers under rst_n, before and after the mend
 #==============================================================================
 
-# The reset_traffic run goes on each release's own copy and on the same copy
-# with the mend of s_axis_tready and m_axis_tvalid taken out again, at the
-# release's bench period. It must pass on the first. On the second it must
-# fail, and its first failure must be a beat and a record taken together at
-# the first edge under the core reset.
+# The xcheck run, which ends with the resets in full-rate traffic, goes on
+# each release's own copy and on the same copy with the mend of
+# s_axis_tready and m_axis_tvalid taken out again, at the release's bench
+# period. It must pass on the first. On the second it must fail, and its
+# first failure must be a beat and a record taken together at the first
+# edge under the core reset.
 RESET_TRAFFIC_DIR      := build/reset_traffic
 RESET_TRAFFIC_UNMENDED := tests/cases/reset_traffic/unmended.patch
 RESET_TRAFFIC_RELEASES := 1_3:0.6666 1_4:0.7407
-RESET_TRAFFIC_LOG      := tb/logs/test=reset_traffic.log
+RESET_TRAFFIC_LOG      := tb/logs/test=xcheck.log
 RESET_TRAFFIC_SAYS     := BENCH FAIL s_axis beat and m_axis record taken under the core reset, edge 1 after
 
 .PHONY: reset-traffic-fault
@@ -26,7 +27,7 @@ reset-traffic-fault: $(R13_SRC)/applied $(R14_SRC)/applied $(RESET_TRAFFIC_UNMEN
 	        if [ $$side = unmended ]; then \
 	            patch -p1 -s -d $$folder/src < $(RESET_TRAFFIC_UNMENDED) || exit 1; \
 	        fi; \
-	        echo '+test=reset_traffic' > $$folder/runs.txt; \
+	        echo '+test=xcheck' > $$folder/runs.txt; \
 	        $(MAKE) --no-print-directory bench BENCH_ROOT=$$folder/src BENCH_DIR=$$folder/tb \
 	            BENCH_RUNS=$$folder/runs.txt BENCH_PERIOD=$$period > $$folder/bench.txt 2>&1; \
 	        verdict=$$?; \
