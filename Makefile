@@ -262,15 +262,16 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 
 # The route writes its DEF and netlist with the database, whose sum stands
 # for them.
-ROUTE_MET = python3 flow/check_route.py --summary $(BUILD_DIR)/reports/5_route_summary.txt --no-pending --margin-ps 3
+ROUTE_MET = python3 flow/check_route.py --summary $(BUILD_DIR)/reports/5_route_summary.txt --no-pending --margin-ps 3 && \
+            python3 flow/check_clocks.py $(BUILD_DIR)/reports/5_route_clock.txt
 $(STAMPS)/eco: $(addprefix $(BUILD_DIR)/,5_route.odb 5_route.spef reports/5_route_summary.txt reports/5_route_clock.txt) \
                flow/check_route.py \
                $(ECO_TCL) flow/clock_report.tcl $(SETUP) $(SDC) $(PNR_TOOL_FILES) FORCE
 	+$(call write_stamp,$(ROUTE_MET) $(PNR_RUN))
 
-# The ECO stage runs only where the routed layout still has a violation, or
-# slack within 3 ps of zero: sign-off's own extraction read about 1 ps
-# less than the flow's.
+# The ECO stage runs only where the routed layout still has a violation,
+# slack within 3 ps of zero (sign-off's own extraction read about 1 ps less
+# than the flow's), or a clock-tree target missed.
 route: $(BUILD_DIR)/6_final.def
 $(BUILD_DIR)/6_final.def: $(STAMPS)/eco
 	if $(ROUTE_MET); then \

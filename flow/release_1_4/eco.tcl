@@ -32,6 +32,42 @@ puts [format "eco: before, setup WNS %.1f ps at ss, hold WNS %.1f ps at ff" \
 remove_fillers
 global_route -start_incremental
 repair_design_with_scan_enable -slew_margin $route_slew_margin
+
+# The tree can leave a few gated groups early of the rest, so that the skew
+# within clk misses its target. The clock cells that drive the earliest
+# sinks take the next slower threshold voltage of their size, which keeps
+# their footprint and wires, until the skew is within eco_clock_skew or no
+# cell is left to slow. Setup and hold are repaired after.
+for {set round 0} {$round < $eco_clock_rounds} {incr round} {
+    set arrivals {}
+    foreach pin [dict get [clock_sinks] clk] {
+        lappend arrivals [list [get_property $pin arrival_max_rise] $pin]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    set late_max [lindex $arrivals end 0]
+    set skew [expr {$late_max - [lindex $arrivals 0 0]}]
+    puts [format "eco: clock balance round %d, skew within clk %.1f ps" $round $skew]
+    if {$skew <= $eco_clock_skew} { break }
+
+    set drivers {}
+    foreach entry $arrivals {
+        if {[lindex $entry 0] >= $late_max - $eco_clock_skew} { break }
+        set net [get_nets -of_objects [lindex $entry 1]]
+        set name [get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+        if {[lsearch -exact $drivers $name] < 0} { lappend drivers $name }
+    }
+    set slowed {}
+    foreach name $drivers {
+        set master [get_property [get_cells $name] ref_name]
+        if {[regsub {_SL$} $master _L slower] || [regsub {_L$} $master _R slower]} {
+            replace_cell $name $slower
+            lappend slowed "$name $slower"
+        }
+    }
+    puts "eco: [llength $slowed] clock cells slowed: [join $slowed {, }]"
+    if {[llength $slowed] == 0} { break }
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

@@ -30,3 +30,11 @@ set pin_depth            0.084
 # Release 1.2's scan order window, hold delay cells and margins, as
 # release 1.3 takes them
 source [file join $flow_dir release_1_2 settings.tcl]
+
+#------------------------------------------------------------------------------
+# Routed repair
+#------------------------------------------------------------------------------
+# The clock balance of the routed repair aims 3 ps inside the 40 ps skew
+# target, since the incremental route can move the arrivals a little.
+set eco_clock_skew       37.0
+set eco_clock_rounds     4
