@@ -38,38 +38,38 @@ cpich_meas_1_3,bench_latency_cycles,9801
 cpich_meas_1_3,bench_sweeps,52
 cpich_meas_1_3,bench_window_from_ns,16532
 cpich_meas_1_3,bench_window_to_ns,23059
-cpich_meas_1_3,cell_area_um2,14952.9
-cpich_meas_1_3,cell_power_mw,83.1139
+cpich_meas_1_3,cell_area_um2,15033.4
+cpich_meas_1_3,cell_power_mw,83.8561
 cpich_meas_1_3,core_area_um2,54252.2
 cpich_meas_1_3,die_area_um2,56405.4
 cpich_meas_1_3,excepted_endpoints,0
 cpich_meas_1_3,exceptions,2
-cpich_meas_1_3,hold_slack_ns,0.006078
+cpich_meas_1_3,hold_slack_ns,0.008899
 cpich_meas_1_3,latency_slack_cycles,375
 cpich_meas_1_3,period_ns,0.6666
-cpich_meas_1_3,power_mw,108.415
-cpich_meas_1_3,setup_slack_ns,0.025526
-cpich_meas_1_3,synth_cells,82352
+cpich_meas_1_3,power_mw,109.167
+cpich_meas_1_3,setup_slack_ns,0.003419
+cpich_meas_1_3,synth_cells,82150
 cpich_meas_1_3,timed_endpoints,71100
-cpich_meas_1_3,wire_length_um,1.01268e+06
+cpich_meas_1_3,wire_length_um,1.03532e+06
 cpich_meas_1_4,bench_latency_cycles,15773
 cpich_meas_1_4,bench_sweeps,86
 cpich_meas_1_4,bench_window_from_ns,22793
 cpich_meas_1_4,bench_window_to_ns,34465
-cpich_meas_1_4,cell_area_um2,10509.9
-cpich_meas_1_4,cell_power_mw,48.9745
+cpich_meas_1_4,cell_area_um2,10463.2
+cpich_meas_1_4,cell_power_mw,48.7683
 cpich_meas_1_4,core_area_um2,47703.4
 cpich_meas_1_4,die_area_um2,49723.6
 cpich_meas_1_4,excepted_endpoints,0
 cpich_meas_1_4,exceptions,2
-cpich_meas_1_4,hold_slack_ns,0.009105
+cpich_meas_1_4,hold_slack_ns,0.009985
 cpich_meas_1_4,latency_slack_cycles,386
 cpich_meas_1_4,period_ns,0.7407
-cpich_meas_1_4,power_mw,72.1161
-cpich_meas_1_4,setup_slack_ns,0.036332
-cpich_meas_1_4,synth_cells,57797
+cpich_meas_1_4,power_mw,71.799
+cpich_meas_1_4,setup_slack_ns,0.028489
+cpich_meas_1_4,synth_cells,57353
 cpich_meas_1_4,timed_endpoints,52960
-cpich_meas_1_4,wire_length_um,889780
+cpich_meas_1_4,wire_length_um,870704
 cpich_meas_eco1,bench_latency_cycles,9801
 cpich_meas_eco1,bench_sweeps,52
 cpich_meas_eco1,bench_window_from_ns,18369
