@@ -578,3 +578,35 @@ L7     high      The locked bench's resets and capture_irq    Release 1.4's benc
                                                                                                       ``make
                                                                                                       bench-lanes-fault``
 =====  ========  ===========================================  ======================================  =====================
+
+13 Findings on the reset edge and the clock check
+=================================================
+
+The table below gives the findings on releases 1.3 and 1.4 after their
+first release, with the fix of each and the check that covers it.
+
+=====  ========  ===========================================  ======================================  =====================
+ID     Severity  Failing case                                 Fix                                     Covered by
+=====  ========  ===========================================  ======================================  =====================
+R1     high      With both streams at full rate, a beat and   The ``s_axis_tready`` and               the port check of
+                 a record were transferred at the first       ``m_axis_tvalid`` flops also clear at   both bench patches in
+                 ``clk`` edge under the core reset, since     the edge that first samples ``rst_n``   every run, the xcheck
+                 both outputs cleared one edge after the      low, from the pin's own sample, in      run's resets in
+                 entry register. The beat was lost, and a     each release's own RTL patch.           traffic, ``make
+                 capture starting there ended in                                                      reset-traffic-fault``
+                 CAPTURE_ERROR.                                                                       and ``make
+                                                                                                      port-compare``
+R2     medium    ``check-clocks`` read the route stage's      It reads the final layout's report in   ``check-clocks`` and
+                 clock report, while the repair stage can     every configuration, the routed one     its late-clock-leaf
+                 move clock buffers of the layout that is     copied where the repair is skipped,     fault in each
+                 signed off.                                  and the repair runs on a missed clock   configuration
+                                                              target too.
+R3     high      Release 1.3's new layout kept hold cells     The routed repair takes the smallest    sign-off slack of
+                 with 42 to 58 ps of hold slack on its        hold cell off each such input path      run 61 (+3.4 ps)
+                 s_axis input paths, and setup repair does    that keeps 45 ps, and aims at 10 ps.
+                 not remove them: sign-off read -2.3 ps.
+R4     medium    Release 1.4's new tree left three SLVT       The routed repair slows the clock       ``check-clocks`` on
+                 clock gates 40 ps early of the latest        cells of the earliest sinks by one      run 60 (36.9 ps)
+                 sink: skew 44.8 ps against 40 ps.            threshold voltage, which keeps their
+                                                              footprint and wires.
+=====  ========  ===========================================  ======================================  =====================
