@@ -73,6 +73,14 @@ Run    Lanes    Flow     Stage         WNS      TNS    Hold    Overflow  DRC    
 55     6        98a8cd7  sign-off      +36.3    0      +9.1    0         0      10,510    65,167  release_1_4.rst
 56     6        98a8cd7  release       +36.3    0      +9.1    0         0      10,510    65,167  release_1_4.rst
 57     6        98a8cd7  release       +36.3    0      +9.1    0         0      10,510    65,167  release_1_4.rst
+58     10       fdaeb66  repair        +2.9     0      +9.4    0         0      15,035    93,100  reset_edge.rst
+58     6        fdaeb66  routing       +20.1    0      +6.6    0         0      10,460    65,001  reset_edge.rst
+59     10       8025552  repair        +10.0    0      +9.4    0         0      15,033    93,073  reset_edge.rst
+60     6        3b0aa29  repair        +20.1    0      +10.1   0         0      10,463    65,049  reset_edge.rst
+61     10       7917004  sign-off      +3.4     0      +8.9    0         0      15,033    93,073  reset_edge.rst
+62     6        a3c31d1  sign-off      +28.5    0      +10.0   0         0      10,463    65,049  reset_edge.rst
+63     10       8d34336  release       +3.4     0      +8.9    0         0      15,033    93,073  reset_edge.rst
+64     6        8d34336  release       +28.5    0      +10.0   0         0      10,463    65,049  reset_edge.rst
 =====  =======  =======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
 
 Run 1 is before the row-read selects were copied per slice. Runs 3 to 6
@@ -140,3 +148,9 @@ figures (its databases of releases 1.0 to 1.3 equal run 45's byte for
 byte, and release 1.4's equal run 54's), run 56 release 1.4's
 release run on its build, which failed on a full disk, and run 57 the
 same run again.
+Runs 58 to 64 are releases 1.3 and 1.4 with the stream reset edge
+mended. Run 58 is the first layout of each release's mended RTL (two
+rows, release 1.3's after the repair stage), runs 59 and 60 the repair
+stages that close them, runs 61 and 62 their whole sign-off with
+``--record``, and runs 63 and 64 their release runs. The rows of runs 61
+to 64 give the sign-off command's slack.
