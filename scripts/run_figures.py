@@ -95,7 +95,7 @@ def main():
         ("slvt", lambda: {"slvt_cells": slvt_count(build / "6_final.def", args.lef)}),
         ("slack", lambda: {key: value for key, value in summary(build / "reports/6_final_summary.txt").items()
                            if key in ("setup_wns_ss_ps", "hold_wns_ff_ps", "router_violations", "unrouted_nets")}),
-        ("clock", lambda: clock_figures(build / "reports/5_route_clock.txt")),
+        ("clock", lambda: clock_figures(build / "reports/6_final_clock.txt")),
         ("overflow", lambda: {"overflow_tracks": overflow(build / "5_route.log")}),
     ]
     if args.power:
