@@ -255,7 +255,11 @@ reports/6_final_clock.txt, was caught::
 
 ``.ci/run`` on commit 8ddae8d in a clean clone with an empty HOME passed
 28 of 28 parts in 2,329 s, beside the two release runs that ran the
-machine out of memory (section 8) and then beside run 64. CICLEAN
+machine out of memory (section 8) and then beside run 64. Run again on
+the same commit in a new clean clone, alone, it passed 28 of 28 parts in
+1,059 s; the longest parts were ci-r13 (786 s), ci-r14 (556 s),
+signoff-function (529 s) and signoff-1_4-function (492 s). Later commits
+change documents and scripts/run_figures.py, which no CI part runs.
 
 
 8 Open
