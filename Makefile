@@ -265,7 +265,7 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
 ROUTE_MET = python3 flow/check_route.py --summary $(BUILD_DIR)/reports/5_route_summary.txt --no-pending --margin-ps 3 && \
             python3 flow/check_clocks.py $(BUILD_DIR)/reports/5_route_clock.txt
 $(STAMPS)/eco: $(addprefix $(BUILD_DIR)/,5_route.odb 5_route.spef reports/5_route_summary.txt reports/5_route_clock.txt) \
-               flow/check_route.py \
+               flow/check_route.py flow/check_clocks.py \
                $(ECO_TCL) flow/clock_report.tcl $(SETUP) $(SDC) $(PNR_TOOL_FILES) FORCE
 	+$(call write_stamp,$(ROUTE_MET) $(PNR_RUN))
 

@@ -17,8 +17,8 @@ PORT_COMPARE_RUNS   := $(ECO_SRC)/tb/runs.txt
 # finish.
 PORT_DUMP_END_NS := 10000000
 
-# Releases 1.3 and 1.4 clear s_axis_tready and m_axis_tvalid at the clk
-# edge that first samples rst_n low, one edge before release 1.1 does. The
+# Release 1.3 clears s_axis_tready and m_axis_tvalid at the clk edge that
+# first samples rst_n low, one edge before release 1.1 does. The
 # comparison accepts exactly that cycle on those two ports, with the later
 # copy low where release 1.1 is high or unknown (the first edge of a run
 # samples rst_n low), and lists each case it accepts.

@@ -30,8 +30,7 @@ $(SIX_LANES_SRC)/applied: $(ECO_SRC)/applied eco/rtl_1_4.patch eco/tests_1_4.pat
 	grep -q 'localparam int LANES *= 6;' $(SIX_LANES_SRC)/rtl/cpich_pkg.sv
 	cp $(ECO_SRC)/applied $@
 
-# Both sides run release 1.1's run list, because release 1.4's bench patch
-# may add runs that only a mended copy can pass.
+# Both sides run release 1.1's run list, as in port_compare.mk.
 port_compare_1_4 = status=0; \
 	for side in release_1_1_six_lanes:$(SIX_LANES_SRC) release_1_4:$(2); do \
 	    $(MAKE) --no-print-directory -k -j $(PORT_COMPARE_JOBS) port-dumps CHECK_JOBS=1 PORT_COMPARE_PERIOD=0.7407 \
