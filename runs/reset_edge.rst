@@ -115,9 +115,11 @@ Release      Skew (clk)  Insertion  lite_clk       lite_clk against  Planted fau
 1.4          36.9 ps     301.3 ps   293.9 ps       14.2 ps           see section 6
 ===========  ==========  =========  =============  ================  =================
 
-Releases 1.0 to 1.2 were rebuilt from this checkout; their final trees
-give the figures that the README gave from the routed stage, since
-release 1.2's repair stage changes data cells alone.
+Releases 1.0 to 1.2 were rebuilt from this checkout (run 65: ``make gds
+views``, ``make eco1-layout`` and ``make r12-layout`` at 6 threads, then
+``check-clocks`` on each); their final trees give the figures that the
+README gave from the routed stage, since release 1.2's repair stage
+changes data cells alone. Their whole sign-off was not run.
 
 4 Layout runs
 =============
@@ -208,6 +210,22 @@ runs/signoff.csv (commit 8d34336). A first start of both whole runs on
 the thirteen-run bench failed the design group (``bench/runs: 13 runs
 (at most 12)``) and was stopped.
 
+The lines of the two runs' logs for the timing, clock, power and IR
+groups and the verdicts are::
+
+    cpich_meas_1_3
+    PASS  slack        36 of 36 items passed, 650 s
+    PASS  power        4 of 4 items passed, 1230 s
+    PASS  clocks       16 of 16 items passed, 1354 s
+    PASS  ir           2 of 2 items passed, 1458 s
+    SIGNOFF PASS cpich_meas_1_3: 30 passed; not applicable: antenna, levels, faults, record
+    cpich_meas_1_4
+    PASS  slack        36 of 36 items passed, 374 s
+    PASS  clocks       16 of 16 items passed, 1047 s
+    PASS  power        4 of 4 items passed, 1497 s
+    PASS  ir           2 of 2 items passed, 1706 s
+    SIGNOFF PASS cpich_meas_1_4: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
 The power at three loads under the sign-off power check (``make
 power-signoff``) and the project's own power check (``make r13-checks``,
 ``make r14-checks``) are given in the table below.
@@ -249,6 +267,15 @@ Each configuration's late-clock-leaf fault, now planted in
 reports/6_final_clock.txt, was caught::
 
     late_clock_leaf pass the command exited with 2 and printed 'FAIL  skew within clk'
+
+The last lines of the two logs are::
+
+    PASS  faults       3 of 3 items passed, 38 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cpich_meas_1_3: 32 passed; not applicable: antenna, levels
+    PASS  faults       3 of 3 items passed, 25 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cpich_meas_1_4: 31 passed; not applicable: frozen, antenna, levels
 
 7 Continuous integration
 ========================

@@ -81,6 +81,7 @@ Run    Lanes    Flow     Stage         WNS      TNS    Hold    Overflow  DRC    
 62     6        a3c31d1  sign-off      +28.5    0      +10.0   0         0      10,463    65,049  reset_edge.rst
 63     10       8d34336  release       +3.4     0      +8.9    0         0      15,033    93,073  reset_edge.rst
 64     6        8d34336  release       +28.5    0      +10.0   0         0      10,463    65,049  reset_edge.rst
+65     10       3b0aa29  rebuild       ..       ..     ..      0         0      ..        ..      reset_edge.rst
 =====  =======  =======  ============  =======  =====  ======  ========  =====  ========  ======  ============================
 
 Run 1 is before the row-read selects were copied per slice. Runs 3 to 6
@@ -153,4 +154,5 @@ mended. Run 58 is the first layout of each release's mended RTL (two
 rows, release 1.3's after the repair stage), runs 59 and 60 the repair
 stages that close them, runs 61 and 62 their whole sign-off with
 ``--record``, and runs 63 and 64 their release runs. The rows of runs 61
-to 64 give the sign-off command's slack.
+to 64 give the sign-off command's slack. Run 65 rebuilds releases 1.0 to
+1.2 and runs their clock checks on the final trees.
