@@ -618,7 +618,7 @@ pin positions          release 1.1's                        moved with the outli
 lanes, PARAMS          10 lanes, 52 sweeps                  6 lanes, 86 sweeps
 latency bound          10,176 cycles                        16,160 cycles (176 x 86 + 1,024)
 scan chains            976 and 977 flops, 977 shifts        758 and 759 flops, 759 shifts
-full-load cell power   77.65 mW own, 76.33 mW sign-off      49.91 mW own, 48.97 mW sign-off
+full-load cell power   77.65 mW own, 76.33 mW sign-off      36% less, own and sign-off (9.4)
 views                  ``cpich_meas_eco1`` prefix           ``cpich_meas_1_4`` prefix
 ``rst_n`` edge         as released                          ``s_axis_tready`` and
                                                             ``m_axis_tvalid`` fall one ``clk``

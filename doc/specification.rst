@@ -885,13 +885,14 @@ The limits of release 1.3 are those of the specification at the new
 periods, with the full-load power goal set from release 1.3's account
 (runs, *Release 1.3 account, timing and price at 1.5 GHz*, section 5.1)
 before the first routed run. The table below gives each figure that
-changed with its derivation and release 1.3's figure from its whole
-sign-off (run 45).
+changed with its derivation and release 1.3's figure on run 59's
+layout: placed timing from its placement stage, the others from its
+whole sign-off (run 61).
 
 ======================  ================================  ===============  ===============
 Figure                  Derivation                        Limit            Release 1.3
 ======================  ================================  ===============  ===============
-full-load cell power    release 1.2's 75.20 mW at         90.0 mW          83.11 mW
+full-load cell power    release 1.2's 75.20 mW at         90.0 mW          83.86 mW
                         1.5 GHz (83.54), the row copies
                         (+2.71), setup repair (+2.13),
                         SLVT leakage (+0.20) and 1.42 mW
@@ -899,8 +900,8 @@ full-load cell power    release 1.2's 75.20 mW at         90.0 mW          83.11
                         at most release 1.1's energy per
                         job at 1.5 GHz plus 10%
                         (93.3 mW)
-idle, quarter load      share of full load                15%, 40%         9.98%, 33.46%
-placed timing           5% of the period, before routing  -33.3 ps         -9.7 ps
+idle, quarter load      share of full load                15%, 40%         10.02%, 33.45%
+placed timing           5% of the period, before routing  -33.3 ps         -14.9 ps
 latency                 in cycles, as released            10,176 cycles    9,801 cycles
 scan chains             ceil(15,673 / 15) on ``clk``      1,045 longest    1,044 to 1,045
 ======================  ================================  ===============  ===============

@@ -184,6 +184,31 @@ SLVT share                    13.9%               13.4%               10.9%     
 skew within clk               32.7 ps             26.8 ps             36.8 ps             36.9 ps
 ============================  ==================  ==================  ==================  ==================
 
+Against run 47, release 1.4's layout before the floorplan by data flow
+(record *Release 1.4 layout runs*), run 60's setup slack is lower at
+each stage: +16.6 ps placed against +22.5 ps, +20.1 ps routed against
++24.9 ps, and +28.5 ps at sign-off (run 62) against run 48's +31.7 ps.
+Setup into the results memory is +38.4 ps against +49.0 ps (memory-path
+check, estimates). The floorplan stage's log gives the ingress region
+over the first pair 311.8 um2 of cells in 2,781.5 um2 (11.2%).
+
+The table below gives the own power of the units in the strips along
+the north and east edges in mW, from ``scripts/power_breakdown.py`` on
+the instance power tables of run 60's own power runs (``make
+r14-checks``), run after them on the same files; run 47's figures are
+those of its record. Their clock branches draw 0.49 of run 60's 0.69 mW
+at full load and 0.48 of its 0.63 mW at idle. The same tables give the
+sweeper 10.02 mW at full load (run 47: 14.79 mW) and the cells 49.66 mW
+and 5.88 mW in all, the own check's figures.
+
+====================  ============  ============  ============  ============
+Unit                  Full, run 47  Full, run 60  Idle, run 47  Idle, run 60
+====================  ============  ============  ============  ============
+``u_lite_regs``       0.34          0.46          0.30          0.42
+``u_egress``          0.17          0.23          0.15          0.21
+both                  0.51          0.69          0.45          0.63
+====================  ============  ============  ============  ============
+
 5 Sign-off
 ==========
 
